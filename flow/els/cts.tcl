@@ -15,28 +15,20 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_dont_use [kit_vt_cells SL]
 set block [ord::get_db_block]
 
-# SRAM columns
-# The SRAMs block M1 to M4 from the notch floor to the core's north edge, so
-# a cell in a column between two of them reaches the rest of the top only by
-# M6 over an SRAM, and one next to a notch wall only through the gap. Cells
-# placed there drew long wires over the SRAMs and through the gaps, global
-# routing overflowed at the notch walls and detailed routing could not close
-# M6 over the middle SRAM groups, so these columns lose their rows. The free
-# middle slots of u_pair0 and u_pair3 keep theirs above the partition's top
-# edge only, since sign-off reads the partition's full outline and counts a
-# cell in the notch as an overlap.
-puts "notch areas closed: [block_notch_gaps $partitions $macro_halo 5.0]"
-
 # Port buffers
-# The south-edge ports meet the partitions' pins straight above them, with no
-# row between the partitions and the die edge, so they stay unbuffered.
-set south_ports {tx_word* tx_rst_n*}
-lassign [buffer_ports BUFx2_ASAP7_75t_L $south_ports] inputs outputs
+# The south-edge ports get theirs in the rows between the partitions and the
+# die's edge, under the partitions' pins. Repair may neither add to them nor
+# size them: sized up, 258 of them no longer fitted those rows and were
+# legalized 70 um north, and their wires choked the channels.
+lassign [buffer_ports BUFx2_ASAP7_75t_L {}] inputs outputs
 puts "port buffers: $inputs inputs, $outputs outputs"
-# No repair may buffer them later either: any buffer would stand in a
-# channel, 50 um along the die's edge.
+set south_ports {tx_word* tx_rst_n*}
 foreach pattern $south_ports {
-  set_dont_touch [get_nets -of_objects [get_ports $pattern]]
+  foreach port [get_ports $pattern] {
+    set net [get_nets -of_objects $port]
+    set_dont_touch $net
+    set_dont_touch [get_cells -of_objects [get_pins -of_objects $net]]
+  }
 }
 detailed_placement
 
@@ -136,14 +128,14 @@ estimate_parasitics -placement
 # clocked straight from the south-edge ports, would launch the tx words
 # before the hold window closes. Each tx_clk pin is delayed until its words
 # meet hold in shift, and no further, since in func every buffer comes off
-# the setup of the tx words and of the tx chains' scan outputs. The buffers stand in the channel next to the
-# partition, as no row lies between a partition and the die's south edge.
+# the setup of the tx words and of the tx chains' scan outputs. The buffers
+# stand in the rows under the partition, next to the tx_clk port.
 set tx_hold_margin 10.0
-set channels [list $west_x $west_x $east_x $east_x]
 for {set pair 0} {$pair < 4} {incr pair} {
   set words [get_ports [list tx_word[expr {2 * $pair}]* tx_word[expr {2 * $pair + 1}]*]]
+  lassign [port_location_um tx_clk$pair] port_x port_y
   set delay [delay_for_hold u_pair$pair/tx_clk $words {shift_SS shift_FF} $tx_hold_margin \
-    BUFx4_ASAP7_75t_L tx_clk$pair [list [lindex $channels $pair] 3.0]]
+    BUFx4_ASAP7_75t_L tx_clk$pair [list $port_x 1.6]]
   puts [format "tx_clk%d: %.1f ps at the partition pin, %d delay buffers, tx word hold %.1f ps" $pair \
     [pin_arrival [get_pins u_pair$pair/tx_clk] shift_SS] [llength $delay] [worst_hold_to $words {shift_SS shift_FF}]]
 }

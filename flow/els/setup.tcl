@@ -23,23 +23,26 @@ set synth_blackboxes {link_pair}
 set synth_period_share 0.85
 
 # Floorplan
-# Four notched partitions in a row on the south edge with 11.664 um channels,
-# and a north strip of 35.64 um for the top's logic. Each upright SRAM stands
-# with its lower part in a partition's notch and its top edge at the core's
-# north edge. Partition origins lie on a 0.432 um grid, which the sites and
-# the M3 and M5 tracks share, so the partitions' pins stay on track. The
-# sizes are derived in the notch floorplan record.
+# Four notched partitions in a row with 11.664 um channels, six rows between
+# them and the south edge (four for port buffers, two under the partitions'
+# halo), and a north strip of 34.56 um
+# for the top's logic. Each upright SRAM stands with its lower part in a
+# partition's notch, and a band of 4.32 um above each SRAM group stays free
+# for routing across it. Partition origins lie on a 0.432 um grid, which the
+# sites and the M3 and M5 tracks share, so the partitions' pins stay on
+# track. The sizes are derived in the notch floorplan record.
 source flow/link_pair/outline.tcl
 source flow/lib/outline.tcl
 set die_width 436.752
-set die_height 108.54
+set die_height 110.16
 set core_margin 1.08
 set core_outline [list $core_margin $core_margin [expr {$die_width - $core_margin}] $core_margin \
   [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}] $core_margin [expr {$die_height - $core_margin}]]
 set partition_west 1.296
-set partition_south 1.08
+set partition_south 2.70
 set partition_pitch [expr {$link_pair_width + 11.664}]
 set macro_halo 0.54
+set sram_band 4.32
 set max_channel 12.0
 set utilization_target 0.54
 set utilization_tolerance 0.05
@@ -80,7 +83,8 @@ set max_routing_layer M7
 # Above each pair, its two links' read data flank its descriptor, pause and
 # request pins, so each word drops straight into the partition below. Below
 # each pair, its two SerDes words with its tx clock and reset between them.
-# Clock, reset, release and scan pins sit over the middle channel.
+# Each pair's scan pins sit with its other north pins. Clock, reset, release
+# and the top's own scan pins sit over the middle channel.
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_spacing_tracks 3
@@ -101,7 +105,8 @@ for {set pair 0} {$pair < 4} {incr pair} {
     pause_mask\[[expr {12 * $pair}]:[expr {12 * $pair + 11}]\] \
     rd_req_valid\[$pair\] rd_req_link\[$pair\] \
     rd_req_handle\[[expr {12 * $pair}]:[expr {12 * $pair + 11}]\] \
-    rd_req_fragment\[[expr {2 * $pair}]:[expr {2 * $pair + 1}]\]]
+    rd_req_fragment\[[expr {2 * $pair}]:[expr {2 * $pair + 1}]\] \
+    scan_in\[[expr {3 * $pair}]:[expr {3 * $pair + 2}]\] scan_out\[[expr {3 * $pair}]:[expr {3 * $pair + 2}]\]]
   lappend pin_plan north $s70 $s99 [list \
     rd_data_valid\[$link1\] rd_data\[[expr {128 * $link1}]:[expr {128 * $link1 + 127}]\]]
   lappend pin_plan south $s01 $s47 [list tx_word$link0]
@@ -110,7 +115,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 lappend pin_plan north 0.4880 0.4985 {release_* core_rst_n scan_en}
 lappend pin_plan north 0.4990 0.5010 {core_clk}
-lappend pin_plan north 0.5015 0.5120 {scan_in scan_out}
+lappend pin_plan north 0.5015 0.5120 {scan_in[12:15] scan_out[12:15]}
 
 # Taps
 set tap_distance 25

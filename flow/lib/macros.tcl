@@ -113,9 +113,10 @@ proc find_block_instance {pattern} {
 # SRAMs in the notch slots of placed partitions. Each entry: instance as in
 # the RTL, partition instance, slot (0 is the west one), orientation. The
 # slots share the notch with equal gaps beside and between them. Each SRAM's
-# top edge meets the core's north edge, and its place is rounded down so that
-# its pins lie on tracks of their own layer and of the layer above.
-proc place_sram_slots {table halo slots} {
+# top edge stands the band's height below the core's north edge, and its
+# place is rounded down so that its pins lie on tracks of their own layer and
+# of the layer above.
+proc place_sram_slots {table halo slots band} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -129,7 +130,7 @@ proc place_sram_slots {table halo slots} {
       error "the notch of $partition is too narrow for $slots slots of [$master getName]"
     }
     set x [expr {$notch_x0 + $gap + $slot * ([$master getWidth] + $gap)}]
-    set y [expr {[$core yMax] - [$master getHeight]}]
+    set y [expr {[$core yMax] - round($band * $dbu) - [$master getHeight]}]
     lassign [pin_column_offset $master $orient] offset_x offset_y layer
     set grid [$block findTrackGrid [[ord::get_db_tech] findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]]
     set x [snap_to_track [expr {$x + $offset_x}] [$grid getGridX]]
@@ -175,4 +176,57 @@ proc snap_to_track {value tracks} {
     }
   }
   return $best
+}
+
+# The narrow areas that the SRAMs leave in each partition's notch, between an
+# SRAM and its neighbour or the notch wall and above the SRAM group, lose
+# their rows and taps and get a placement blockage. Wide free slots keep their
+# rows above the partition's top edge only. Returns the count of areas closed.
+proc block_notch_gaps {partitions halo widest} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set halo [expr {round($halo * $dbu)}]
+  set widest [expr {round($widest * $dbu)}]
+  set srams {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ni $partitions} {
+      set box [$inst getBBox]
+      lappend srams [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set count 0
+  set hosts [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] in $partitions ? $inst : [continue]}}]
+  set top [[$block getCoreArea] yMax]
+  foreach inst $hosts {
+    lassign [instance_notch $inst] x0 y0 x1 y1
+    set pieces [list [list $x0 $y0 $x1 $top]]
+    foreach sram $srams {
+      set pieces [concat {*}[lmap piece $pieces {box_minus $piece $sram}]]
+    }
+    set closed {}
+    foreach piece $pieces {
+      lassign $piece px0 py0 px1 py1
+      if {min($px1 - $px0, $py1 - $py0) < $widest} {
+        lappend closed $piece
+      } elseif {$py0 < $y1} {
+        lappend closed [list $px0 $py0 $px1 $y1]
+      }
+    }
+    foreach piece $closed {
+      lassign $piece x0 y0 x1 y1
+      foreach cell [$block getInsts] {
+        set box [$cell getBBox]
+        if {[[$cell getMaster] getType] eq "CORE_WELLTAP" && [$box xMax] > $x0 && [$box xMin] < $x1 \
+            && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          odb::dbInst_destroy $cell
+        }
+      }
+      cut_rows_under [list $piece]
+      odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+      incr count
+    }
+  }
+  return $count
 }

@@ -287,59 +287,6 @@ proc report_hold_consumers {stage} {
   close $file
 }
 
-# The narrow columns that the SRAMs leave in each partition's notch, between
-# an SRAM and its neighbour or the notch wall, from the notch floor to the
-# core's north edge, lose their rows and taps and get a placement blockage.
-# Wide free slots keep their rows above the partition's top edge only. Returns
-# the count of areas closed.
-proc block_notch_gaps {partitions halo widest} {
-  set block [ord::get_db_block]
-  set halo [dbu $halo]
-  set widest [dbu $widest]
-  set srams {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] && [$master getName] ni $partitions} {
-      set box [$inst getBBox]
-      lappend srams [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-  }
-  set count 0
-  set hosts [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] in $partitions ? $inst : [continue]}}]
-  set top [[$block getCoreArea] yMax]
-  foreach inst $hosts {
-    lassign [instance_notch $inst] x0 y0 x1 y1
-    set pieces [list [list $x0 $y0 $x1 $top]]
-    foreach sram $srams {
-      set pieces [concat {*}[lmap piece $pieces {box_minus $piece $sram}]]
-    }
-    set closed {}
-    foreach piece $pieces {
-      lassign $piece px0 py0 px1 py1
-      if {min($px1 - $px0, $py1 - $py0) < $widest} {
-        lappend closed $piece
-      } elseif {$py0 < $y1} {
-        lappend closed [list $px0 $py0 $px1 $y1]
-      }
-    }
-    foreach piece $closed {
-      lassign $piece x0 y0 x1 y1
-      foreach cell [$block getInsts] {
-        set box [$cell getBBox]
-        if {[[$cell getMaster] getType] eq "CORE_WELLTAP" && [$box xMax] > $x0 && [$box xMin] < $x1 \
-            && [$box yMax] > $y0 && [$box yMin] < $y1} {
-          odb::dbInst_destroy $cell
-        }
-      }
-      cut_rows_under [list $piece]
-      odb::dbBlockage_create $block $x0 $y0 $x1 $y1
-      incr count
-    }
-  }
-  return $count
-}
-
 # Replaces chain_continues of the scan order script, which follows only one
 # buffer where a repair buffer fans out to several: at the top the chain can
 # go on behind any of them. Whether a buffer's output reaches an SI pin or
