@@ -50,7 +50,12 @@ clock port and the path includes the partition's ``tx_clk`` tree. The
 specification leaves the scan ports unbudgeted in ``func``. They sit among
 the north-edge pins, so we give them the descriptors' 530 ps on the clock of
 their chain (``tx_clk<p>`` for chain ``3p+2``, ``core_clk`` for the others).
-They are then timed like any other port, and no exception is needed for them.
+The one exception is the output of a tx chain, which leaves the partition's
+tx band like the SerDes words and takes their 420 ps. With 530 ps it would
+have to absorb the delay that ``tx_clk`` gets at the top for hold in
+``shift`` (about 120 ps), and it missed by up to 23 ps after the clock tree.
+The scan ports are then timed like any other port, and no exception is
+needed for them.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
