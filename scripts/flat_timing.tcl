@@ -206,6 +206,21 @@ proc open_flat_session {mode} {
     set_propagated_clock [all_clocks]
   }
 
+  # Partition crossings
+  # Flat, each copy's FIFO pointers and flush handshake cross between
+  # core_clk and that pair's tx clock, which the top's constraints never see
+  # since a partition is a timing view there. They get the bounds of the
+  # partition's own constraints: one core period without clock latency, and
+  # no hold check across the asynchronous crossing.
+  if {$mode eq "func"} {
+    foreach clock [get_clocks tx_clk*] {
+      set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to $clock
+      set_false_path -hold -from [get_clocks core_clk] -to $clock
+      set_max_delay 1176 -ignore_clock_latency -from $clock -to [get_clocks core_clk]
+      set_false_path -hold -from $clock -to [get_clocks core_clk]
+    }
+  }
+
   # A netlist that the parasitics do not match leaves nets unannotated.
   # Unused SRAM outputs and tie cells account for a few.
   with_output_to_variable text {report_parasitic_annotation}
