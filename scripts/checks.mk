@@ -25,15 +25,17 @@ latency-case:
 	$(SIM_CHECK) latency $(CURDIR)/tests/cases/latency_no_request.patch > build/latency_case.log 2>&1; test $$? -eq 1
 	grep -q '^LATENCY FAIL' build/latency_case.log
 
-# Scan shift through every chain. The placed DEFs stand in for the routed
-# netlists until routing lands.
+# Scan shift through every chain of the routed netlists. CI, which builds
+# the partition only through placement, runs it on the placed one with
+# SCAN_STAGE=place.
 SCAN_SHIFT := python3 scripts/scan_shift.py
+SCAN_STAGE ?= final
 
-scan-shift-link_pair: build/link_pair/place.odb
-	$(SCAN_SHIFT) link_pair build/link_pair/place.def
+scan-shift-link_pair: build/link_pair/$(SCAN_STAGE).odb
+	$(SCAN_SHIFT) link_pair build/link_pair/$(SCAN_STAGE).def
 
-scan-shift-els: build/els/place.odb build/link_pair/place.odb
-	$(SCAN_SHIFT) els build/els/place.def --link build/link_pair/place.def
+scan-shift-els: build/els/$(SCAN_STAGE).odb build/link_pair/$(SCAN_STAGE).odb
+	$(SCAN_SHIFT) els build/els/$(SCAN_STAGE).def --link build/link_pair/$(SCAN_STAGE).def
 
 # The check must fail with 1, not 2, on chain 1 alone.
 scan-shift-case: build/link_pair/place.odb

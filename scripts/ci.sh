@@ -37,7 +37,7 @@ step four_state make four-state
 step four_state_fails make four-state-case
 step latency make latency
 step latency_fails make latency-case
-step scan_shift_link_pair make scan-shift-link_pair
+step scan_shift_link_pair make scan-shift-link_pair SCAN_STAGE=place
 step scan_shift_fails make scan-shift-case
 
 # Constraints and taps before routing, every level
