@@ -1,8 +1,16 @@
 # Scan chains put in clock-tree leaf order once the tree is built
 
+# Buffers, hold buffers and inverters, which repair puts on a chain. Timing
+# repair that rebuilds logic can leave a pair of inverters between a flop
+# and the next one's SI.
+proc is_repeater {master} {
+  set name [$master getName]
+  return [expr {[string match BUF* $name] || [string match INV* $name] || [string match HB* $name]}]
+}
+
 # Flops of a chain in shift order, from its scan input port. The walk goes
-# through buffers that repair put on the chain; these are returned as well,
-# as {flops buffers}.
+# through the repeaters that repair put on the chain; these are returned as
+# well, as {flops buffers}.
 proc trace_scan_chain {chain} {
   set block [ord::get_db_block]
   set net [port_net scan_in\[$chain\]]
@@ -25,7 +33,7 @@ proc trace_scan_chain {chain} {
         }
         lappend flops $inst
         set next [[$inst findITerm QN] getNet]
-      } elseif {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+      } elseif {$pin eq "A" && [is_repeater [$inst getMaster]]} {
         set out [[$inst findITerm Y] getNet]
         if {[chain_continues $out $chain]} {
           if {$next ne "NULL"} {
@@ -45,13 +53,20 @@ proc trace_scan_chain {chain} {
 }
 
 # A buffer's output belongs to the chain if it reaches an SI pin or the
-# chain's scan output, through further buffers
+# chain's scan output, through further buffers. A repair buffer can fan out
+# to several, and the chain may go on behind any of them.
 proc chain_continues {net chain} {
-  for {set depth 0} {$depth < 32} {incr depth} {
+  set waiting [list $net]
+  set seen {}
+  while {[llength $waiting] > 0 && [dict size $seen] < 256} {
+    set waiting [lassign $waiting net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
     if {"scan_out\[$chain\]" in [lmap bterm [$net getBTerms] {$bterm getName}]} {
       return 1
     }
-    set next "NULL"
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -60,14 +75,13 @@ proc chain_continues {net chain} {
       if {$pin eq "SI"} {
         return 1
       }
-      if {$pin eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set next [[[$iterm getInst] findITerm Y] getNet]
+      if {$pin eq "A" && [is_repeater [[$iterm getInst] getMaster]]} {
+        set out [[[$iterm getInst] findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend waiting $out
+        }
       }
     }
-    if {$next eq "NULL"} {
-      return 0
-    }
-    set net $next
   }
   return 0
 }

@@ -287,37 +287,3 @@ proc report_hold_consumers {stage} {
   close $file
 }
 
-# Replaces chain_continues of the scan order script, which follows only one
-# buffer where a repair buffer fans out to several: at the top the chain can
-# go on behind any of them. Whether a buffer's output reaches an SI pin or
-# the chain's scan output, through further buffers.
-proc chain_continues {net chain} {
-  set waiting [list $net]
-  set seen {}
-  while {[llength $waiting] > 0 && [dict size $seen] < 256} {
-    set waiting [lassign $waiting net]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    if {"scan_out\[$chain\]" in [lmap bterm [$net getBTerms] {$bterm getName}]} {
-      return 1
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI"} {
-        return 1
-      }
-      if {$pin eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set out [[[$iterm getInst] findITerm Y] getNet]
-        if {$out ne "NULL"} {
-          lappend waiting $out
-        }
-      }
-    }
-  }
-  return 0
-}
