@@ -66,14 +66,12 @@ foreach chain {0 1 3 4 6 7 9 10 12 13 14 15} {
     set_output_delay {*}$core -max 530 [get_ports scan_out\[$chain\]]
     set_output_delay {*}$core -min 0 [get_ports scan_out\[$chain\]]
 }
-# A tx chain's scan output leaves the partition's tx band like the SerDes
-# words, and takes their budget.
 foreach pair {0 1 2 3} {
     set tx [at_mean_arrival tx_clk$pair]
     set chain [expr {3 * $pair + 2}]
     set_input_delay {*}$tx -max 530 [get_ports scan_in\[$chain\]]
     set_input_delay {*}$tx -min 0 [get_ports scan_in\[$chain\]]
-    set_output_delay {*}$tx -max 420 [get_ports scan_out\[$chain\]]
+    set_output_delay {*}$tx -max 530 [get_ports scan_out\[$chain\]]
     set_output_delay {*}$tx -min 0 [get_ports scan_out\[$chain\]]
 }
 

@@ -39,7 +39,9 @@ set_output_delay {*}$tx -max 420 [get_ports tx_word*]
 set_output_delay {*}$tx -min 0 [get_ports tx_word*]
 set_input_delay {*}$tx -max 250 [get_ports {scan_in[2]}]
 set_input_delay {*}$tx -min 0 [get_ports {scan_in[2]}]
-set_output_delay {*}$tx -max 220 [get_ports {scan_out[2]}]
+# The top delays tx_clk by about 180 ps for hold in shift and gives this
+# output 530 ps, so it must leave the partition early (constraints document).
+set_output_delay {*}$tx -max 980 [get_ports {scan_out[2]}]
 set_output_delay {*}$tx -min 0 [get_ports {scan_out[2]}]
 
 # Crossings from core_clk to tx_clk

@@ -50,12 +50,8 @@ clock port and the path includes the partition's ``tx_clk`` tree. The
 specification leaves the scan ports unbudgeted in ``func``. They sit among
 the north-edge pins, so we give them the descriptors' 530 ps on the clock of
 their chain (``tx_clk<p>`` for chain ``3p+2``, ``core_clk`` for the others).
-The one exception is the output of a tx chain, which leaves the partition's
-tx band like the SerDes words and takes their 420 ps. With 530 ps it would
-have to absorb the delay that ``tx_clk`` gets at the top for hold in
-``shift`` (about 120 ps), and it missed by up to 23 ps after the clock tree.
-The scan ports are then timed like any other port, and no exception is
-needed for them.
+They are then timed like any other port, and no exception is needed for
+them.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -112,6 +108,17 @@ its pin to its input register, which leaves the placer free, while the top
 keeps its share. The SerDes words are different. No top register stands
 between a partition's ``tx_word`` pins and the block's pins, so the partition
 takes the top's 420 ps unchanged.
+
+The tx chain's scan output is different again. At the top it has the
+scan ports' 530 ps on ``tx_clk<p>``, and the top delays each ``tx_clk`` by
+about 180 ps so that the SerDes words meet hold in ``shift``. The wire from
+the notch floor to the top's pin and its buffer take about 50 ps, and we
+keep 15 ps in hand, so the partition has 1204.5 - 35 - 530 - 180 - 50 - 15 =
+394.5 ps from its ``tx_clk`` pin. Its own tree takes about 175 of them, which
+leaves about 220 ps after its mean clock arrival, a budget of 1204.5 - 35 -
+220 = 950 ps. We round it up to 980 ps for the top's heavier load (16 fF against the 4 fF of
+the partition's own constraints). With the 220 ps of the other outputs, the
+top missed this budget by 16 ps at sign-off.
 
 On the hold side the minimum stays 0. With balanced trees, the clock to output
 of the launching register (32 ps at the fast corner) covers the hold time and
