@@ -45,6 +45,9 @@ build/%/views.log: build/%/final.odb build/%/final.spef flow/%/views.tcl
 	$(call view_corner,$*,FF)
 	cat build/$*/views_SS.log build/$*/views_TT.log build/$*/views_FF.log > $@
 
-# Sign-off of the partition from its routed layout and views
+# Sign-off of the partition from its routed layout and views.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff-link_pair: build/link_pair/final.gds build/link_pair/views.log
-	signoff run signoff/link_pair.toml -j $(SIGNOFF_JOBS) --out build/backend/signoff_link_pair
+	signoff run signoff/link_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/backend/signoff_link_pair

@@ -49,11 +49,12 @@ build/els/final.gds: build/els/final.def scripts/gds_merge.py $(TOP_OUT)/fakeram
 	@tail -2 build/els/gds.log
 
 # Whole sign-off of the top, one whole run on the machine at a time. It needs
-# the partition's own run (signoff-link_pair).
+# the partition's own run (signoff-link_pair). SIGNOFF_ARGS as for the
+# partition.
 signoff-els: build/els/final.gds
 	@if ps -eo args | grep -E '(^|/| )signoff run ' | grep -v -e '--only' -e grep | grep -q .; then \
 	  echo "another whole sign-off run is in progress" >&2; exit 1; fi
 	@mkdir -p $(TOP_OUT)
-	$(TIME) -o $(TOP_OUT)/signoff_els.time signoff run signoff/els.toml -j $(SIGNOFF_JOBS) \
+	$(TIME) -o $(TOP_OUT)/signoff_els.time signoff run signoff/els.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  --out $(TOP_OUT)/signoff_els > $(TOP_OUT)/signoff_els.log 2>&1; \
 	  status=$$?; tail -40 $(TOP_OUT)/signoff_els.log; exit $$status

@@ -12,19 +12,22 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_dont_use [kit_vt_cells SL]
 
 # Global route
-# Overflow is let through and counted. Every net from one side of a middle
-# SRAM group to the other crosses it on M6, the only horizontal layer over
-# the SRAMs, and about 700 nets cross the groups of u_pair1 and u_pair2
-# against some 750 tracks. Only the floorplan can give them room, so the
-# router's markers are left for sign-off to judge.
+# Overflow is let through and counted, and what detailed routing leaves of
+# it is left for sign-off to judge. The routing band over the SRAM groups
+# and the keep-outs in the middle channel are what keep it at zero.
 global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 report_corner_timing route_global
 
 # Repair on global routes
-# Legalizing and routing the new cells again can leave a few ends just
-# short of hold, so hold gets a second round on the new routes.
+# Slew and load first. Repaired only on the placement's estimates, the chains
+# restitched after the tree and a few flops that drive the side channels
+# broke the 320 ps slew limit at sign-off by up to 124 ps. The margin of 10%
+# left none at sign-off; 20% cost 97 ps of setup. Legalizing and routing the
+# new cells again can leave a few ends just short of hold, so hold gets a
+# second round on the new routes.
 set hold_margin 5
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
 unset_dont_use {HB*}
 for {set round 0} {$round < 2} {incr round} {
