@@ -13,6 +13,10 @@ set modes [dict create func $sdc_file shift constraints/${design}_shift.sdc]
 open_top_stage place $modes {SS FF}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_dont_use [kit_vt_cells SL]
+# Repair keeps every port buffer. By default it removes those that do not pay
+# for themselves, dont_touch or not, and at the tree stage it took out 959 of
+# the south ports' buffers and drove the ports from 5 to 50 um away.
+set_opt_config -keep_port_buffers 1
 set block [ord::get_db_block]
 
 # Port buffers
@@ -20,9 +24,12 @@ set block [ord::get_db_block]
 # die's edge, under the partitions' pins. Repair may neither add to them nor
 # size them: sized up, 258 of them no longer fitted those rows and were
 # legalized 70 um north, and their wires choked the channels.
+set south_ports {tx_word* tx_rst_n*}
+foreach pattern $south_ports {
+  unset_dont_touch [get_nets -of_objects [get_ports $pattern]]
+}
 lassign [buffer_ports BUFx2_ASAP7_75t_L {}] inputs outputs
 puts "port buffers: $inputs inputs, $outputs outputs"
-set south_ports {tx_word* tx_rst_n*}
 foreach pattern $south_ports {
   foreach port [get_ports $pattern] {
     set net [get_nets -of_objects $port]

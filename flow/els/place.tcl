@@ -35,12 +35,20 @@ global_placement -incremental -routability_driven -density $place_density
 set_dont_use [kit_vt_cells SL]
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable]
+# The south ports meet the partitions' pins straight above them and get their
+# own buffers with the clock tree. Left free, the repair below buffered 1,042
+# of them anywhere in the top, 5 to 50 um from their pins.
+foreach pattern {tx_word* tx_rst_n*} {
+  set_dont_touch [get_nets -of_objects [get_ports $pattern]]
+}
 repair_design
 set_case_analysis 0 [get_ports $scan_enable]
 
 # Timing repair
 # Only while setup fails. On a design that meets, the repair still sized up
-# cells on paths with slack (5,600 cells and 3% of the top's area).
+# cells on paths with slack (5,600 cells and 3% of the top's area). With
+# -few_cells it left a path between the done queues in the two side channels
+# 66 ps short.
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin $setup_repair_margin
 }

@@ -10,6 +10,10 @@ open_top_stage cts $modes {SS FF}
 read_constraints_on_tree
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_dont_use [kit_vt_cells SL]
+# Repair keeps every port buffer. By default it removes those that do not pay
+# for themselves, dont_touch or not, and at the tree stage it took out 959 of
+# the south ports' buffers and drove the ports from 5 to 50 um away.
+set_opt_config -keep_port_buffers 1
 
 # Global route
 # Overflow is let through and counted, and what detailed routing leaves of
