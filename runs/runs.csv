@@ -17,3 +17,7 @@ link_pair_route_4,link_pair,route,203.0,0.0,6.0,0,0,4206.8,layout of run 3 with 
 els_route_stale,els,route,-65.6,-159.3,7.4,47,97,7614.8,top placement and partition abstract from before cfg_wdata was narrowed; trunk and leaf trees; notch columns closed; M6 straps thinned over the SRAMs; 97 router markers over link 4's and link 3's node memories; no SPEF (shorts); sign-off could not time the top (views lack cfg_wdata[43:45]) and found 480 nets open against the moved partition pins
 els_route_thin_m6,els,route,-8.2,-12.8,7.1,,65,7684.1,rejected: fresh abstract and placement with all but the top pair of M6 straps taken off the SRAM groups; 65 router markers; sign-off IR 6.68% VDD and 6.96% VSS at link 1's node memory
 els_route_1,els,route,-16.0,-30.9,7.4,28,40,7719.2,fresh abstract and top placement; full supply grid; trunk taps 136.6 to 145.1 ps (SS); flat core_clk skew 74.8 ps SS and 53.5 ps FF; hold cells 5.34% of cell area; sign-off FAIL on routing (40 markers over link 4's node memory) lvs (19 shorts) macros (10 SRAMs in the notches) electrical (1060 bare south ports and one slew) and slack (scan_out[11]); IR 0.90%; abstract, placement and sign-off made in a separate work area
+link_pair_route_5,link_pair,route,198.8,0.0,8.9,0,0,4229.5,notch 12.96 um deep for a routing band over the top's SRAM groups; core 6515 um2 (61.3% at the floorplan); sign-off PASS with -j 4 in 25 min; record within 2% of the recorded figures
+els_route_band_1,els,route,-352.6,,,3044,,,rejected: notch band and four south rows with unheld port buffers; 258 tx port buffers sized up and legalized 70 um north; 3044 gcell edges short at global route; stopped in detailed routing
+els_route_band_2,els,route,17.2,0.0,7.4,0,2306,,rejected: six south rows and held port buffers; 2856 cells in the middle channel; detailed routing stopped at 2306 markers where the middle channel meets the strip
+link_pair_route_6,link_pair,route,55.8,0.0,6.8,0,0,4279.3,scan_out[2] budget 980 ps (from 220) for the top's tx_clk delay; timing repair at placement now runs and left inverter pairs on a chain; chains traced through them; sign-off PASS with -j 4 and --record (29 min)
