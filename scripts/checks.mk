@@ -48,6 +48,6 @@ scan-shift-case: build/link_pair/place.odb
 # README pictures of the routed layouts, reduced to a small palette
 doc/images/%_routed.png: build/%/final.def scripts/layout_picture.tcl
 	@mkdir -p build/pictures
-	QT_QPA_PLATFORM=offscreen LEVEL=$* DEF=$< PNG=build/pictures/$*_routed.png WIDTH=400 \
+	QT_QPA_PLATFORM=offscreen LEVEL=$* DEF=$< PNG=build/pictures/$*_routed.png WIDTH=$(if $(filter els,$*),800,400) \
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > build/pictures/$*.log 2>&1
 	convert build/pictures/$*_routed.png -colors 64 PNG8:$@

@@ -23,9 +23,9 @@ step() {
   fi
 }
 
-# Sign-off of sources, bench and mutants at each level
-step signoff_link_pair signoff run signoff/link_pair.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_link_pair
-step signoff_els signoff run signoff/els.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_els
+# Sign-off of sources, bench, coverage and mutants at each level
+step signoff_link_pair signoff run signoff/link_pair.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_link_pair
+step signoff_els signoff run signoff/els.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_els
 
 # Partition flow through global placement, its netlist against the RTL
 step flow_link_pair make ci-flow
