@@ -206,6 +206,26 @@ proc open_flat_session {mode} {
     set_propagated_clock [all_clocks]
   }
 
+  # Tx budgets from the clock port
+  # The top has no register on a tx clock, so its constraints count the tx
+  # ports' budgets from the clock port, as sign-off times them. Flat, the
+  # same lines would count from the partitions' tx registers, about 335 ps
+  # later, so the budgets are given again against the clock itself.
+  if {$mode eq "func"} {
+    foreach clock [get_clocks tx_clk*] {
+      set pair [string range [get_name $clock] end end]
+      set chain [expr {3 * $pair + 2}]
+      set outputs [get_ports [list tx_word[expr {2 * $pair}]* tx_word[expr {2 * $pair + 1}]* scan_out\[$chain\]]]
+      unset_output_delay $outputs
+      set_output_delay -clock $clock -max 420 [get_ports [list tx_word[expr {2 * $pair}]* tx_word[expr {2 * $pair + 1}]*]]
+      set_output_delay -clock $clock -max 530 [get_ports scan_out\[$chain\]]
+      set_output_delay -clock $clock -min 0 $outputs
+      unset_input_delay [get_ports scan_in\[$chain\]]
+      set_input_delay -clock $clock -max 530 [get_ports scan_in\[$chain\]]
+      set_input_delay -clock $clock -min 0 [get_ports scan_in\[$chain\]]
+    }
+  }
+
   # Partition crossings
   # Flat, each copy's FIFO pointers and flush handshake cross between
   # core_clk and that pair's tx clock, which the top's constraints never see
