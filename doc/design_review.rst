@@ -99,9 +99,11 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
      - First answered with two rows of flat SRAMs. That fix is withdrawn by
        S5: the SRAMs stand upright in notches of the partitions' north edges.
      - the floorplan check, runs/notch_floorplan.rst and
-       runs/els_sram_trial.rst; the routed top (runs/els_first_route.rst)
-       shows the cost, router markers over the SRAM groups, where only M6
-       runs horizontally
+       runs/els_sram_trial.rst; the first routed top
+       (runs/els_first_route.rst) showed the cost, router markers over the
+       SRAM groups, where only M6 runs horizontally; with a routing band
+       above each group, run ``els_route_3`` routes with no marker and
+       passes DRC and LVS (runs/els_routing_band.rst)
    * - R9
      - The top may spend about 200 um2 (8%) on hold repair at the fast
        corner. Estimated buffering is 80 to 133 um2 for the SRAM inputs, 50 to
@@ -114,9 +116,10 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
        the clock tree's leaves. The minimum input delay stays at 0, because
        the specification gives only one delay per interface.
      - the hold-repair script (``make hold-share``), with its breakdown by
-       consumer: on the top's routed layout of runs/els_first_route.rst the
-       top's hold cells are 4.52% of its cell area (input ports 3.79, scan
-       0.23, other 0.50, SRAM inputs one cell), and 1.62% in the partition
+       consumer: on the routed layouts of runs ``els_route_3`` and
+       ``link_pair_route_6`` the hold cells are 5.22% of the top's cell area
+       (input ports 4.50, scan 0.23, other 0.47, SRAM inputs 0.02) and 1.65%
+       of the partition's (runs/els_routing_band.rst)
    * - R10
      - With the refcount bank taken from handle bit 11, a cell memory that
        allocates handles in sequence puts the first 2,048 all on one bank.
@@ -132,9 +135,12 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
        repair have added anything.
      - medium
      - The cores are sized from the area with scan flops counted.
-     - the utilization script after the scan swap: the placed partition
-       holds 60.4% of its core with scan flops in (runs/placement_timing.rst
-       and ``make level-figures``)
+     - the utilization script after the scan swap (``make level-figures``):
+       61.3% of the partition's core with scan flops in, at the floorplan of
+       run ``link_pair_route_6``, whose notch is 4.32 um deeper than at first
+       (runs/els_routing_band.rst); placed and repaired, the partition holds
+       63.1%, which the CI floorplan check fails against 60% within 3
+       points
    * - S1
      - A multicast cell whose copies are all dropped at their node limits.
        The dropped copies were left out of the initial count, which was then

@@ -698,24 +698,38 @@ north edge, and the SRAMs stand upright with their lower part in the notches.
    * - item
      - size
    * - partition
-     - 99.792 x 71.82 um with a 34.992 x 8.64 um notch, core 6,671 um2 (60%)
+     - 99.792 x 71.82 um with a 34.992 x 12.96 um notch, core 6,515 um2 (61.3%)
    * - notch
      - three SRAM slots with gaps of about 2.5 um for pin access
    * - channels
      - 11.664 um
+   * - south band
+     - six rows (1.62 um) between the partitions and the core's south edge:
+       four for the port buffers of the SerDes words, two under the
+       partitions' halo
    * - north strip
-     - 35.64 um
+     - 34.56 um from the partitions' north edge to the core's north edge
+   * - routing band
+     - 4.32 um between each SRAM group and the core's north edge
    * - die
-     - 436.752 x 108.54 um (4.02:1)
+     - 436.752 x 110.16 um (3.96:1)
    * - top utilization
-     - 54.7% at the floorplan
+     - 52.6% at the floorplan
 
 Each pair's two node memories stand in the outer slots of its own
 partition's notch, with their pins facing away from the notch centre, and
 the two refcount banks stand in the middle slots of ``u_pair1`` and
 ``u_pair2``, the middle of the die, next to the release port. The middle
-slots of ``u_pair0`` and ``u_pair3`` take top cells. The derivation and the
-global-route trial over the SRAMs are in the run records.
+slots of ``u_pair0`` and ``u_pair3`` take top cells above the partitions.
+
+An SRAM blocks M1 to M4, and below it the partition blocks M1 to M6, so at
+any x inside an SRAM group the only horizontal layer across the die is M6
+over the SRAMs, about 750 tracks. The top's nets cross the middle SRAM groups
+600 to 700 at a time, mostly the descriptor and configuration buses and the
+pins of the middle SRAM, whose gaps open only upward. The notch is therefore
+4.32 um deeper than the SRAMs need, and the band that this leaves above each
+group carries about 270 more horizontal tracks on M2, M4 and M6, with no
+cells in it. The derivation and the routing runs are in the run records.
 
 Power
 -----
@@ -863,9 +877,41 @@ floorplan and scan rules of this document (utilization, orientation, channels,
 pin sides, chains and routing layers), and fails on any macro turned by 90 or
 270 degrees.
 
-Status
-------
+RTL freeze
+----------
 
-The RTL is not frozen yet. The sizes and budgets above are derived from the
-first estimate, and the figures of the first synthesis and the first
-floorplan trial are recorded in the run records.
+The RTL is frozen at commit ``cebf860``, the last change to ``rtl/``. The
+first full pass (scan, clock trees, routing, GDS and sign-off at both levels)
+called for no further RTL change: its fixes were to the floorplan, the
+constraints and the flow. A later change to the RTL needs a reason from a
+sign-off report, a review or a failing test, named in its commit.
+
+The outline is frozen with it:
+
+.. list-table:: Outline at freeze
+   :header-rows: 1
+   :widths: 40 60
+
+   * - term
+     - derivation
+   * - partition
+     - 99.792 x 71.82 um with a 34.992 x 12.96 um notch: 60% of the core
+       with scan flops counted at the first floorplan (section *SRAM
+       placement*), 61.3% after the notch was deepened for the routing band
+   * - die width
+     - 4 x 99.792 + 3 x 11.664 (channels) + 2 x 1.296 (ends) = 436.752 um
+   * - die height
+     - 1.08 (core margin) + 1.62 (south rows) + 71.82 (partition) + 34.56
+       (north strip) + 1.08 (core margin) = 110.16 um
+   * - north strip
+     - 34.56 um, sized at the first floorplan for 54% at the top; an SRAM
+       (42 um) stands 11.76 um deep in its notch and ends 4.32 um below the
+       core's north edge
+   * - die area
+     - 436.752 x 110.16 = 48,112.6 um2, 3.96:1
+   * - top utilization
+     - 51.1% at the floorplan, below the 54% start because the south rows
+       and the routing band add area that holds no logic
+
+The die area, 48,112.6 um2, is the figure for the goal ``die_area_um2`` of
+the top's limits.
