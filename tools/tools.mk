@@ -6,8 +6,10 @@ THREADS := 8
 # folder, thread count and RTL files as words.
 SYNTHESIZE = gatesyn tools/synth.tcl
 
-# Layout: laypnr takes the OpenROAD scripts under flow/.
+# Layout: laypnr takes the OpenROAD scripts under flow/. The top's tree and
+# route stages source its repair settings from REPAIR_SETTINGS.
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+export REPAIR_SETTINGS := $(CURDIR)/tools/repair_settings.tcl
 
 # Equivalence: tools/equivalence.sh takes the level, top, netlist, synthesis
 # stages folder, work folder and RTL files as words.
