@@ -15,8 +15,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_dont_use [kit_vt_cells SL]
 # Repair keeps every port buffer. By default it removes those that do not pay
 # for themselves, dont_touch or not, and at the tree stage it took out 959 of
-# the south ports' buffers and drove the ports from 5 to 50 um away.
-set_opt_config -keep_port_buffers 1
+# the south ports' buffers and drove the ports from 5 to 50 um away. The
+# setting that keeps them is the tool's own and comes from REPAIR_SETTINGS.
+if {[info exists ::env(REPAIR_SETTINGS)]} {
+  source $::env(REPAIR_SETTINGS)
+}
 set block [ord::get_db_block]
 
 # Port buffers

@@ -46,9 +46,9 @@ set_case_analysis 0 [get_ports $scan_enable]
 
 # Timing repair
 # Only while setup fails. On a design that meets, the repair still sized up
-# cells on paths with slack (5,600 cells and 3% of the top's area). With
-# -few_cells it left a path between the done queues in the two side channels
-# 66 ps short.
+# cells on paths with slack (5,600 cells and 3% of the top's area). Held to
+# the failing paths alone, it left a path between the done queues in the two
+# side channels 66 ps short.
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin $setup_repair_margin
 }
