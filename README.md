@@ -130,7 +130,7 @@ Other targets:
 | `make model` | the Murphi models of handle ownership and the refcount pipeline (needs Debian's `rumur`; about 5 minutes, outside CI) |
 | `make place-link_pair`, `make place-els` | synthesis to placement of a level |
 | `make finish-link_pair gds-link_pair views-link_pair`, `make signoff-link_pair` | the partition's back end, GDS and views, and its whole sign-off run |
-| `make final-els` | the top's back end |
+| `make final-els`, `make signoff-els` | the top's back end and its whole sign-off run (`SIGNOFF_ARGS=--record` writes runs/signoff.csv) |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the target scripts |
 | `make flat-timing`, `make clock-targets`, `make hold-share`, `make level-figures` | the targets that the sign-off command does not measure |
 
