@@ -25,9 +25,10 @@ command's macro overlap check reads the notched partition as a rectangle.
   layout of commit `0eb8aa5`, with a notch 12.96 um deep and the tx scan
   output budgeted for the top (runs/els_routing_band.rst).
 * `els` is routed with no router marker and has a GDS. Its whole sign-off
-  run (`els_route_3`, commit `0eb8aa5`) passes every check but one,
+  run (`els_route_3`, commit `0eb8aa5`) passes 28 checks, among them
   routing, DRC, LVS, setup and hold in both modes at SS, TT and FF, slew,
-  port buffers, IR drop, the gate-level runs and equivalence among them.
+  port buffers, IR drop, the gate-level runs and equivalence. `make
+  final-els` at commit `13e79c1` rebuilt the same final DEF and netlist.
   The one open item is `macros:overlap`, a `tool:` row in signoff/pending:
   the check reads `link_pair` as its rectangular LEF outline and counts each
   SRAM standing in a partition's notch as an overlap. The floorplan check
