@@ -40,10 +40,9 @@ command's macro overlap check reads the notched partition as a rectangle.
   placed partition fails on utilization (63.1% against 60% within 3 points).
 * The RTL is frozen at commit `cebf860` (specification, RTL freeze), with
   the outline: 436.752 x 110.16 um, 48,112.6 um2.
-* CI (`make ci`) in a fresh clone of commit `344b245` with an empty HOME:
+* CI (`make ci`) in a fresh clone of commit `85fe17d` with an empty HOME:
   12 steps passed and `floorplan_link_pair` failed (the utilization above),
-  in about 27 minutes. Later commits change documents, the pending list and
-  the flat timing script only.
+  in 27 minutes. The commits after it change the README only.
 
 Open items and known weaknesses, each written up where it is measured:
 
