@@ -10,6 +10,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # route stages source its repair settings from REPAIR_SETTINGS.
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 export REPAIR_SETTINGS := $(CURDIR)/tools/repair_settings.tcl
+# The partition's placement first repairs setup on failing paths alone, with
+# the options in NARROW_REPAIR_SETTINGS.
+export NARROW_REPAIR_SETTINGS := $(CURDIR)/tools/narrow_repair.tcl
 
 # Equivalence: tools/equivalence.sh takes the level, top, netlist, synthesis
 # stages folder, work folder and RTL files as words.
