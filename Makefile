@@ -65,6 +65,8 @@ build/%/place.odb: build/%/scan.odb flow/%/place.tcl
 	$(call layout_stage,$*,place)
 	@cat build/$*/reports/place_size.rpt build/$*/reports/place_summary.rpt
 
+build/link_pair/place.odb: $(NARROW_REPAIR_SETTINGS)
+
 # Partition abstract and timing views for the top, one corner a session. The
 # top is placed with the slow view of the placed partition. The typical and
 # fast views serve the top's early sign-off until views of the routed

@@ -41,6 +41,32 @@ proc read_constraints_on_tree {} {
   set_mode $first
 }
 
+# Hold repair, then again with the top's clock arrivals at the pins
+# A level's setup may list {mode clock port lag_ps} in context_latency, for a
+# top that delays one clock pin against the others in that mode. The second
+# pass gives the port that lag as source latency, early and late alike, so
+# that registers on the delayed clock keep their own paths as they are, and
+# only paths into them are padded. Paths out of them get no credit, since
+# the first pass repaired them without the lag.
+proc repair_hold {margin} {
+  unset_dont_use {HB*}
+  repair_timing -hold -hold_margin $margin
+  if {[info exists ::context_latency]} {
+    foreach {mode clock port lag} $::context_latency {
+      set_mode $mode
+      set_clock_latency -source $lag -clock [get_clocks $clock] [get_ports $port]
+      puts "context latency: $mode $clock at $port, $lag"
+    }
+    repair_timing -hold -hold_margin $margin
+    foreach {mode clock port lag} $::context_latency {
+      set_mode $mode
+      set_clock_latency -source 0 -clock [get_clocks $clock] [get_ports $port]
+    }
+    set_mode [lindex [dict keys $::mode_sdc] 0]
+  }
+  set_dont_use {HB*}
+}
+
 # Mean latency of a clock's rising-edge registers in one scene, in ps
 proc mean_register_latency {clock scene} {
   set pins [dict get [::clock_arrival::sinks $clock] $scene]

@@ -50,9 +50,7 @@ estimate_parasitics -placement
 # hold repair more delay per area than buffers.
 set hold_margin 6
 repair_timing -setup -setup_margin 0
-unset_dont_use {HB*}
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use {HB*}
+repair_hold $hold_margin
 
 # Legal placement
 detailed_placement

@@ -39,8 +39,18 @@ repair_design
 set_case_analysis 0 [get_ports $scan_enable]
 
 # Timing repair
-# Only while setup fails. On a design that meets, the repair still sized up
-# cells on paths with slack (5,600 cells and 3% of the top's area).
+# Only while setup fails, and first on the failing paths alone, with the
+# options that NARROW_REPAIR_SETTINGS gives. A full repair sized 1,315 cells
+# on paths that met for one tx scan output 9.8 ps short, which added 1.2% of
+# cell area, about 0.7 points of utilization (build of commit a716063). The
+# full repair runs only if the narrow one leaves setup failing.
+set narrow_setup_repair {}
+if {[info exists ::env(NARROW_REPAIR_SETTINGS)]} {
+  source $::env(NARROW_REPAIR_SETTINGS)
+}
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin $setup_repair_margin {*}$narrow_setup_repair
+}
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin $setup_repair_margin
 }

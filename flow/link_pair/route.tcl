@@ -19,9 +19,7 @@ report_corner_timing route_global
 # Repair on global routes
 set hold_margin 6
 repair_timing -setup -setup_margin 0
-unset_dont_use {HB*}
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use {HB*}
+repair_hold $hold_margin
 detailed_placement
 check_placement
 global_route -verbose -congestion_report_file $build_dir/reports/route_congestion.rpt

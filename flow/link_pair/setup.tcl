@@ -77,6 +77,16 @@ set pin_plan {
 # Taps
 set tap_distance 25
 
+# The top's clocks in shift
+# In shift one clock drives both clock pins, and the top delays tx_clk for
+# the SerDes words' output hold, so a partition's tx_clk pin lags its
+# core_clk pin there. In flat timing of run els_route_3 the lag at u_pair3
+# was 25 ps (FF) and 54 ps (SS) beyond the partition's own, and hold from
+# core_clk registers into the tx synchronizers' first stages missed by up to
+# 6.6 ps. The tree and route stages repair hold without the lag and then
+# with 60 ps of it (repair_hold).
+set context_latency {shift shift_clk tx_clk 60}
+
 # Power grid
 set supply_pin_layer M6
 
