@@ -26,16 +26,16 @@ link_pair,bench_multicast_rate_permille,896
 link_pair,bench_one_link_rate_permille,1000
 link_pair,bench_paused_queue_other_links_permille,656
 link_pair,bench_unicast1_rate_permille,511
-link_pair,cell_area_um2,4279.35
+link_pair,cell_area_um2,4324.25
 link_pair,core_area_um2,6982.89
 link_pair,die_area_um2,7167.06
 link_pair,excepted_endpoints,568
 link_pair,exceptions,9
-link_pair,hold_slack_ns,0.006826
+link_pair,hold_slack_ns,0.006439
 link_pair,max_delays_ns,1.176
 link_pair,period_ns,1.176
-link_pair,power_mw,7.1536
-link_pair,setup_slack_ns,0.055836
+link_pair,power_mw,7.2417
+link_pair,setup_slack_ns,0.053087
 link_pair,synth_cells,18017
 link_pair,timed_endpoints,33064
-link_pair,wire_length_um,135253
+link_pair,wire_length_um,137158
