@@ -179,11 +179,16 @@ counted in ``DROPS`` of that link. A port never waits on a full queue.
      - write data
 
 A configuration cell is never queued and has no handle. Each one produces
-exactly one reply word on its reply link, unless that link's pair enters a
-SerDes reset after taking the reply and before sending it: the reply is then
-lost with the pair's FIFO, and the abort word that follows the reset tells
-the far end. A reserved opcode sets the error bit
-of the reply and touches no register.
+exactly one reply word on its reply link, unless a SerDes reset of that link's
+pair finds the reply already in the link's FIFO (`Resets`_). A reserved opcode
+sets the error bit of the reply and touches no register.
+
+The reply waits in a reply slot of its link and goes to the link's FIFO at
+the next fragment boundary at which the FIFO has room. When the cell finds its
+port and the configuration unit idle, the reply is in the slot from the 12th
+core cycle after the cycle in which the cell is taken if the cell reads or
+writes an address below 0x80, and from the 9th otherwise. On a link that sends
+no fragment it goes to the FIFO at the end of its first cycle in the slot.
 
 Queues and scheduling
 ---------------------
@@ -398,6 +403,11 @@ Reset of pair ``p``'s SerDes domain (``tx_rst_n<p>`` low):
   is zero and every cut cell has been reported.
 * A cut cell, and a cell whose last fragment was in flight, counts as read:
   its unicast handle is released or its multicast count decremented, once.
+* A configuration reply for either link that is still in the link's reply
+  slot, or not yet there, when the core side enters the reset is kept and
+  sent after the abort word. A reply that has already gone to the FIFO is
+  lost with the FIFO's words, unless the link sent it before the reset
+  reached the FIFO. It then arrives ahead of the abort word.
 * The core domain, the other pairs and every top-level port work on.
 
 ``core_rst_n`` may be low for a single core cycle. It passes a two-stage
@@ -409,7 +419,19 @@ queued cells. ``desc_ready`` rises again no later than 12 core cycles after
 the first edge that samples ``core_rst_n`` high (10 cycles after a one-cycle
 pulse), and a descriptor offered in that cycle is taken.
 
-``tx_rst_n<p>`` must be low for at least four cycles of ``tx_clk<p>``.
+``tx_rst_n<p>`` must be low for at least four cycles of ``tx_clk<p>``. It
+passes a two-stage synchronizer on ``tx_clk<p>``, and the pair's core side
+learns of the reset through a second one on ``core_clk``. Both links of the
+pair send idle words from the third ``tx_clk`` edge that samples ``tx_rst_n``
+low, and the core side is in reset from the second ``core_clk`` edge after
+that one. A reply never leaves its slot while the core side is in reset.
+
+For example, say a read of ``WEIGHTS0`` is taken in cycle ``t``, with its
+reply on an idle link 0. Without a reset the reply is in the slot in cycle
+``t+12`` only. A reset of pair 0 whose core side is in reset from cycle
+``t+12`` or earlier keeps the reply, and the reply follows the abort word.
+From ``t+13`` on the reply is already in the FIFO, and it is either lost or
+sent ahead of the abort word.
 
 Between the levels
 ------------------
