@@ -858,7 +858,10 @@ the testbench accepts any order.
      - a tx reset of each pair alone during traffic, while multicast cells
        are open on the reset pair and waiting on other pairs, a reset shorter
        than a read's round trip, the abort word as the first word, and a pick
-       in the cycle right after the reset ends
+       in the cycle right after the reset ends. Resets of pair 0 are then
+       aimed at each core cycle around a configuration reply's time in its
+       reply slot, on either link, and each reply must follow the abort word,
+       go ahead of it or be lost as *Mbale-ELS interface*, "Resets", says
    * - ``test=one_link``
      - one link with a backlog in one class. It must keep line rate, which
        tests the staging credit loop and the head feed

@@ -55,6 +55,14 @@ module els_tb;
   // Words that may still leave a link after a reset asserts, in tx cycles
   localparam int CORE_RESET_LEAK = 32;
   localparam int TX_RESET_LEAK = 8;
+  // The core side of a pair is in reset from the second core edge after the
+  // third tx edge that samples tx_rst_n low. A core edge this close to that
+  // tx edge may see it one cycle earlier or later.
+  localparam real FLUSH_GUARD_NS = 0.02;
+  // A reply is in its reply slot this many core cycles after its cell is
+  // taken, for an address of a partition and for one of the top
+  localparam int REPLY_SLOT_PARTITION = 12;
+  localparam int REPLY_SLOT_TOP = 9;
 
   // Ports
   logic core_clk;
@@ -234,11 +242,19 @@ module els_tb;
   longint tx_settle_cycle[PAIRS];
   bit first_after_tx_reset[LINKS];
   longint tx_resets_done;
+  real tx_edge_time[PAIRS];
+  int tx_low_edges[PAIRS];
+  real tx_flush_time[PAIRS];
+  int flush_core_edges[PAIRS];
+  longint core_flush_cycle[PAIRS];
+  bit core_flush_unsure[PAIRS];
+  real core_edge_time;
 
   // Receivers
   bit rx_enabled;
   bit rx_abort_due[LINKS];
   real rx_leak_end[LINKS];
+  real rx_core_leak_end[LINKS];
   bit rx_hold[LINKS];
   bit rx_reported[LINKS];
   bit rx_clean[LINKS];
@@ -255,6 +271,7 @@ module els_tb;
   longint rx_cells[LINKS];
   longint rx_interleaved[LINKS];
   longint rx_replies[LINKS];
+  int rx_reply_aborts[LINKS];
 
   // Rate windows, and the mix taken during them
   bit measuring;
@@ -1003,6 +1020,21 @@ module els_tb;
     end
   endfunction
 
+  // Core cycle in which the core side of each pair enters a SerDes reset
+  function automatic void follow_flush_start();
+    for (int pair = 0; pair < PAIRS; pair++)
+      if (flush_core_edges[pair] < 2 && $realtime >= tx_flush_time[pair]) begin
+        if ($realtime - tx_flush_time[pair] < FLUSH_GUARD_NS)
+          core_flush_unsure[pair] = 1;
+        if ($realtime > tx_flush_time[pair]) begin
+          flush_core_edges[pair]++;
+          if (flush_core_edges[pair] == 2)
+            core_flush_cycle[pair] = now;
+        end
+      end
+    core_edge_time = $realtime;
+  endfunction
+
   // Core reset: the cell memory and the switching stage start again with it
 
   function automatic void restart_model();
@@ -1061,6 +1093,7 @@ module els_tb;
     for (int link = 0; link < LINKS; link++) begin
       rx_abort_due[link] = 1;
       rx_leak_end[link] = $realtime + CORE_RESET_LEAK * tx_period[link / 2];
+      rx_core_leak_end[link] = rx_leak_end[link];
       rx_reported[link] = 0;
     end
   endfunction
@@ -1255,6 +1288,7 @@ module els_tb;
 
   always @(posedge core_clk) begin
     now++;
+    follow_flush_start();
     sample_ports();
     follow_tx_resets();
 
@@ -1449,7 +1483,10 @@ module els_tb;
         fail(G_FRAGMENTS, $sformatf("link %0d sent a configuration reply inside a fragment", link));
       frag_active[link] = 0;
       rx_replies[link]++;
-      if (!lenient)
+      rx_reply_aborts[link] = rx_aborts[link];
+      // A reply that leaves as a SerDes reset begins is still owed to its
+      // cell, so only a core reset's leak lets one pass unchecked
+      if (!lenient || $realtime > rx_core_leak_end[link])
         check_reply(link, data);
       return;
     end
@@ -1485,6 +1522,17 @@ module els_tb;
     always @(posedge tx_clk[pair]) begin
       receive(2 * pair, tx_word[2 * pair]);
       receive(2 * pair + 1, tx_word[2 * pair + 1]);
+      tx_edge_time[pair] = $realtime;
+      if (!tx_rst_n[pair]) begin
+        tx_low_edges[pair]++;
+        if (tx_low_edges[pair] == 3) begin
+          tx_flush_time[pair] = $realtime;
+          flush_core_edges[pair] = 0;
+          core_flush_unsure[pair] = $realtime - core_edge_time < FLUSH_GUARD_NS;
+        end
+      end else begin
+        tx_low_edges[pair] = 0;
+      end
       if (tx_reset_left[pair] > 0) begin
         if (tx_rst_n[pair]) begin
           tx_reset_active[pair] = 1;
@@ -1587,6 +1635,7 @@ module els_tb;
       rx_enabled = 0;
       rx_abort_due[link] = 1;
       rx_leak_end[link] = 0.0;
+      rx_core_leak_end[link] = 0.0;
       rx_hold[link] = 0;
       rx_reported[link] = 0;
       rx_clean[link] = 0;
@@ -1601,6 +1650,7 @@ module els_tb;
       rx_cells[link] = 0;
       rx_interleaved[link] = 0;
       rx_replies[link] = 0;
+      rx_reply_aborts[link] = 0;
       measure_words[link] = 0;
       measure_cycles[link] = 0;
       measure_min_backlog[link] = 0;
@@ -1653,7 +1703,14 @@ module els_tb;
       tx_assert_cycle[pair] = 0;
       tx_release_cycle[pair] = 0;
       tx_settle_cycle[pair] = 0;
+      tx_edge_time[pair] = 0.0;
+      tx_low_edges[pair] = 0;
+      tx_flush_time[pair] = 0.0;
+      flush_core_edges[pair] = 2;
+      core_flush_cycle[pair] = -FAR;
+      core_flush_unsure[pair] = 0;
     end
+    core_edge_time = -1.0;
     desc_valid = '0;
     desc_data = '0;
     pause_mask = '0;
@@ -2667,6 +2724,112 @@ module els_tb;
     end
   endtask
 
+  // Core cycle in which pair 0's core side would enter a SerDes reset asked
+  // for now. The bench drives tx_rst_n at the next tx edge, and the core edge
+  // of cycle N comes at (N - 0.5) core periods.
+  function automatic longint flush_cycle_ahead();
+    real third_low = tx_edge_time[0] + 4.0 * tx_period[0];
+    return longint'($floor(third_low / core_period + 0.5)) + 2;
+  endfunction
+
+  function automatic bit link_quiet(int link);
+    if (taken_for(link) > 0 || responses[link].size() > 0 || frag_active[link])
+      return 0;
+    for (int class_index = 0; class_index < CLASSES; class_index++)
+      if (open_cell[link][class_index] != null)
+        return 0;
+    return 1;
+  endfunction
+
+  // Reads with their reply on an idle link of pair 0, and a SerDes reset of
+  // the pair aimed at each core cycle from before the reply reaches its slot
+  // until after it has left the link. The core side's first cycle in reset,
+  // against the reply's first cycle in the slot, decides whether the reply
+  // must follow the abort word or must not.
+  task automatic reply_sweep();
+    config_request request;
+    int address;
+    int aborts;
+    longint slot;
+    longint flush_first;
+    longint flush_last;
+    longint start;
+    bit aimed;
+    int kept = 0;
+    int in_slot[2] = '{0, 0};
+    int ahead = 0;
+    int lost = 0;
+    config_port = 3;
+    port_enable = 4'h7;
+    for (int link = 0; link < 2; link++) begin
+      link_enable = ~8'(1 << link);
+      start = now;
+      while (!link_quiet(link) && now - start < 3000)
+        cycles(8);
+      expect_that(G_COMPLETE, link_quiet(link), $sformatf("link %0d still had cells 3000 cycles after its traffic stopped", link));
+      cycles(40);
+
+      // A target that the reset cannot hit from this cell's phase, or that
+      // a core edge too close to a tx edge leaves in doubt, is tried again
+      // with the next cell
+      for (int top = 0; top < 2; top++)
+        for (int shift = -3; shift <= 10; shift++) begin
+          aimed = 0;
+          for (int attempt = 0; attempt < 3 && !aimed; attempt++) begin
+            address = top ? node_limit_address((shift + 3) % LINKS, (shift + 3) % CLASSES) : 16 * ((shift + 3 + link) % LINKS) + (shift + 3) % 3;
+            aborts = rx_aborts[link];
+            request = config_access(OP_READ, link, address, 0);
+            while (!request.accepted)
+              @(posedge core_clk);
+            slot = request.accept_cycle + (top ? REPLY_SLOT_TOP : REPLY_SLOT_PARTITION);
+            aimed = 1;
+            while (flush_cycle_ahead() < slot + shift) begin
+              @(posedge core_clk);
+              aimed = flush_cycle_ahead() <= slot + shift;
+            end
+            tx_reset(0, 4 + (shift + 3) % 3);
+            cycles(40);
+            flush_first = core_flush_cycle[0] - core_flush_unsure[0];
+            flush_last = core_flush_cycle[0] + core_flush_unsure[0];
+            if (flush_first <= slot && flush_last > slot)
+              aimed = 0;
+
+            // In the slot or still on its way: kept, and sent once after the abort word
+            if (flush_last <= slot) begin
+              kept++;
+              if (flush_last == slot)
+                in_slot[link]++;
+              expect_that(G_CONFIG, request.replied && rx_reply_aborts[link] > aborts,
+                          $sformatf("link %0d %0s the reply to its read of %h, which was in its slot from cycle %0d; the SerDes reset began in cycle %0d",
+                                    link, request.replied ? "sent ahead of the abort word" : "lost", address, slot,
+                                    core_flush_cycle[0]));
+
+            // Gone to the FIFO: sent ahead of the abort word, or lost with the FIFO
+            end else if (flush_first > slot) begin
+              if (request.replied)
+                ahead++;
+              else
+                lost++;
+              expect_that(G_CONFIG, !request.replied || rx_reply_aborts[link] == aborts,
+                          $sformatf("link %0d sent the reply to its read of %h after the abort word, though the reply left its slot after cycle %0d and the SerDes reset began in cycle %0d",
+                                    link, address, slot, core_flush_cycle[0]));
+            end
+            if (!request.replied && outstanding[link].size() > 0 && outstanding[link][0] == request) begin
+              void'(outstanding[link].pop_front());
+              config_pending--;
+            end
+          end
+        end
+    end
+    $display("RESET replies across SerDes resets: %0d kept for the end of the reset (%0d and %0d found in the reply slot of links 0 and 1), %0d sent ahead of the abort word, %0d lost with the FIFO",
+             kept, in_slot[0], in_slot[1], ahead, lost);
+    expect_that(G_CONFIG, in_slot[0] > 0 && in_slot[1] > 0 && kept > in_slot[0] + in_slot[1] && ahead > 0 && lost > 0,
+                "the reply sweep missed a case: a reply on its way, in the slot of each link, sent ahead or lost");
+    link_enable = 8'hFF;
+    port_enable = 4'hF;
+    config_port = 0;
+  endtask
+
   task automatic run_tx_reset();
     longint words_before[LINKS];
     longint start;
@@ -2723,6 +2886,7 @@ module els_tb;
         tx_reset(pair, 4 + offset % 3);
         cycles(60);
       end
+    reply_sweep();
     cycles(200);
   endtask
 
