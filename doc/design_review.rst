@@ -116,10 +116,12 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
        the clock tree's leaves. The minimum input delay stays at 0, because
        the specification gives only one delay per interface.
      - the hold-repair script (``make hold-share``), with its breakdown by
-       consumer: on the routed layouts of runs ``els_route_3`` and
-       ``link_pair_route_6`` the hold cells are 5.22% of the top's cell area
-       (input ports 4.50, scan 0.23, other 0.47, SRAM inputs 0.02) and 1.65%
-       of the partition's (runs/els_routing_band.rst)
+       consumer: on the routed layouts of runs ``els_route_4`` and
+       ``link_pair_route_7`` the hold cells are 5.11% of the top's cell area
+       (input ports 3.01, other 1.83, scan 0.24, SRAM inputs 0.04) and 2.75%
+       of the partition's (other 1.58, input ports 0.79, scan 0.38), where
+       the partition's paths into ``tx_clk`` registers are padded for the
+       top's clock lag in ``shift`` (runs/link_pair_placement_repair.rst)
    * - R10
      - With the refcount bank taken from handle bit 11, a cell memory that
        allocates handles in sequence puts the first 2,048 all on one bank.
@@ -137,10 +139,10 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
      - The cores are sized from the area with scan flops counted.
      - the utilization script after the scan swap (``make level-figures``):
        61.3% of the partition's core with scan flops in, at the floorplan of
-       run ``link_pair_route_6``, whose notch is 4.32 um deeper than at first
-       (runs/els_routing_band.rst); placed and repaired, the partition holds
-       63.1%, which the CI floorplan check fails against 60% within 3
-       points
+       run ``link_pair_route_7``, whose notch is 4.32 um deeper than at first
+       (runs/els_routing_band.rst); placed, the partition holds 62.3%, within
+       the CI floorplan check's 60% and 3 points, once repair at placement
+       is held to the failing paths (runs/link_pair_placement_repair.rst)
    * - S1
      - A multicast cell whose copies are all dropped at their node limits.
        The dropped copies were left out of the initial count, which was then

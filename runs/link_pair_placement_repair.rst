@@ -92,3 +92,49 @@ synthesis to views on 8 threads, and a whole sign-off run with ``-j 4`` and
 with an empty HOME passed all 13 steps, ``floorplan_link_pair`` among them.
 The padding costs 35 ps more than the top needs at FF, where the lag is
 25 ps, since one latency serves both corners.
+
+The top on the new partition
+----------------------------
+
+Run ``els_route_4`` built the top again from its floorplan on the views of
+``link_pair_route_7``, with the top's flow unchanged (6 minutes on 8
+threads, no router marker). Its whole sign-off run (``-j 4``, ``--record``,
+67 minutes and 11.1 GB) passes 28 checks and leaves only the ``macros``
+overlap row open, as before. A first sign-off run of this layout was
+stopped after its bench check failed ``test=core_reset``: the testbench was
+being edited in the work tree while that run compiled it. The run that
+counts compiled the testbench of commit ``086cf2e``.
+
+.. list-table:: Top, before and after
+   :header-rows: 1
+
+   * - figure
+     - ``els_route_3``
+     - ``els_route_4``
+   * - sign-off setup slack (SS)
+     - +10.3 ps
+     - +56.7 ps
+   * - sign-off hold slack (FF)
+     - +7.2 ps
+     - +7.5 ps
+   * - flat timing, hold in ``shift`` (FF / SS)
+     - -6.6 / -3.3 ps
+     - +6.4 / +29.7 ps
+   * - flat timing, setup in ``func`` (SS)
+     - +13.2 ps
+     - +57.8 ps
+   * - ``tx_clk`` insertion (SS)
+     - 336.7 ps
+     - 340.0 ps
+   * - hold cells, top
+     - 5.22%
+     - 5.11%
+   * - top cells placed
+     - 58,105
+     - 58,832
+
+The top's worst setup path is still a tx chain's scan output (``u_pair1``'s
+``scan_out[2]`` to ``scan_out[5]``, func SS), now with 56.7 ps to spare. We
+did not trace which part of that path became faster. Flat timing (``make flat-timing``) and
+the clock targets ran on the extracted layouts of the first sign-off run of
+``els_route_4``, which are the same layout and parasitics.

@@ -6,19 +6,19 @@ els,bench_multicast_rate_permille,896
 els,bench_one_link_rate_permille,1000
 els,bench_paused_queue_other_links_permille,656
 els,bench_unicast1_rate_permille,511
-els,cell_area_um2,8374.29
+els,cell_area_um2,8395.98
 els,core_area_um2,46935.9
 els,die_area_um2,48112.6
 els,excepted_endpoints,10
 els,exceptions,7
-els,hold_slack_ns,0.007237
+els,hold_slack_ns,0.007452
 els,max_delays_ns,1.176
 els,period_ns,1.176
-els,power_mw,89.536
-els,setup_slack_ns,0.010273
+els,power_mw,90.5269
+els,setup_slack_ns,0.056707
 els,synth_cells,39878
 els,timed_endpoints,50357
-els,wire_length_um,421726
+els,wire_length_um,419406
 link_pair,bench_all_handles_rate_permille,1000
 link_pair,bench_line_rate_permille,1000
 link_pair,bench_multicast8_rate_permille,452
