@@ -93,6 +93,10 @@ with an empty HOME passed all 13 steps, ``floorplan_link_pair`` among them.
 The padding costs 35 ps more than the top needs at FF, where the lag is
 25 ps, since one latency serves both corners.
 
+The first whole sign-off run of the partition overlapped edits to the
+testbench in the work tree, so it was run again on the testbench of commit
+``086cf2e``: SIGNOFF PASS again, with the same recorded figures.
+
 The top on the new partition
 ----------------------------
 

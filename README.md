@@ -20,93 +20,109 @@ records are under [runs/](runs/).
 Not signed off. The partition is; the top is not, because the sign-off
 command's macro overlap check reads the notched partition as a rectangle.
 
-* `link_pair` gives SIGNOFF PASS in a whole sign-off run (`link_pair_route_6`
-  in runs/runs.csv, 26 checks, figures recorded in runs/signoff.csv): the
-  layout of commit `0eb8aa5`, with a notch 12.96 um deep and the tx scan
-  output budgeted for the top (runs/els_routing_band.rst).
+* `link_pair` gives SIGNOFF PASS in a whole sign-off run
+  (`link_pair_route_7` in runs/runs.csv, 26 checks, figures recorded in
+  runs/signoff.csv): the layout of commit `7466a59`, on which repair at
+  placement is held to the failing paths and hold is repaired against the
+  top's `tx_clk` lag in `shift` (runs/link_pair_placement_repair.rst).
 * `els` is routed with no router marker and has a GDS. Its whole sign-off
-  run (`els_route_3`, commit `0eb8aa5`) passes 28 checks, among them
-  routing, DRC, LVS, setup and hold in both modes at SS, TT and FF, slew,
-  port buffers, IR drop, the gate-level runs and equivalence. `make
-  final-els` at commit `13e79c1` rebuilt the same final DEF and netlist.
-  The one open item is `macros:overlap`, a `tool:` row in signoff/pending:
-  the check reads `link_pair` as its rectangular LEF outline and counts each
-  SRAM standing in a partition's notch as an overlap. The floorplan check
-  (`make check-els`) stands in and passes.
-* The project's own target scripts pass on that layout (clock insertion and
-  skew, hold-repair share, utilization, channels, SLVT share, scan shift
-  through all 16 chains of the routed netlists), except flat timing, which
-  misses hold in `shift` by 6.6 ps (below). CI's floorplan check of the
-  placed partition fails on utilization (63.1% against 60% within 3 points).
+  run (`els_route_4`, layout of commit `7466a59`, testbench of commit
+  `086cf2e`) passes 28 checks, among them routing, DRC, LVS, setup
+  and hold in both modes at SS, TT and FF, slew, port buffers, IR drop, the
+  gate-level runs and equivalence. The one open item is `macros:overlap`, a
+  `tool:` row in signoff/pending: the check reads `link_pair` as its
+  rectangular LEF outline and counts each SRAM standing in a partition's
+  notch as an overlap. The kit's technology LEF defines no OVERLAP layer, so
+  the partition's LEF can't describe the notch. Sign-off 1.6d, tried again
+  this round, gives the same 10 overlaps. The floorplan check (`make
+  check-els`) stands in and passes.
+* The project's own target scripts pass on these layouts: flat timing
+  across the levels in both modes at SS and FF, clock insertion and skew,
+  hold-repair share, utilization, channels, SLVT share, and scan shift
+  through all 16 chains of the routed netlists.
 * The RTL is frozen at commit `cebf860` (specification, RTL freeze), with
-  the outline: 436.752 x 110.16 um, 48,112.6 um2.
-* CI (`make ci`) in a fresh clone of commit `85fe17d` with an empty HOME:
-  12 steps passed and `floorplan_link_pair` failed (the utilization above),
-  in 27 minutes. The commits after it change the README only.
+  the outline: 436.752 x 110.16 um, 48,112.6 um2. The interface document's
+  rule for configuration replies at a SerDes reset was corrected to the
+  frozen design's behaviour at commit `2c304e8`.
+* CI (`make ci`) in a fresh clone of commit `d3d37b5` with an empty HOME:
+  all 13 steps passed in 26 minutes. The commits after it change the
+  README and the run records only.
 
 Open items and known weaknesses, each written up where it is measured:
 
-* Flat timing (`make flat-timing`, on both levels' extracted netlists)
-  meets setup and hold in `func` at SS and FF (setup +13.2 ps at SS, hold
-  +7.2 ps at FF) and setup in `shift`, but misses hold in `shift` by up to
-  6.6 ps (FF) on three paths inside `u_pair3` into synchronizer first
-  stages, core to tx, which see the 171 ps that the top adds to `tx_clk`
-  for the SerDes words' hold. In shift these flops take their scan input,
-  not D, but the check times D and fails; the partition's own sign-off meets
-  these paths with its balanced trees.
-* The partition's placed utilization is 63.1% after the notch was deepened
-  by 4.32 um and timing repair at placement began to run (CI step
-  `floorplan_link_pair` fails; signoff/pending).
 * Mutants that survive every test, from the last sign-off runs (the bars
-  are met: 96.7% and 95.0% at the top, 93.3% and 95.0% in the partition).
-  In the partition: the staging buffer's `can_send` ignoring the flush,
-  which shows only as a configuration reply lost at a SerDes reset, which
-  the interface allows; an inverted clock at one staging entry's clock gate;
-  and bit 0 of one FIFO's synchronized read pointer stuck at 1. At the top:
-  the initial-count step of descriptor port 1 taken as always set when the
-  port counts its events, and the refcount read valid flag left out of the
-  core reset. By reasoning only, the clock-gate mutant makes the entry
-  capture half a cycle early, which a simulation without delays cannot
-  show, and the pointer mutant makes the write side see the FIFO one word
-  fuller. No better test was written for the last four in this session.
+  are met: 28 of 30 and 20 of 20 in the partition, 29 of 30 and 19 of 20 at
+  the top). Mutant 92 of the last round, the staging buffer's `can_send`
+  ignoring the flush, is now caught by `test=tx_reset`, which aims SerDes
+  resets at configuration replies. For the four others no test was written,
+  for the reasons below, which come from reading the RTL and from a
+  side-by-side simulation of the 12 runs that compared every output in
+  every cycle against the mutated netlist (a scratch bench, not committed):
+  * Bit 0 of link 1's synchronized read pointer stuck at 1 (partition). The
+    write side sees the FIFO a word fuller or emptier at times, which moves
+    a later read request by a cycle (in `test=one_link`, link 3's request
+    in cycle 204 instead of 203). Words, order and rate are unchanged at
+    the specified clocks, and no word is overwritten unless `tx_clk` runs
+    about three times slower than specified. A test would need the FIFO's
+    full-flag latency, which the specification does not fix.
+  * An inverted clock at staging entry 8's clock gate (partition). The
+    entry captures the same word half a cycle early, which could only show
+    if the entry were written and drained in one cycle. That needs a write
+    into a full 14-entry ring, which can't happen: each pick reserves four
+    entries and the request port takes at most four words per read. The
+    side-by-side runs showed no difference in 3,803 writes of the entry.
+  * The initial-count step of descriptor port 1 taken as always set in its
+    event count (top). The refcount reads the count only for INIT events,
+    where the step is set in both designs.
+  * The refcount read valid flag left out of the core reset (top). The
+    reset lasts at least four cycles, so the flag only changes SRAM pins
+    while the reset holds, and no output.
+  The sign-off command's proof ran out of time on the last three, which it
+  would otherwise replace.
 * The top synthesizes to about 40,000 cells against the 16,000 planned, and
   a partition to about 18,000 against 27,000. Placed, the design has about
-  141,000 cells against the planned 124,000. Nothing was added or cut to
+  144,000 cells against the planned 124,000. Nothing was added or cut to
   move these.
 * All-multicast traffic runs at 896 per mille against the ideal bank figure,
   because an update holds its bank for two cycles (specification, Sustained
   rates).
 * A link queues one copy every other cycle (dropped copies one a cycle); the
   demand at line rate is 0.25.
-* `tx_clk` insertion is 336.7 ps against the 350 ps limit, 171 ps of it the
-  delay that the top adds for hold in `shift`.
+* `tx_clk` insertion is 340.0 ps against the 350 ps limit (SS), since the
+  top delays `tx_clk` for the SerDes words' output hold.
+* The partition pads hold on paths into its `tx_clk` registers for a lag of
+  60 ps in `shift`, the top's 54 ps at SS, so at FF, where the lag is 25 ps,
+  those paths carry about 35 ps more delay than needed (hold cells 2.75% of
+  the partition's cell area, against 1.65% before).
 * The kit has no GDS of the SRAM, so sign-off takes it as a black box, and
   its Liberty is typical only, so every timing figure is an estimate.
 
 ## Targets
 
-Partition figures come from its sign-off run `link_pair_route_6`, top
-figures from the top's sign-off run `els_route_3` and from the target
-scripts on that layout (all at commit `0eb8aa5`).
+Partition figures come from its sign-off run `link_pair_route_7`, top
+figures from the top's sign-off run `els_route_4` and from the target
+scripts on that layout (layouts of commit `7466a59`). Figures marked
+"inside" come from the partition flow's final report on its extracted
+wires (SS).
 
 | target | limit | link_pair | els (top) | measured by |
 |---|---|---|---|---|
-| setup at SS, 850 MHz | slack >= 0 | +55.8 ps | +10.3 ps | sign-off `slack` |
-| hold at SS and FF, func and shift | slack >= 0 | +6.8 ps (FF) | +7.2 ps (FF) | sign-off `slack` |
-| flat setup and hold across the levels | slack >= 0 | | setup +13.2 ps (func SS), hold +7.2 ps (func FF) and -6.6 ps (shift FF) | `make flat-timing` |
-| core_clk insertion, port to any register or SRAM pin | <= 590 ps | 166 ps inside | 318.8 ps (SS) | `make clock-targets` |
-| core_clk skew, block-wide | <= 100 ps | 13.2 ps | 74.9 ps (SS) | `make clock-targets` |
-| tx_clk insertion, each partition | <= 350 ps | 175 ps inside | 336.7 ps (SS) | `make clock-targets` |
-| tx_clk skew, each partition | <= 80 ps | 2.1 ps | 2.1 ps | `make clock-targets` |
-| hold-repair cells | <= 8% of cell area | 1.65% | 5.22% | `make hold-share` |
+| setup at SS, 850 MHz | slack >= 0 | +53.1 ps | +56.7 ps | sign-off `slack` |
+| hold at SS and FF, func and shift | slack >= 0 | +6.4 ps (FF) | +7.5 ps (FF) | sign-off `slack` |
+| flat setup and hold across the levels | slack >= 0 | | setup +57.8 ps (func SS), hold +6.4 ps (func and shift FF) | `make flat-timing` |
+| core_clk insertion, port to any register or SRAM pin | <= 590 ps | 171.7 ps inside | 329.3 ps (SS) | `make clock-targets` |
+| core_clk skew, block-wide | <= 100 ps | 11.1 ps inside | 78.1 ps (SS) | `make clock-targets` |
+| tx_clk insertion, each partition | <= 350 ps | 169.7 ps inside | 340.0 ps (SS) | `make clock-targets` |
+| tx_clk skew, each partition | <= 80 ps | 4.1 ps inside | 3.5 ps (SS), 4.2 ps (FF) | `make clock-targets` |
+| hold-repair cells | <= 8% of cell area | 2.75% | 5.11% | `make hold-share` |
 | SLVT cells | <= 25% | 0% | 0% | `make level-figures` |
-| static IR drop | 1.0% (partition), 1.5% (top) | 0.35% | 0.90% | sign-off `ir` |
+| static IR drop | 1.0% (partition), 1.5% (top) | 0.37% | 0.90% | sign-off `ir` |
 | starting utilization | 60%, 54% | 61.3% | 51.1% | `make level-figures` |
 | channels between partitions | <= 12 um | | 11.664 um | `make level-figures` |
 | outline | about 4:1 | 99.8 x 71.8 um with a 35.0 x 13.0 um notch | 436.752 x 110.16 um (3.96:1) | specification, RTL freeze |
 | pick to first word in staging | <= 13 core cycles | 9 | | `make latency` |
 | throughput (`line_rate_permille`) | 1000 | 1000 | | testbench `test=workload` |
-| placed cells | about 124,000 | 20,763 each | 58,105 of its own (141,157 in all) | sign-off `placement` |
+| placed cells | about 124,000 | 21,315 each | 58,832 of its own (144,092 in all) | sign-off `placement` |
 
 Excerpts of the two sign-off runs are in runs/signoff_excerpts.rst.
 
