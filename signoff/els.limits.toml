@@ -91,3 +91,9 @@ macro_mw.fakeram7_256x32 = 2.0
 [[goal]]
 figure = "bench_line_rate_permille"
 min = 1000
+
+# Outline at RTL freeze: 436.752 x 110.16 um (about 4:1), from 60% in each
+# partition and 54% at the top, with upright SRAMs in the partitions' notches.
+[[goal]]
+figure = "die_area_um2"
+max = 48113

@@ -36,3 +36,9 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze: 99.792 x 71.82 um with its north-edge notch, from 60%
+# of the core with scan flops counted.
+[[goal]]
+figure = "die_area_um2"
+max = 7168
