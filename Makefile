@@ -153,3 +153,4 @@ include flow/backend.mk
 include flow/top_backend.mk
 include scripts/checks.mk
 include scripts/targets.mk
+include flow/handoff.mk
