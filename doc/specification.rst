@@ -731,6 +731,154 @@ pins of the middle SRAM, whose gaps open only upward. The notch is therefore
 group carries about 270 more horizontal tracks on M2, M4 and M6, with no
 cells in it. The derivation and the routing runs are in the run records.
 
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+Each level's starting utilization is taken from its floorplan, before the
+scan flops are swapped in, and must be 60% in a partition and 54% at the
+top. The figure counts the cells as the floorplan sizes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - level
+     - cells counted
+     - area counted
+   * - ``link_pair``
+     - standard cells, each flop at its scan twin's size, without taps,
+       fillers and decaps
+     - the notched core, 0.54 um inside every edge of the outline and of the
+       notch: 98.712 x 70.74 - 36.072 x 12.96 = 6,515.4 um2
+   * - ``els``
+     - the same, and the ten SRAMs at their full size (3,511.2 um2)
+     - the core, 1.08 um inside the die (434.592 x 108.0 = 46,935.9 um2),
+       less the four partitions by their notched outlines (4 x 6,713.6 um2),
+       which leaves 20,081.7 um2
+
+Nothing else is taken out of the top's area. The notches, channels, south
+rows, SRAM halos, routing band and placement blockages all stay in it.
+
+Every dimension of the outline is rounded. Heights are whole rows (0.27 um),
+widths whole sites (0.054 um), and the partition's width and the channels
+are whole steps of the 0.432 um grid on which the partitions are placed.
+Both frozen outlines lie exactly on these grids, and the partition's 310
+rows cover its core polygon exactly, so rounding leaves no remainder in the
+counted area. What rounding does cost is the step from one outline to the
+next. An outline sized for a target lies within half a step of the exact
+size on each dimension that sets the level's area, and a change ``dA`` in an
+area ``A`` moves a utilization ``u`` by ``u dA / A``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 24 26
+
+   * - level
+     - dimension sized for the target
+     - half a step
+     - utilization
+   * - ``link_pair``
+     - core height, in rows
+     - 0.135 x 98.712 = 13.3 um2
+     -
+   * - ``link_pair``
+     - width, in 0.432 um steps
+     - 0.216 x 70.74 = 15.3 um2
+     -
+   * - ``link_pair``
+     - both
+     - 28.6 um2, 0.44% of 6,515.4 um2
+     - 0.26 points at 60%
+   * - ``els``
+     - north strip, in rows
+     - 0.135 x 434.592 = 58.7 um2, 0.29% of 20,081.7 um2
+     - 0.16 points at 54%
+
+The top's width follows from the partitions and channels, and its strip is
+chosen once they are fixed, so only the strip is rounded for the target.
+The notch is sized for the SRAM slots and the routing band, not for the
+target, and the SRAMs are placed on tracks, which moves no counted area.
+The level figures (``make level-figures``) hold each level to its start
+within these 0.26 and 0.16 points. The notch floorplan record shows steps of
+this size. Its partition outline came out at 59.8% against 60%, and each row
+of the top's strip moved the top by 0.35 points.
+
+Parts of the top hold no cells by design, so the level figures also give
+the utilization over the area open to cells. That area is the row sites
+that touch no block and no hard placement blockage. Sites under the soft
+keep-outs count as open, since legalization still puts the port buffers and
+repair cells there. Only cells are counted, without the SRAMs and taps. The
+partition has no blockage and its rows cover its core, so its open area is
+the counted one. At the top the flow takes out the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - area
+     - flow step
+     - um2
+   * - core, 1.08 um inside the die
+     - ``initialize_floorplan`` in the top's floorplan
+     - 46,935.9
+   * - partitions with their 0.54 um halo, less the notch opening, inside
+       the core (4 x 6,914.1, of which 47.2 lies beyond the core at the
+       die's ends)
+     - ``place_partitions``, which also cuts the rows
+     - -27,609.0
+   * - notch columns above the opening: SRAMs with their halos, the gaps
+       beside them and the routing band (4 x 1,629.9)
+     - ``place_macro_table`` and ``block_notch_gaps``
+     - -6,519.7
+   * - middle slots of ``u_pair0`` and ``u_pair3`` above the partitions'
+       top edge (2 x 12.224 x 30.756)
+     - left open by ``block_notch_gaps``
+     - +752.0
+   * - sites cut by SRAM halos, whose edges are off the site grid
+     -
+     - -10.5
+   * - open to cells
+     -
+     - 13,548.6
+   * - of which under the soft keep-outs: four south rows (469.4) and the
+       middle channel (783.0), overlapping in 11.4
+     - soft keep-outs in the top's floorplan
+     - 1,240.9
+
+``make level-figures`` on the floorplans of ``link_pair_route_7`` and
+``els_route_4`` gives these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 30 20
+
+   * - level
+     - counted
+     - open to cells
+     - start
+   * - ``link_pair``
+     - 61.3% (3,992.0 um2 in 6,515.4 um2)
+     - 61.3%
+     - 60% within 0.26 points
+   * - ``els``
+     - 51.1% (6,757.4 + 3,511.2 um2 in 20,081.7 um2)
+     - 49.9% (6,757.4 um2 in 13,548.6 um2), 54.9% outside the soft
+       keep-outs
+     - 54% within 0.16 points
+
+Neither level meets its start, and both misses are listed in the sign-off
+pending list. The partition was sized at 60% of its core with an 8.64 um
+notch (6,671.2 um2), and deepening the notch by 4.32 um for the routing band
+took 155.8 um2 from that core. The top was sized at 54.7% in the notch
+floorplan record. The routing band then added six south rows (704.0 um2),
+which hold only port buffers, and moved 604.7 um2 of notch from the
+partitions to the top, where it holds no cells. Without those two the top
+is at 54.7%. Over its open rows the top is at 49.9%, so its cells are not
+crowded, and the miss is area that by design holds no logic. The outline is
+frozen with the RTL (section *RTL freeze*) and is not made again only to
+move this figure. Taps take another 29.0 um2 in the partition and 90.2 um2
+at the top and stand in none of these figures.
+
 Power
 -----
 
