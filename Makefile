@@ -140,13 +140,16 @@ bench:
 
 # Every level from a clean checkout to GDS, the sign-off command on each
 # level (the partition first, since the top's run needs its verdict), then
-# the project's own checks. Whole sign-off runs go one at a time.
+# the project's own checks and the hand-off views. Whole sign-off runs go
+# one at a time. The views are made even where a check fails, whose status
+# then stands.
 signoff:
 	$(MAKE) finish-link_pair gds-link_pair views-link_pair
 	$(MAKE) signoff-link_pair
 	$(MAKE) final-els
 	$(MAKE) signoff-els
-	$(MAKE) -k four-state latency scan-shift-link_pair scan-shift-els flat-timing clock-targets hold-share level-figures
+	$(MAKE) -k four-state latency scan-shift-link_pair scan-shift-els flat-timing clock-targets hold-share level-figures; \
+	  status=$$?; $(MAKE) handoff && exit $$status
 
 # Back ends, project checks and CI
 include flow/backend.mk
