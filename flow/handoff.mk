@@ -102,7 +102,7 @@ handoff_manifest = $(PYTHON_EXE) scripts/handoff_manifest.py $(1) \
 $(HANDOFF)/%/MANIFEST.tsv: $$(addprefix $(HANDOFF)/$$*/,$$(call handoff_files,$$*)) \
     $$(wildcard $$(addprefix $(HANDOFF)/$$*/,$(HANDOFF_REPORTS))) scripts/handoff_manifest.py \
     | handoff-hold handoff-abstract
-	$(call handoff_manifest,$(@D),$*)
+	$(TIME) -o $(HANDOFF_LOGS)/$*_manifest.time $(call handoff_manifest,$(@D),$*)
 
 # The manifest script must fail, with 1 and not 2, on a folder that lacks
 # views.
