@@ -577,7 +577,10 @@ Open items
 The check reads ``link_pair`` as the rectangle of its LEF outline and counts
 each of the ten SRAMs standing in a notch as an overlap. The floorplan check
 (``make check-els``) stands in for it and finds no cell or SRAM on the
-partitions' notched outlines.
+partitions' notched outlines. The same list of open items also holds the
+starting utilization of both levels, 61.3% in the partition and 51.1% at the
+top against 60% and 54% (``make level-figures`` on the floorplans of the
+layouts above), since the outline is frozen with the RTL.
 
 The known weaknesses come from the same sign-off runs and target scripts,
 and each is measured in its run record:
