@@ -141,7 +141,9 @@ level-figures-case:
 	$(call run_target,figures_case_link_pair,LEVEL=link_pair DEF=$(PAIR_DEF) STAGE=$(PAIR_STAGE) CASE=tests/cases/level_figures_faults.tcl,$(TARGET_LAYOUT),scripts/level_figures.tcl)
 	test $$(cat $(TARGETS_DIR)/figures_case_link_pair.status) -eq 1
 	grep -q '^FAIL SLVT share link_pair' $(TARGETS_DIR)/figures_case_link_pair.txt
-	$(call run_target,figures_case_els,LEVEL=els DEF=$(TOP_FLOORPLAN_DEF) STAGE=floorplan CASE=tests/cases/level_figures_faults.tcl,$(TARGET_LAYOUT),scripts/level_figures.tcl)
+	$(call run_target,figures_case_els,LEVEL=els DEF=$(TOP_FLOORPLAN_DEF) STAGE=floorplan CASE=tests/cases/level_figures_faults.tcl PENDING=tests/cases/level_figures_pending,$(TARGET_LAYOUT),scripts/level_figures.tcl)
 	test $$(cat $(TARGETS_DIR)/figures_case_els.status) -eq 1
 	grep -q '^FAIL channel u_pair1 to u_pair2' $(TARGETS_DIR)/figures_case_els.txt
 	grep -q '^PASS channel u_pair0 to u_pair1' $(TARGETS_DIR)/figures_case_els.txt
+	grep -q '^PENDING utilization els' $(TARGETS_DIR)/figures_case_els.txt
+	grep -q '^FAIL channel u_pair2 to u_pair3: .* still listed' $(TARGETS_DIR)/figures_case_els.txt
