@@ -356,7 +356,9 @@ one update issues a cycle, so two updates in a row on one bank lose a cycle.
 The bench therefore measures somewhat less than the tables wherever the banks
 bind: one-fragment multicast to eight links gave 452 per mille against the
 table's 455, and all-multicast traffic of 1 to 4 fragments with 1 to 8
-destinations gave 896 per mille, where the tables' averages suggest line rate.
+destinations gave 756 per mille, where the tables' averages suggest line rate.
+The second figure depends strongly on the traffic in its short window. Over
+seeds 1 to 5 of ``test=rates`` it ranged from 756 to 900 per mille.
 Neither mix is part of the workload, which runs at 1000 per mille.
 
 Handles, done events and stop
@@ -960,7 +962,9 @@ written ahead of the RTL. The self-checking testbench drives the top, predicts
 every word on every link, every released handle and every reply with the
 reference model, and is written by someone other than the RTL's author. Where
 the interface leaves an order free (copies from different descriptor ports),
-the testbench accepts any order.
+the testbench accepts any order. In every run the SerDes clocks of pairs 0 to
+3 are at +100, -70, +40 and -100 ppm of 830.08 MHz, so both ends of the
+``tx_clk`` tolerance are covered by each run.
 
 .. list-table:: Testbench runs
    :header-rows: 1

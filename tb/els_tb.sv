@@ -1588,11 +1588,12 @@ module els_tb;
       seed = 1;
     if (!$value$plusargs("cycles=%d", cycle_limit))
       cycle_limit = 40000;
-    // SerDes clocks: 830.08 MHz, each pair off by its own few ppm
-    ppm[0] = 95.0;
+    // SerDes clocks: 830.08 MHz, with pairs 0 and 3 at the two ends of the
+    // 100 ppm tolerance, so that every run covers both
+    ppm[0] = 100.0;
     ppm[1] = -70.0;
     ppm[2] = 40.0;
-    ppm[3] = -95.0;
+    ppm[3] = -100.0;
     for (int pair = 0; pair < PAIRS; pair++) begin
       tx_period[pair] = 1000.0 / (830.08 * (1.0 + ppm[pair] * 1.0e-6));
       tx_phase[pair] = 0.13 + 0.29 * pair;
