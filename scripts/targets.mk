@@ -147,3 +147,25 @@ level-figures-case:
 	grep -q '^PASS channel u_pair0 to u_pair1' $(TARGETS_DIR)/figures_case_els.txt
 	grep -q '^PENDING utilization els' $(TARGETS_DIR)/figures_case_els.txt
 	grep -q '^FAIL channel u_pair2 to u_pair3: .* still listed' $(TARGETS_DIR)/figures_case_els.txt
+
+# Cells and flops of each unit of the top, from its synthesized netlist.
+# UNIT_SIZES_FORMAT=rst prints the table of the specification. The netlist
+# is no prerequisite, so that the target never starts synthesis.
+UNIT_SIZES_DIR := $(TARGETS_DIR)/unit_sizes
+UNIT_SIZES_FORMAT ?= text
+UNIT_SIZES = $(TARGET_TIMEOUT) $(OPENROAD) -no_splash -exit scripts/unit_sizes.tcl
+
+.PHONY: unit-sizes unit-sizes-case
+
+unit-sizes:
+	@mkdir -p $(UNIT_SIZES_DIR)
+	@FORMAT=$(UNIT_SIZES_FORMAT) $(UNIT_SIZES) > $(UNIT_SIZES_DIR)/unit_sizes.log 2>&1; code=$$?; \
+	  sed -n '/^\(unit \|\.\. \)/,$$p' $(UNIT_SIZES_DIR)/unit_sizes.log; \
+	  if [ $$code -gt 1 ]; then tail -5 $(UNIT_SIZES_DIR)/unit_sizes.log; fi; exit $$code
+
+# The split must fail with 1 against a report that counts one register fewer.
+unit-sizes-case:
+	@mkdir -p $(UNIT_SIZES_DIR)
+	@RESULTS=tests/cases/unit_sizes_short_report.rpt $(UNIT_SIZES) > $(UNIT_SIZES_DIR)/case.log 2>&1; \
+	  test $$? -eq 1
+	grep -q '^FAIL unit sizes: .* 10,984 flops against 10,983' $(UNIT_SIZES_DIR)/case.log
