@@ -157,3 +157,4 @@ include flow/top_backend.mk
 include scripts/checks.mk
 include scripts/targets.mk
 include flow/handoff.mk
+include scripts/abstract.mk
