@@ -1196,6 +1196,80 @@ ports have 3 ns of the 10 ns period. ASAP7 scan flops invert between stages,
 so each chain has an inversion parity. The chain numbering at the ports is
 also given in *Mbale-ELS interface*, "Scan".
 
+Hand-off views
+--------------
+
+Each level is handed off with a Liberty view per corner (SS, TT and FF),
+written from its routed layout in a session that loads that corner alone.
+The views are written from the functional constraints less the driving cells
+of the ports, which a view would otherwise count into every arc of its clock
+port. Every arc carries the level's own clock tree. Setup and hold at an
+input and clock to output at an output count from the clock pin, and the
+setup and hold values already hold the 5% derate. The top is timed with the
+partition's views, and the chip team will time the block with the top's.
+
+The abstract check compares each level's SS and FF views with flat timing of
+its routed netlist and the sign-off run's extracted parasitics, the top with
+every partition copy in it. Both sides get the same conditions at every port:
+the clocks, case analysis and exceptions of the functional constraints, a
+25 ps transition at every input including the clock ports, the constraints'
+4 fF on every output, a zero delay against the port's clock, no uncertainty,
+and the constraints' derates. The top derates a view's delay arcs as it does
+any cell's, while the view holds the derate inside its checks, so the
+derates belong on both sides. Per port and edge, the check compares setup and
+hold at an input and the latest and earliest clock to output at an output.
+
+.. list-table:: Abstract check tolerance (ps)
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - source of difference
+     - SS
+     - FF
+   * - table interpolation, for each view on the path
+     - 1
+     - 1
+   * - the driving cell left out of the views
+     - 0
+     - 0
+   * - transition at the clock port
+     - 0
+     - 0
+   * - clock latency folded into the view
+     - 0
+     - 0
+   * - wires at the ports, extracted twice
+     - 8.2
+     - 3.7
+   * - ``link_pair`` (one view), rounded up
+     - 10
+     - 5
+   * - ``els`` (a partition's view inside the top's), rounded up
+     - 11
+     - 6
+
+The port conditions fall between the tables' index points (20 and 40 ps,
+2.88 and 5.76 fF). The delay tables bend by about 1.3 ps/fF across that span,
+which keeps a straight line within 1 ps of the curve. The driving cell adds
+nothing here, because both sides see the same transition at the pin, and at
+the top the driver is loaded with the view's pin capacitance, which includes
+the port wire. Every arc is tabulated against the clock pin's transition, so
+the clock port adds only interpolation. A view's arc holds the derated
+latency of the registers that bound it, as the flat analysis does, and an
+ideal port delay shares no clock path with a register, so there is no
+pessimism removal to miss.
+
+The wires are the one term that is not small. The views are written from the
+flow's own extraction after routing, and sign-off extracts the layout again
+with its own via resistances. On the partition the flow's extraction has
+11.9% more wire capacitance (22.81 against 20.39 pF), and timing the same
+netlist with both moves a port figure by up to 8.2 ps at SS and 3.7 ps at FF
+(run record *Abstract check*). The top's views are written from the sign-off
+extraction, so at the top this term enters only through the partition's
+views. A port outside the tolerance fails the check, and so does an arc that
+only one side times and an interface group with no timed port on one of its
+clocks.
+
 Verification
 ------------
 
