@@ -576,6 +576,38 @@ synchronizers. These paths are held to one core period, 1.176 ns. The
 constraints and the reason for each exception are derived in *Timing
 constraints*.
 
+FIFO occupancy
+~~~~~~~~~~~~~~
+
+Each ``tx_fifo`` holds eight words, and each side keeps its own count of
+them. The write side's count is its write pointer minus the synchronized read
+pointer, and the read side's count is the synchronized write pointer minus its
+read pointer. A synchronized pointer lags, so both counts are estimates, and
+the FIFO is safe only while each estimate errs on its own side. The rule is
+that the write side's count is never below the true occupancy (words written
+minus words read) and never above 8, and the read side's count is never above
+the true occupancy. The counts are 4-bit differences from 0 to 15, so a write
+side's count that wraps below zero shows up as more than 8. A synchronizer
+that shows the read pointer one step ahead breaks the rule even in a test
+where no word is lost, since a word is lost only when the FIFO is also full.
+
+The rule holds outside FIFO flushes. A flush resets each side's pointer and
+synchronizer on that side's own clock, and the two sides enter and leave it at
+different times (`Resets`_, FIFO reset handshake). From the first flush edge
+of either side until the other side's flush overlaps it, one pointer has been
+reset and the other has not, and neither count means anything. The rule is
+not checked in that window of a few cycles, nor at a side's own flush edges,
+where its pointers are held at zero. Once the two flushes have overlapped, it
+applies again with a true occupancy of zero, even while one side is still in
+flush.
+
+``make fifo-occupancy`` checks the rule at every ``tx_fifo`` in every run of
+the testbench. A checker is bound into each of the eight FIFOs and built with
+the unchanged testbench, and a run fails at the first violation, which names
+the FIFO, the time and both counts. The target also fails when a FIFO was not
+checked in some run. Sign-off cannot check the rule, since its testbench sees
+only the ports and its mutant runs simulate a netlist.
+
 Port budgets
 ------------
 
@@ -1343,10 +1375,11 @@ delay and skew from flat timing across the hierarchy, the pick-to-staging
 latency, utilization and channel width, utilization again after the scan swap,
 the SLVT share, the hold-repair share, a scan shift simulation through every
 chain, and a four-state simulation that checks every control output for a
-known value after reset. The floorplan check holds the placed design to the
-floorplan and scan rules of this document (utilization, orientation, channels,
-pin sides, chains and routing layers), and fails on any macro turned by 90 or
-270 degrees.
+known value after reset. The occupancy rule of every tx FIFO is checked in
+every run of the testbench (`FIFO occupancy`_). The floorplan check holds the
+placed design to the floorplan and scan rules of this document (utilization,
+orientation, channels, pin sides, chains and routing layers), and fails on any
+macro turned by 90 or 270 degrees.
 
 RTL freeze
 ----------
