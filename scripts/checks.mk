@@ -2,6 +2,7 @@
 # Included by the Makefile.
 
 .PHONY: ci four-state four-state-case latency latency-case scan-shift-link_pair scan-shift-els scan-shift-case
+.PHONY: fifo-occupancy fifo-occupancy-case
 
 # Continuous integration: every step, then the pass and fail counts
 ci:
@@ -24,6 +25,22 @@ latency:
 latency-case:
 	$(SIM_CHECK) latency $(CURDIR)/tests/cases/latency_no_request.patch > build/latency_case.log 2>&1; test $$? -eq 1
 	grep -q '^LATENCY FAIL' build/latency_case.log
+
+# Occupancy rule of every tx FIFO in every testbench run. The case must be
+# caught in link 1's FIFO of some pair.
+FIFO_OCCUPANCY := scripts/fifo_occupancy.sh
+FIFO_OCCUPANCY_DIR ?= build/fifo_occupancy
+
+fifo-occupancy:
+	$(FIFO_OCCUPANCY) -o $(FIFO_OCCUPANCY_DIR)
+
+fifo-occupancy-case:
+	@mkdir -p $(FIFO_OCCUPANCY_DIR)_case
+	$(FIFO_OCCUPANCY) -o $(FIFO_OCCUPANCY_DIR)_case/work tests/cases/fifo_occupancy_read_sync_stuck.patch \
+	  > $(FIFO_OCCUPANCY_DIR)_case/case.log 2>&1; test $$? -eq 1
+	grep -q '^FIFO-OCCUPANCY FAIL' $(FIFO_OCCUPANCY_DIR)_case/case.log
+	grep '^  test=.*g_link\[1\]\.u_fifo at .*: write side counts' $(FIFO_OCCUPANCY_DIR)_case/case.log
+	! grep -q 'g_link\[0\]\.u_fifo at ' $(FIFO_OCCUPANCY_DIR)_case/case.log
 
 # Scan shift through every chain of the routed netlists. CI, which builds
 # the partition only through placement, runs it on the placed one with

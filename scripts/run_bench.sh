@@ -1,10 +1,13 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench with Verilator and runs every run of designs/els.json.
-# Usage: scripts/run_bench.sh [-k] [-o FOLDER] [TEST ...] [+PLUSARG ...]
+# Usage: scripts/run_bench.sh [-k] [-o FOLDER] [-a FILE] [-r FOLDER] [TEST ...] [+PLUSARG ...]
 #   TEST      run only the runs whose plusargs name +test=TEST
 #   +PLUSARG  added to every run (for example +seed=2)
 #   -k        keep the existing build
 #   -o FOLDER build and log folder (default build/bench)
+#   -a FILE   also build FILE after the bench (a checker that binds into the
+#             RTL); its lines that start with CHECKER are not read as the verdict
+#   -r FOLDER take the design's RTL files from a copy under FOLDER
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -15,6 +18,8 @@ jobs=4
 keep=0
 tests=()
 extra=()
+added=()
+rtl_root=.
 while [ "$#" -gt 0 ]; do
   case "$1" in
     -k) keep=1 ;;
@@ -24,6 +29,17 @@ while [ "$#" -gt 0 ]; do
         exit 2
       fi
       folder=$2
+      shift ;;
+    -a|-r)
+      if [ "$#" -lt 2 ]; then
+        echo "run_bench: $1 needs an argument" >&2
+        exit 2
+      fi
+      if [ "$1" = -a ]; then
+        added+=("$2")
+      else
+        rtl_root=${2%/}
+      fi
       shift ;;
     +*) extra+=("$1") ;;
     *) tests+=("$1") ;;
@@ -54,7 +70,7 @@ elif what == "runs":
 EOF
 }
 
-mapfile -t rtl < <(read_design rtl) || exit 2
+mapfile -t rtl < <(read_design rtl | sed "s|^|$rtl_root/|; s|^\./||") || exit 2
 mapfile -t bench < <(read_design bench) || exit 2
 mapfile -t runs < <(read_design runs) || exit 2
 top=$(read_design top) || exit 2
@@ -62,7 +78,7 @@ timescale=$(read_design timescale) || exit 2
 period=$(read_design period) || exit 2
 models=(tb/models/fakeram7_256x32.v tb/models/ICGx1_ASAP7_75t_L.v)
 
-for file in "${rtl[@]}" "${bench[@]}" "${models[@]}"; do
+for file in "${rtl[@]}" "${bench[@]}" "${models[@]}" "${added[@]}"; do
   if [ ! -f "$file" ]; then
     echo "run_bench: missing file $file" >&2
     exit 2
@@ -90,7 +106,7 @@ if [ "$keep" -eq 0 ] || [ ! -x "$folder/obj/bench" ]; then
       -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
       --x-initial unique --x-assign unique -O2 \
       --Mdir "$folder/obj" --top-module "$top" -o bench "${includes[@]}" \
-      "${models[@]}" "${rtl[@]}" "${bench[@]}" > "$folder/build.log" 2>&1; then
+      "${models[@]}" "${rtl[@]}" "${bench[@]}" "${added[@]}" > "$folder/build.log" 2>&1; then
     grep -m 5 "%Error" "$folder/build.log" >&2
     echo "run_bench: the bench does not build; see $folder/build.log" >&2
     exit 2
@@ -127,7 +143,7 @@ run_one() {
   status=$?
   end=$(date +%s.%N)
   local verdict
-  verdict=$(grep -v -E '^(FIGURE |- )' "$log" | sed '/^[[:space:]]*$/d' | tail -n 1)
+  verdict=$(grep -v -E "$skipped" "$log" | sed '/^[[:space:]]*$/d' | tail -n 1)
   if [ "$status" -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
     printf "PASS  %-28s %6.1f s\n" "$name" "$(echo "$end - $start" | bc)"
   else
@@ -137,6 +153,10 @@ run_one() {
   grep "^FIGURE " "$log" | sed 's/^/      /'
 }
 
+skipped='^(FIGURE |- )'
+if [ "${#added[@]}" -gt 0 ]; then
+  skipped='^(FIGURE |- |CHECKER )'
+fi
 results="$folder/results.txt"
 : > "$results"
 running=0
