@@ -591,8 +591,9 @@ and each is measured in its run record:
 * The top synthesizes to about 40,000 cells against the 16,000 planned, a
   partition to about 18,000 against 27,000, and the placed block holds about
   144,000 cells against 124,000.
-* All-multicast traffic runs at 896 per mille of line rate, because a
-  reference count update holds its bank for two cycles.
+* All-multicast traffic runs below line rate (756 per mille in the
+  testbench's rates run, 756 to 900 over five seeds), because a reference
+  count update holds its bank for two cycles.
 * A link queues one copy every other cycle, against a demand of 0.25 at line
   rate.
 * ``tx_clk`` insertion is 340.0 ps against the 350 ps limit (SS), because the

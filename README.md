@@ -53,24 +53,24 @@ Open items and known weaknesses, each written up where it is measured:
 * Mutants that survive every test, from the last sign-off runs (the bars
   are met: 28 of 30 and 20 of 20 in the partition, 29 of 30 and 19 of 20 at
   the top). Mutant 92 of the last round, the staging buffer's `can_send`
-  ignoring the flush, is now caught by `test=tx_reset`, which aims SerDes
-  resets at configuration replies. For the four others no test was written,
-  for the reasons below, which come from reading the RTL and from a
-  side-by-side simulation of the 12 runs that compared every output in
-  every cycle against the mutated netlist (a scratch bench, not committed):
+  ignoring the flush, is caught by `test=tx_reset`, which aims SerDes
+  resets at configuration replies. For the four others no port-level test
+  was written. The reasons below rest on reading the RTL and on the
+  committed runs named with them:
   * Bit 0 of link 1's synchronized read pointer stuck at 1 (partition). The
-    write side sees the FIFO a word fuller or emptier at times, which moves
-    a later read request by a cycle (in `test=one_link`, link 3's request
-    in cycle 204 instead of 203). Words, order and rate are unchanged at
-    the specified clocks, and no word is overwritten unless `tx_clk` runs
-    about three times slower than specified. A test would need the FIFO's
-    full-flag latency, which the specification does not fix.
+    write side then sees the FIFO emptier than it is at times, which breaks
+    the specification's FIFO occupancy rule. `make fifo-occupancy` checks
+    that rule at every `tx_fifo` in every bench run, and `make
+    fifo-occupancy-case` shows it failing on this mutant. The sign-off
+    command's mutant runs see only ports and simulate a netlist without
+    assertions, so it still counts the mutant as a survivor: at the
+    specified clocks no word is lost or reordered, and the visible effect
+    is a read request moved by a cycle.
   * An inverted clock at staging entry 8's clock gate (partition). The
     entry captures the same word half a cycle early, which could only show
     if the entry were written and drained in one cycle. That needs a write
     into a full 14-entry ring, which can't happen: each pick reserves four
-    entries and the request port takes at most four words per read. The
-    side-by-side runs showed no difference in 3,803 writes of the entry.
+    entries and the request port takes at most four words per read.
   * The initial-count step of descriptor port 1 taken as always set in its
     event count (top). The refcount reads the count only for INIT events,
     where the step is set in both designs.
@@ -78,14 +78,15 @@ Open items and known weaknesses, each written up where it is measured:
     reset lasts at least four cycles, so the flag only changes SRAM pins
     while the reset holds, and no output.
   The sign-off command's proof ran out of time on the last three, which it
-  would otherwise replace.
+  would otherwise replace. No simulation compares them with the design.
 * The top synthesizes to about 40,000 cells against the 16,000 planned, and
   a partition to about 18,000 against 27,000. Placed, the design has about
   144,000 cells against the planned 124,000. Nothing was added or cut to
   move these.
-* All-multicast traffic runs at 896 per mille against the ideal bank figure,
-  because an update holds its bank for two cycles (specification, Sustained
-  rates).
+* All-multicast traffic runs below line rate, because an update holds its
+  bank for two cycles (specification, Sustained rates): 756 per mille in
+  `test=rates` with the SerDes clocks at the tolerance's ends, and 756 to
+  900 over seeds 1 to 5 of that run.
 * A link queues one copy every other cycle (dropped copies one a cycle); the
   demand at line rate is 0.25.
 * `tx_clk` insertion is 340.0 ps against the 350 ps limit (SS), since the
