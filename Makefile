@@ -140,16 +140,26 @@ bench:
 
 # Every level from a clean checkout to GDS, the sign-off command on each
 # level (the partition first, since the top's run needs its verdict), then
-# the project's own checks and the hand-off views. Whole sign-off runs go
-# one at a time. The views are made even where a check fails, whose status
-# then stands.
+# the project's own checks and the hand-off views. Whole sign-off runs go one
+# at a time; the top's layout, the simulations and the floorplan checks run
+# beside them. Each step's wall time and peak memory go to
+# build/signoff_steps.
+STEP_DIR := build/signoff_steps
+step_time = $(TIME) -o $(STEP_DIR)/$(1).time
+
 signoff:
-	$(MAKE) finish-link_pair gds-link_pair views-link_pair
-	$(MAKE) signoff-link_pair
-	$(MAKE) final-els
-	$(MAKE) signoff-els
-	$(MAKE) -k four-state latency scan-shift-link_pair scan-shift-els flat-timing clock-targets hold-share level-figures; \
-	  status=$$?; $(MAKE) handoff && exit $$status
+	@mkdir -p $(STEP_DIR)
+	@git rev-parse HEAD > $(STEP_DIR)/commit; git status --porcelain --untracked-files=no | head -5 > $(STEP_DIR)/changes
+	$(call step_time,partition_layout) $(MAKE) finish-link_pair gds-link_pair views-link_pair
+	$(call step_time,partition_signoff) $(MAKE) signoff-link_pair & \
+	  $(call step_time,top_layout) $(MAKE) final-els; top=$$?; wait $$!; partition=$$?; \
+	  test $$top -eq 0 && test $$partition -eq 0
+	$(call step_time,top_signoff) $(MAKE) signoff-els & \
+	  $(call step_time,simulations) $(MAKE) -k four-state latency fifo-occupancy scan-shift-link_pair scan-shift-els check-link_pair check-els \
+	  > $(STEP_DIR)/simulations.log 2>&1; simulations=$$?; wait $$!; top=$$?; \
+	  cat $(STEP_DIR)/simulations.log; test $$top -eq 0 && test $$simulations -eq 0
+	$(call step_time,targets) $(MAKE) -k -j 3 flat-timing clock-targets hold-share level-figures tx-word-hold; \
+	  status=$$?; $(call step_time,handoff) $(MAKE) handoff && exit $$status
 
 # Back ends, project checks and CI
 include flow/backend.mk

@@ -169,3 +169,11 @@ unit-sizes-case:
 	@RESULTS=tests/cases/unit_sizes_short_report.rpt $(UNIT_SIZES) > $(UNIT_SIZES_DIR)/case.log 2>&1; \
 	  test $$? -eq 1
 	grep -q '^FAIL unit sizes: .* 10,984 flops against 10,983' $(UNIT_SIZES_DIR)/case.log
+
+# The SerDes words' hold in shift against the top's tx_clk delay, per pair
+# and corner: figures only, which the run record on the tx_clk delay reads
+.PHONY: tx-word-hold
+tx-word-hold:
+	$(estimate_top)
+	$(call run_target,tx_word_hold,$(FLAT_INPUTS),$(TARGET_STA),scripts/tx_word_hold.tcl)
+	$(call worst_status,tx_word_hold)

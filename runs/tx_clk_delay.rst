@@ -1,0 +1,83 @@
+tx_clk delay against the SerDes words' hold in shift
+=====================================================
+
+In ``shift`` one clock drives every clock port, and the output budgets count
+from the top's mean register arrival. The partitions' tx registers are
+clocked from the south-edge ``tx_clk`` ports through short trees, so without
+a delay the SerDes words would change before the hold window closes. The
+top's tree stage therefore puts BUFx4 cells ahead of each partition's
+``tx_clk`` pin until the words meet hold in ``shift`` at SS and FF with
+10 ps to spare. In ``els_route_4`` that took seven buffers a pair, and
+``tx_clk`` insertion came to 340.0 ps at SS against the 350 ps limit.
+
+Measurement
+-----------
+
+``make tx-word-hold`` times the flat design (both levels' netlists with the
+parasitics of their sign-off runs, one mode in one session) and gives, per
+pair and corner, the delay of the buffer chain, the words' worst hold slack
+(which includes the 10 ps hold uncertainty) and the chain delay that would
+leave exactly zero slack. Layouts of ``link_pair_route_7`` and
+``els_route_4``:
+
+.. list-table:: SerDes words in shift, flat, pair 0 (the other pairs are within 1 ps)
+   :header-rows: 1
+
+   * - corner
+     - chain delay
+     - words' hold slack
+     - chain delay needed
+     - tx_clk insertion
+     - insertion margin
+   * - SS
+     - 170.0 ps
+     - 135.1 ps
+     - 34.9 ps
+     - 340.0 ps
+     - 10.0 ps
+   * - FF
+     - 98.8 ps
+     - 61.4 ps
+     - 37.4 ps
+     - 200.6 ps
+     - 149.4 ps
+
+So the words need about 35 ps of delay at SS and 37 ps at FF, and FF binds,
+not SS. The chain gives four to five times that. The insertion figures come
+from ``make clock-targets`` on the same layouts.
+
+Cause
+-----
+
+The tree stage judges the words in the flow's own session, which has both
+modes and both corners loaded and reads the flow's own extraction. There the
+budgets' reference register is clocked at 337.1 ps (SS) and 204.1 ps (FF),
+and the words show 35.5 ps of hold slack at FF on the routed layout. The
+top's own sign-off layout, timed at FF alone with the sign-off parasitics,
+puts its reference register at 179.9 ps and gives the words 59.5 ps. The
+flow's estimate of the top's clock arrivals is thus about 24 ps (FF) to
+47 ps (SS) later than sign-off's, and each picosecond of it became delay on
+``tx_clk``. The flow's extraction carries about 12% more wire capacitance
+than sign-off's (abstract check record), which can explain most of it. The
+share that the several loaded corners add was not separated.
+
+Decision
+--------
+
+The delay is kept for this release. Cutting it to four buffers (about 56 ps
+at FF and 97 ps at SS) would bring ``tx_clk`` insertion to about 267 ps at
+SS and give the tx words' ``func`` setup, which is counted from the clock
+port, about 73 ps more than their present flat margin of 140.1 ps. It would
+also turn the lag of ``tx_clk`` behind ``core_clk`` at the partition's pins
+from about +54 ps to about -20 ps at SS. The partition's hold repair pads
+paths into its tx registers for the +60 ps lag (hold cells 2.75% of its
+area), and with a negative lag the paths out of its tx registers into
+``core_clk`` registers (the FIFO pointer and reset synchronizers) would need
+padding instead. Both levels would have to be built and signed off again,
+and the flow's reference would first have to agree with sign-off's, or its
+hold repair would pad the 1,056 word ports for the difference. That is left
+for the next release and listed in the README. The cost of keeping it is the
+10 ps of insertion margin at SS.
+
+Not done: no layout was built with fewer buffers, and the flow's reference
+was not re-timed with one corner loaded.
