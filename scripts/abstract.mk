@@ -56,10 +56,14 @@ abstract-check:
 	$(call worst_status,abstract_link_pair_SS_flat abstract_link_pair_SS abstract_link_pair_FF_flat abstract_link_pair_FF \
 	  abstract_els_SS abstract_els_FF $(if $(filter extracted,$(TOP_PARASITICS)),abstract_els_SS_flat abstract_els_FF_flat))
 
-# The fast view against the slow flat timing must fail with 1, not 2.
+# The fast view against the slow flat timing must fail with 1, not 2, on
+# optimistic ports only, while its early clock to output passes as
+# pessimistic.
 abstract-check-case:
 	$(call abstract_run,abstract_case,link_pair,SS,$(PAIR_LIBERTY_SS) CASE=tests/cases/abstract_fast_view.tcl,$(call abstract_flat_link_pair,SS))
 	test $$(cat $(TARGETS_DIR)/abstract_case_flat.status) -eq 0
 	test $$(cat $(TARGETS_DIR)/abstract_case.status) -eq 1
 	grep -q '^FAIL abstract link_pair SS' $(TARGETS_DIR)/abstract_case.txt
 	grep -Eq '^  tx_word0 +tx_clk +max .*outside$$' $(TARGETS_DIR)/abstract_case.txt
+	grep -Eq '^  tx_word0 +tx_clk +min .*pessimistic$$' $(TARGETS_DIR)/abstract_case.txt
+	awk '$$NF == "outside" && ($$3 == "min" ? -$$6 : $$6) >= 0 { bad = 1 } END { exit bad }' $(TARGETS_DIR)/abstract_case.txt

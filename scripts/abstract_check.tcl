@@ -2,7 +2,8 @@
 # Environment: LEVEL, CORNER, SIDE (flat or liberty), TABLE, WORK, and for the
 # flat side NETLIST, SPEF, and at the top PAIR_NETLIST and PAIR_SPEF; for the
 # liberty side LIBERTY, SUMMARY, REPORT and CASE. Exit 1 when a port is
-# outside the tolerance or an arc is missing, 2 when the check could not run.
+# optimistic beyond the tolerance or an arc is missing, 2 when the check could
+# not run. A port pessimistic beyond the tolerance is listed and passes.
 
 source flow/lib/kit.tcl
 
@@ -325,10 +326,12 @@ proc compare {level corner flat_file liberty_file report} {
   set limit [dict get $::tolerance $level $corner]
   set failures 0
   set worst {}
+  set optimistic {}
+  set pessimistic {}
   set missing {}
   set untimed {}
   set out [open $report w]
-  puts $out [format "%-22s %-10s %-4s %-9s %-5s %-4s %9s %9s %8s" port group dir clock check edge flat liberty diff]
+  puts $out [format "%-22s %-10s %-4s %-9s %-5s %-4s %9s %9s %8s  %s" port group dir clock check edge flat liberty diff verdict]
 
   foreach name [lsort -dictionary [dict keys $flat]] {
     if {![dict exists $view $name]} {
@@ -354,10 +357,24 @@ proc compare {level corner flat_file liberty_file report} {
         lappend missing "$name $check $edge is timed in $which"
         continue
       }
+      # A larger setup, hold or latest clock to output in the view, or an
+      # earlier earliest one, is pessimistic at the top.
       set diff [expr {$view_value - $flat_value}]
-      puts $out [format "%-22s %-10s %-4s %-9s %-5s %-4s %9.2f %9.2f %8.2f" $name $group $direction $clock $check $edge $flat_value $view_value $diff]
+      set pessimism [expr {$check eq "min" ? -$diff : $diff}]
+      set verdict ""
+      if {$pessimism < -$limit} {
+        set verdict optimistic
+      } elseif {$pessimism > $limit} {
+        set verdict pessimistic
+        dict lappend pessimistic "$group ($direction, $clock)" [list $name $check $edge $pessimism]
+      }
+      puts $out [format "%-22s %-10s %-4s %-9s %-5s %-4s %9.2f %9.2f %8.2f  %s" $name $group $direction $clock $check $edge $flat_value $view_value $diff $verdict]
+      set row [list $diff $name $edge $flat_value $view_value $pessimism]
       if {![dict exists $worst $key] || abs($diff) > abs([lindex [dict get $worst $key] 0])} {
-        dict set worst $key [list $diff $name $edge $flat_value $view_value]
+        dict set worst $key $row
+      }
+      if {![dict exists $optimistic $key] || $pessimism < [lindex [dict get $optimistic $key] 5]} {
+        dict set optimistic $key $row
       }
     }
     if {$timed == 0} {
@@ -374,15 +391,40 @@ proc compare {level corner flat_file liberty_file report} {
   say "abstract check $level $corner, tolerance $limit ps"
   say [format "  %-10s %-9s %-6s %8s %8s %8s  %s" group clock check flat liberty diff "worst port"]
   set present {}
+  # Each row shows the most optimistic port where one is outside, and else
+  # the largest difference either way.
   foreach key [lsort [dict keys $worst]] {
     lassign $key group clock check
-    lassign [dict get $worst $key] diff name edge flat_value view_value
     dict set present $group $clock 1
-    set verdict [expr {abs($diff) <= $limit ? "" : "  outside"}]
-    if {$verdict ne ""} {
+    set verdict ""
+    if {[lindex [dict get $optimistic $key] 5] < -$limit} {
+      set row [dict get $optimistic $key]
+      set verdict "  outside"
       incr failures
+    } else {
+      set row [dict get $worst $key]
+      if {[lindex $row 5] > $limit} {
+        set verdict "  pessimistic"
+      }
     }
+    lassign $row diff name edge flat_value view_value
     say [format "  %-10s %-9s %-6s %8.1f %8.1f %8.1f  %s %s%s" $group $clock $check $flat_value $view_value $diff $name $edge $verdict]
+  }
+
+  set pessimistic_count 0
+  foreach {group rows} $pessimistic {
+    incr pessimistic_count [llength $rows]
+  }
+  if {$pessimistic_count > 0} {
+    say "  pessimistic beyond the tolerance, passed: $pessimistic_count port edges"
+    foreach group [lsort [dict keys $pessimistic]] {
+      set rows [dict get $pessimistic $group]
+      say "    $group: [llength $rows]"
+      foreach row [lsort -dictionary -index 0 $rows] {
+        lassign $row name check edge pessimism
+        say [format "      %-22s %-5s %-4s pessimistic by %.1f ps" $name $check $edge $pessimism]
+      }
+    }
   }
 
   # Every compared group must be timed in each of its clocks
@@ -400,10 +442,10 @@ proc compare {level corner flat_file liberty_file report} {
     incr failures
   }
   if {$failures > 0} {
-    say "FAIL abstract $level $corner: $failures findings"
+    say "FAIL abstract $level $corner: $failures findings, $pessimistic_count port edges pessimistic beyond the tolerance"
     return 1
   }
-  say "PASS abstract $level $corner: every port within the tolerance"
+  say "PASS abstract $level $corner: no port optimistic beyond the tolerance, $pessimistic_count port edges pessimistic beyond it"
   return 0
 }
 
