@@ -1298,9 +1298,18 @@ with its own via resistances. On the partition the flow's extraction has
 netlist with both moves a port figure by up to 8.2 ps at SS and 3.7 ps at FF
 (run record *Abstract check of both levels' Liberty views*). The top's views are written from the sign-off
 extraction, so at the top this term enters only through the partition's
-views. A port outside the tolerance fails the check, and so does an arc that
-only one side times and an interface group with no timed port on one of its
-clocks.
+views.
+
+The check judges each difference by its sign. A view is optimistic where it
+asks for less setup or hold than flat timing, or gives a shorter latest or a
+longer earliest clock to output. A port that is optimistic beyond the
+tolerance fails the check, and so does an arc that only one side times and an
+interface group with no timed port on one of its clocks. A port that is
+pessimistic beyond the tolerance passes and is listed with its difference.
+Because the top is signed off on the views, a pessimistic view can make the
+top fail where flat timing would pass but never hides a miss. It costs margin
+at the top, and a larger hold requirement at an input can cost hold buffers
+there.
 
 Verification
 ------------
