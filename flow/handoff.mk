@@ -47,6 +47,14 @@ handoff_folders = @mkdir -p $(HANDOFF_LOGS) $(@D)
 handoff_session = $(2) $(TIME) -o $(HANDOFF_LOGS)/$(1).time $(LAYOUT) $(3) \
 	> $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(1).log; exit 1; }
 
+# Constraints
+# They are written from a timing session of the routed netlist at SS, so
+# that every port budget names its reference pin and the file no longer
+# sources the sign-off command's helper. The top reads the partitions'
+# views, as its own views do.
+HANDOFF_STA = sta -threads $(THREADS) -no_splash -exit
+handoff_sdc_views_els = $(HANDOFF)/link_pair/link_pair_ss.lib
+
 # Files of either level
 # The routed netlist already leaves out taps and fillers, and no decap cell
 # is placed, so it is the logical netlist as it stands.
@@ -68,9 +76,13 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(call source_of,$(signoff_run_$(1)))/parasitics/%.
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
+$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_SS.spef \
+    $(handoff_sdc_views_$(1)) flow/lib/handoff_sdc.tcl
+	$$(handoff_folders)
+	LEVEL=$(1) MODE=$$* NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1)_SS.spef SDC=$$< OUT=$$@ \
+	  PARTITION_LIBERTY=$(handoff_sdc_views_$(1)) $(TIME) -o $(HANDOFF_LOGS)/$(1)_$$*_sdc.time \
+	  $(HANDOFF_STA) flow/lib/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$$*_sdc.log 2>&1 || \
+	  { tail -20 $(HANDOFF_LOGS)/$(1)_$$*_sdc.log; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
