@@ -1,7 +1,7 @@
 # Abstract check of both levels' Liberty views against flat extracted timing
 # at their ports. Included by the Makefile after scripts/targets.mk.
 
-.PHONY: abstract-check abstract-check-case
+.PHONY: abstract-check abstract-check-case handoff-abstract
 
 ABSTRACT_DIR := $(TARGETS_DIR)/abstract
 ABSTRACT_HANDOFF ?= build/handoff
@@ -55,6 +55,25 @@ abstract-check:
 	$(abstract_els_$(TOP_PARASITICS))
 	$(call worst_status,abstract_link_pair_SS_flat abstract_link_pair_SS abstract_link_pair_FF_flat abstract_link_pair_FF \
 	  abstract_els_SS abstract_els_FF $(if $(filter extracted,$(TOP_PARASITICS)),abstract_els_SS_flat abstract_els_FF_flat))
+
+# Hand-off hook
+# The check runs again only when something that it reads has changed. A run
+# that could not finish leaves no report, so the next make repeats it, and a
+# finished check's status is read again on every make.
+abstract_reports := $(foreach level,$(LEVELS),$(ABSTRACT_HANDOFF)/$(level)/abstract_check.rpt)
+abstract_runs := $(foreach level,$(LEVELS),$(foreach corner,SS FF,abstract_$(level)_$(corner)_flat abstract_$(level)_$(corner)))
+
+$(abstract_reports) &: scripts/abstract_check.tcl flow/lib/kit.tcl constraints/link_pair_func.sdc constraints/els_func.sdc \
+    $(abspath $(PAIR_LIBERTY_SS) $(PAIR_LIBERTY_FF) $(PAIR_NETLIST) $(PAIR_SPEF_SS) $(PAIR_SPEF_FF) \
+    $(TOP_NETLIST) $(TOP_SPEF_SS) $(TOP_SPEF_FF)) $(TOP_LIBERTY_SS) $(TOP_LIBERTY_FF)
+	$(call abstract_level,link_pair)
+	$(abstract_els_$(TOP_PARASITICS))
+	@for name in $(abstract_runs); do \
+	  if [ "$$(cat $(TARGETS_DIR)/$$name.status 2>/dev/null || echo 2)" -gt 1 ]; then rm -f $(abstract_reports); exit 2; fi; \
+	done
+
+handoff-abstract: $(abstract_reports)
+	$(call worst_status,$(abstract_runs))
 
 # The fast view against the slow flat timing must fail with 1, not 2, on
 # optimistic ports only, while its early clock to output passes as
