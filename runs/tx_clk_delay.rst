@@ -49,17 +49,21 @@ from ``make clock-targets`` on the same layouts.
 Cause
 -----
 
-The tree stage judges the words in the flow's own session, which has both
-modes and both corners loaded and reads the flow's own extraction. There the
-budgets' reference register is clocked at 337.1 ps (SS) and 204.1 ps (FF),
-and the words show 35.5 ps of hold slack at FF on the routed layout. The
-top's own sign-off layout, timed at FF alone with the sign-off parasitics,
-puts its reference register at 179.9 ps and gives the words 59.5 ps. The
-flow's estimate of the top's clock arrivals is thus about 24 ps (FF) to
-47 ps (SS) later than sign-off's, and each picosecond of it became delay on
-``tx_clk``. The flow's extraction carries about 12% more wire capacitance
-than sign-off's (abstract check record), which can explain most of it. The
-share that the several loaded corners add was not separated.
+The tree stage judges the words in the flow's own session. There, on the
+routed layout, the budgets' reference register is clocked at 337.1 ps (SS)
+and 204.1 ps (FF), and the words show 35.5 ps of hold slack at FF, where
+sign-off's timing of the same layout gives 59.5 ps. The difference is in the
+reference, not in the words: both sessions launch the words at 94.0 ps and
+have them at the port by 249.5 ps (FF). It was narrowed down with one script
+run in both place-and-route and sign-off timing, reading the same Liberty,
+the sign-off parasitics at FF alone and the shift mode's SDC unchanged:
+the flow's timing put the mean register arrival's reference at 207.3 ps and
+sign-off's at 181.0 ps, so the words' slack came out at 32.3 ps against
+58.5 ps. Loading both corners, both modes or the flow's own extraction
+changed it by less than 4 ps. The flow's timing thus places the top's mean
+clock arrival about 26 ps (FF) later than sign-off does, which the words'
+hold and each delay buffer follow. Why the two timers differ by that much
+on the top's clock tree was not found.
 
 Decision
 --------
@@ -75,9 +79,9 @@ area), and with a negative lag the paths out of its tx registers into
 ``core_clk`` registers (the FIFO pointer and reset synchronizers) would need
 padding instead. Both levels would have to be built and signed off again,
 and the flow's reference would first have to agree with sign-off's, or its
-hold repair would pad the 1,056 word ports for the difference. That is left
+hold repair would pad the 1,056 word ports for the difference (with four
+buffers the flow would see the words about 7 ps short at FF). That is left
 for the next release and listed in the README. The cost of keeping it is the
 10 ps of insertion margin at SS.
 
-Not done: no layout was built with fewer buffers, and the flow's reference
-was not re-timed with one corner loaded.
+Not done: no layout was built with fewer buffers.
