@@ -32,6 +32,7 @@ proc open_partition_session {mode corner} {
 }
 
 proc open_top_session {mode corner} {
+  uplevel #0 {source flow/els/setup.tcl}
   set ::flat_session_only 1
   uplevel #0 {source scripts/flat_timing.tcl}
   set ::corners [list $corner]
@@ -107,14 +108,18 @@ proc walk_backward {pin} {
   error "no start found after 400 steps from [get_full_name $pin]"
 }
 
+# The SRAM's Liberty view does not mark it as a macro
+proc is_macro {instance} {
+  return [expr {[get_property $instance ref_name] in $::macros}]
+}
+
 # Kinds of ends: sram, scan (a scan input or a scan output port), register,
 # port; of starts: port, register, macro
 proc end_kind {pin} {
   if {[is_port $pin]} {
     return [expr {[string match scan_out* [get_full_name $pin]] ? "scan" : "port"}]
   }
-  set instance [get_cells -of_objects $pin]
-  if {[get_property $instance is_macro]} {
+  if {[is_macro [get_cells -of_objects $pin]]} {
     return sram
   }
   if {[get_property $pin lib_pin_name] eq "SI"} {
@@ -208,7 +213,7 @@ if {[catch {
     if {[is_port $start]} {
       set start_kind port
     } else {
-      set start_kind [expr {[get_property [get_cells -of_objects $start] is_macro] ? "macro" : "register"}]
+      set start_kind [expr {[is_macro [get_cells -of_objects $start]] ? "macro" : "register"}]
     }
     lappend rows [list [get_full_name $cell] [format %.2f $slack] [get_full_name $start] $start_kind \
       [get_full_name $end] [end_kind $end]]
