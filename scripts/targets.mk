@@ -3,7 +3,7 @@
 # Included by the Makefile.
 
 .PHONY: flat-timing flat-timing-case clock-targets clock-targets-case \
-  hold-share hold-share-case level-figures level-figures-case
+  hold-share hold-share-case level-figures level-figures-case handoff-hold handoff-hold-case
 
 TARGETS_DIR := build/targets
 TARGET_THREADS := 4
@@ -104,6 +104,81 @@ hold-share:
 	$(call run_target,hold_link_pair,LEVEL=link_pair DEF=$(PAIR_DEF) STAGE=$(PAIR_STAGE),$(TARGET_LAYOUT),scripts/hold_share.tcl)
 	$(call run_target,hold_els,LEVEL=els DEF=$(TOP_DEF) STAGE=$(TOP_STAGE),$(TARGET_LAYOUT),scripts/hold_share.tcl)
 	$(call worst_status,hold_link_pair hold_els)
+
+# Hold-repair report by consumer, into each level's hand-off folder (the
+# hook handoff-hold of flow/handoff.mk). The worst hold path through every
+# hold cell is traced in each mode at SS and FF, one corner a session, and
+# the partition's shift mode again with the top's clock lag that its hold
+# repair takes. The partition's stage layouts and logs tell which cells the
+# lagged repair added. Sessions are targets of their own, so make -j can
+# overlap them.
+HOLD_HANDOFF ?= build/handoff
+HOLD_DIR := $(TARGETS_DIR)/hold_repair
+PAIR_STAGE_DIR ?= build/link_pair
+last_route_run = $(shell awk -F, '$$2 == "$(1)" && $$3 == "route" { run = $$1 } END { print run }' runs/runs.csv)
+PAIR_RUN ?= $(call last_route_run,link_pair)
+TOP_RUN ?= $(call last_route_run,els)
+hold_sessions_link_pair := func_SS func_FF shift_SS shift_FF shift_lag_SS shift_lag_FF
+hold_sessions_els := func_SS func_FF shift_SS shift_FF
+hold_def_link_pair = $(PAIR_DEF)
+hold_def_els = $(TOP_DEF)
+hold_stage_link_pair = $(PAIR_STAGE)
+hold_stage_els = $(TOP_STAGE)
+hold_run_link_pair = $(PAIR_RUN)
+hold_run_els = $(TOP_RUN)
+hold_provenance_link_pair = --stage-dir $(PAIR_STAGE_DIR)
+
+define hold_session
+hold-paths-$(1)-$(2):$(if $(filter els,$(1)), hold-estimate)
+	@mkdir -p $(HOLD_DIR)
+	@rm -f $(HOLD_DIR)/$(1)_$(2).tsv
+	@LEVEL=$(1) MODE=$(firstword $(subst _, ,$(2))) CORNER=$(lastword $(subst _, ,$(2))) \
+	  LAGGED=$(if $(findstring _lag_,$(2)),1,0) OUT=$(HOLD_DIR)/$(1)_$(2).tsv $(FLAT_INPUTS) \
+	  $(TARGET_STA) scripts/hold_paths.tcl > $(HOLD_DIR)/$(1)_$(2).log 2>&1 || \
+	  { tail -5 $(HOLD_DIR)/$(1)_$(2).log; exit 2; }
+	@tail -1 $(HOLD_DIR)/$(1)_$(2).log
+endef
+$(foreach level,$(LEVELS),$(foreach session,$(hold_sessions_$(level)),$(eval $(call hold_session,$(level),$(session)))))
+
+.PHONY: hold-estimate $(foreach level,$(LEVELS),hold-cells-$(level) \
+  $(foreach session,$(hold_sessions_$(level)),hold-paths-$(level)-$(session)))
+hold-estimate:
+	$(estimate_top)
+
+define hold_cells
+hold-cells-$(1):
+	@mkdir -p $(HOLD_DIR)
+	@rm -f $(HOLD_DIR)/$(1)_cells.tsv
+	@LEVEL=$(1) DEF=$(hold_def_$(1)) STAGE=$(hold_stage_$(1)) CELLS=$(HOLD_DIR)/$(1)_cells.tsv \
+	  $(TARGET_LAYOUT) scripts/hold_share.tcl > $(HOLD_DIR)/$(1)_cells.log 2>&1; \
+	  test -s $(HOLD_DIR)/$(1)_cells.tsv || { tail -5 $(HOLD_DIR)/$(1)_cells.log; exit 2; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call hold_cells,$(level))))
+
+hold_report = $(PYTHON_EXE) scripts/hold_repair.py --level $(1) --run $(hold_run_$(1)) --layout $(hold_def_$(1)) \
+  --cells $(HOLD_DIR)/$(1)_cells.tsv $(foreach session,$(hold_sessions_$(1)),--session $(session)=$(HOLD_DIR)/$(1)_$(session).tsv) \
+  $(hold_provenance_$(1)) --out $(HOLD_HANDOFF)/$(1)/hold_repair.rpt
+
+handoff-hold: $(foreach level,$(LEVELS),hold-cells-$(level) $(foreach session,$(hold_sessions_$(level)),hold-paths-$(level)-$(session)))
+	@status=0; for level in $(LEVELS); do rm -f $(HOLD_HANDOFF)/$$level/hold_repair.rpt; done; \
+	  $(call hold_report,link_pair) || status=$$?; \
+	  $(call hold_report,els) || { code=$$?; [ $$code -gt $$status ] && status=$$code; }; \
+	  exit $$status
+
+# A made-up level whose share misses the limit must fail with 1, not 2, and
+# each consumer must come out in its own row.
+HOLD_CASE := tests/cases/hold_repair
+handoff-hold-case:
+	@mkdir -p $(HOLD_DIR)
+	$(PYTHON_EXE) scripts/hold_repair.py --level case --run case --layout none --cells $(HOLD_CASE)/cells.tsv \
+	  $(foreach session,$(hold_sessions_link_pair),--session $(session)=$(HOLD_CASE)/$(session).tsv) \
+	  --stage-dir $(HOLD_CASE) --out $(HOLD_DIR)/case.rpt > $(HOLD_DIR)/case.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL hold-repair share case' $(HOLD_DIR)/case.rpt
+	grep -Eq '^SRAM inputs +1 ' $(HOLD_DIR)/case.rpt
+	grep -Eq '^shift, tx_clk lag +2 ' $(HOLD_DIR)/case.rpt
+	grep -Eq '^scan shift +1 ' $(HOLD_DIR)/case.rpt
+	grep -Eq '^input ports +1 ' $(HOLD_DIR)/case.rpt
+	grep -Eq '^core_clk functional +1 .* 20\.0 +shift/shift\+lag 0\.1$$' $(HOLD_DIR)/case.rpt
 
 level-figures:
 	$(call run_target,figures_link_pair_floorplan,LEVEL=link_pair DEF=$(PAIR_FLOORPLAN_DEF) STAGE=floorplan,$(TARGET_LAYOUT),scripts/level_figures.tcl)
