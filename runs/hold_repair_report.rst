@@ -1,0 +1,204 @@
+Hold repair by consumer: link_pair_route_7 and els_route_4
+==========================================================
+
+The hold-repair cells (``hold<N>``) of both signed layouts were split by the
+consumer they serve. The figures come from the layouts, netlists and SPEF of
+the sign-off runs ``link_pair_route_7`` and ``els_route_4``, through
+``make handoff-hold``, which writes ``hold_repair.rpt`` into each level's
+hand-off folder. The share is still judged per level against the 8% limit,
+and both levels pass, unchanged at 2.75% and 5.11%.
+
+How a cell is assigned
+----------------------
+
+For every hold cell we trace the worst hold path through it, pin by pin
+along the least hold slack, in ``func`` and ``shift`` at SS and at FF, one
+corner a session. The partition's ``shift`` is timed a third time with the
+60 ps source latency on ``tx_clk`` that its hold repair applies. The top is
+timed flat, with each partition copy's own netlist and parasitics. A
+register's clock domain is the clock port behind its clock pin. The mode and
+corner with the least slack through the cell are the ones that sized it, and
+modes within 0.5 ps of each other are all named.
+
+Each cell is counted once, by the first rule that fits:
+
+#. the path ends at an SRAM pin,
+#. the lagged repair added the cell, or with the lag its path runs from a
+   ``core_clk`` register into a ``tx_clk`` register,
+#. the path ends at a scan input or a scan output port, or starts at a scan
+   input port,
+#. the path starts at an input port,
+#. otherwise it goes by the clock of the register at its end.
+
+The timing rule alone does not find the lagged repair's cells, so we also
+take their provenance from the partition's stage layouts. The repair numbers
+its cells in rising order within a session, and the lagged pass is the last
+of each stage. Its cells are therefore the highest-numbered new cells of the
+stage, as many as the stage log counts after the flow's ``context latency``
+line (578 at the tree stage, 161 at the route stage). The report stops if the
+last stage's hold cells differ from those of the signed layout.
+
+Partition
+---------
+
+.. list-table:: ``link_pair_route_7``, 4,324.3 um2 of standard cells
+   :header-rows: 1
+
+   * - consumer
+     - cells
+     - um2
+     - share
+     - corner
+     - median slack
+   * - SRAM inputs
+     - 0
+     - 0.0
+     - 0.00%
+     - -
+     - -
+   * - input ports
+     - 477
+     - 40.7
+     - 0.94%
+     - FF
+     - 25.2 ps
+   * - scan shift
+     - 269
+     - 15.8
+     - 0.37%
+     - FF
+     - 19.5 ps
+   * - ``shift``, ``tx_clk`` lag
+     - 739
+     - 60.7
+     - 1.40%
+     - FF
+     - 180.3 ps
+   * - ``core_clk`` functional
+     - 3
+     - 0.2
+     - 0.00%
+     - FF
+     - 31.6 ps
+   * - ``tx_clk`` functional
+     - 24
+     - 1.4
+     - 0.03%
+     - FF
+     - 49.4 ps
+   * - total
+     - 1,512
+     - 118.7
+     - 2.75%
+     -
+     -
+
+Of the 739 cells on the lag line, 27 lie on paths from the write pointers'
+Gray registers into the first synchronizer stages. These are the paths that
+the lag was added for, and they keep about 20 ps with it. Another 21 sit on
+configuration inputs, reset synchronizers and scan paths. The other 691
+cells (57.2 um2)
+were added by the lagged repair in front of the ``tx_word`` registers of the
+FIFOs. Their worst paths run between ``tx_clk`` registers, where the lag
+cancels, and keep 160 to 220 ps of hold slack at FF. When the tree stage
+added them, the repair reported up to -48.6 ps at ``tx_word[2]`` with the
+lag. The sign-off timing does not reproduce that figure, and we have not
+found why.
+
+Top
+---
+
+.. list-table:: ``els_route_4``, 8,396.0 um2 of standard cells (top only)
+   :header-rows: 1
+
+   * - consumer
+     - cells
+     - um2
+     - share
+     - corner
+     - median slack
+   * - SRAM inputs
+     - 128
+     - 7.7
+     - 0.09%
+     - FF
+     - 22.9 ps
+   * - input ports
+     - 3,449
+     - 261.2
+     - 3.11%
+     - FF
+     - 25.6 ps
+   * - scan shift
+     - 354
+     - 22.0
+     - 0.26%
+     - FF
+     - 23.5 ps
+   * - ``shift``, ``tx_clk`` lag
+     - 0
+     - 0.0
+     - 0.00%
+     - -
+     - -
+   * - ``core_clk`` functional
+     - 159
+     - 9.8
+     - 0.12%
+     - FF
+     - 54.0 ps
+   * - ``tx_clk0`` to ``tx_clk3`` functional
+     - 1,946
+     - 128.6
+     - 1.53%
+     - FF
+     - 98 ps
+   * - total
+     - 6,036
+     - 429.3
+     - 5.11%
+     -
+     -
+
+Every cell at both levels was sized at FF. The top's ``tx_clk`` cells
+(about 490 per pair) pad the paths from the partitions' ``tx_clk`` registers
+to the ``tx_word`` ports. They bind only in ``shift``, where every one keeps
+more than 60 ps of hold slack. Most input-port cells are behind ``rd_data``
+(2,771) and the descriptor ports (542).
+
+Against the budget
+------------------
+
+The specification budgets the top's hold repair at about 200 um2, 8% of an
+estimated 2,500 um2, shared by the SRAM inputs (80 to 133 um2), the input
+ports (50 to 95 um2) and scan shift (about 100 um2). The top as built holds
+8,396 um2 of standard cells, so its 8% is 672 um2, and it uses 429 um2.
+
+* SRAM inputs take 7.7 um2, a tenth of the estimate, as expected with the
+  SRAM clocks about 40 ps ahead of the registers that feed them.
+* Scan shift takes 22 um2 instead of about 100, as expected with the chains
+  stitched in leaf order.
+* Input ports take 261 um2, three to five times the estimate. Every one of
+  these cells ends at a register of the top beside its port, and their
+  median slack of 25.6 ps says they are needed. The early clock planned for
+  those registers does not cover a minimum input delay of 0.
+* The ``tx_word`` paths in ``shift`` take 129 um2 and have no line in the
+  budget. With more than 60 ps left on each, the top's delay on each
+  ``tx_clk`` would likely hold them without these cells.
+
+At the partition, which has no budget by consumer, the lag line is the
+largest (1.40%), and nearly all of it is the surplus on the ``tx_word``
+paths described above.
+
+What was run
+------------
+
+``make -j4 handoff-hold TOP_SIGNOFF=`` pointing at the copy of the top's
+sign-off run: per level, one ``openroad`` session for the cell areas and
+``sta`` sessions with 4 threads (six for the partition, about a minute
+each, and four flat ones for the top, 5 to 10 minutes each). Both sign-off
+runs extract SS and FF with one set of RC rules, so the corners differ in
+their cell libraries only. The SRAM has a typical model only. No layout was
+rebuilt and no sign-off check was run. ``make hold-share`` keeps its own
+breakdown by net topology, which counts the SRAM and scan cells
+differently.
