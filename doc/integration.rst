@@ -553,10 +553,11 @@ partition's Liberty views also stay where the top's flow reads them
 
 The make variables ``PAIR_SIGNOFF`` and ``TOP_SIGNOFF`` name the sign-off run
 folders that the SPEF files come from. The slow and the fast SPEF are the
-same extraction, since the kit has one set of RC rules. Both SDC files take
-the reference pin for the budgets from ``at_mean_arrival``, a procedure of
-the sign-off command. A chip flow without it can instead set the mean
-arrivals of the clock table as the clocks' latency at our pins.
+same extraction, since the kit has one set of RC rules. The project's
+constraints take the reference pin for the budgets from ``at_mean_arrival``,
+a procedure of the sign-off command. The hand-off SDC files are written from
+them by the timer on the routed netlist at SS, so each budget names its
+reference register's clock pin and the files need no procedure of ours.
 
 Caveats
 -------
