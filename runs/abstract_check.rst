@@ -9,11 +9,18 @@ TOP_SIGNOFF=/var/cache/mbale-els/els_route_4_signoff``. The partition is
 and parasitics of its last sign-off run. The top is ``els_route_4`` with its
 views from the hand-off, timed flat with all four partition copies. The port
 conditions and the tolerance are those of the specification, section
-*Hand-off views*. The whole run took 7 min 51 s on 4 threads.
+*Hand-off views*. The whole run took 7 min 51 s on 4 threads. With the rule
+on the sign of each difference, we ran it again through ``make
+handoff-abstract`` with the same inputs and got the same figures, in 8 min
+22 s beside other timing sessions.
 
-The top passes at both corners. The partition fails at both, on eight port
-edges at SS and ten at FF, all of them on the configuration bus's control
-inputs and ``core_rst_n``.
+The check fails a port only where the view is optimistic beyond the
+tolerance, and lists the ports where it is pessimistic beyond it
+(specification, section *Hand-off views*). Both levels pass at both corners.
+The partition's view is pessimistic beyond the tolerance on eight port edges
+at SS and ten at FF, all of them on the configuration bus's control inputs and
+``core_rst_n``. Under the earlier rule, which failed a difference of either
+sign, these made the partition fail at both corners.
 
 Results
 -------
@@ -33,13 +40,13 @@ Results
      - 11.9, 11.4
      - 5.7, 6.4
      - 10 / 5
-     - FAIL
+     - pass, pessimistic
    * - ``link_pair``, ``core_rst_n``
      - setup
      - 12.4
      - 7.6
      - 10 / 5
-     - FAIL
+     - pass, pessimistic
    * - ``link_pair``, ``rd_data``
      - setup, hold
      - -5.7, 5.7
@@ -88,6 +95,66 @@ Every group of both levels is timed on each of its clocks (``core_clk`` and
 the top), and no arc is timed on one side only. The scan inputs are timed
 in ``func`` too, because the scan flops' Liberty keeps the scan input's
 setup and hold with ``scan_en`` held low.
+
+The pessimistic port edges are these, with setup on a rising input and hold
+on a falling one. A dash marks a difference within the tolerance at that
+corner.
+
+.. list-table:: ``link_pair`` ports pessimistic beyond the tolerance (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - port
+     - check
+     - SS
+     - FF
+   * - ``cfg_addr[0]``
+     - hold
+     - \-
+     - 5.5
+   * - ``cfg_addr[1]``
+     - hold
+     - 10.5
+     - 5.9
+   * - ``cfg_addr[2]``
+     - hold
+     - 11.4
+     - 6.4
+   * - ``cfg_addr[3]``
+     - setup
+     - 11.4
+     - 5.4
+   * - ``cfg_addr[3]``
+     - hold
+     - 10.6
+     - 5.9
+   * - ``cfg_link``
+     - hold
+     - 10.5
+     - 5.9
+   * - ``cfg_op[0]``
+     - setup
+     - 10.5
+     - \-
+   * - ``cfg_op[0]``
+     - hold
+     - \-
+     - 5.6
+   * - ``cfg_op[1]``
+     - setup
+     - 11.9
+     - 5.7
+   * - ``cfg_op[1]``
+     - hold
+     - \-
+     - 5.4
+   * - ``core_rst_n``
+     - setup
+     - 12.4
+     - 7.6
+
+``cfg_valid`` stays within 5.0 ps at SS and 2.5 ps at FF. No port of either
+level is optimistic beyond the tolerance.
 
 Where the differences come from
 -------------------------------
@@ -174,5 +241,8 @@ What was not checked
   largest term.
 
 The fault case (``make abstract-check-case``) compares the partition's FF
-view with SS flat timing. It fails with exit status 1 as it must, with 31
-findings, among them ``tx_word0`` clock to output 150.8 ps short.
+view with SS flat timing. It fails with exit status 1 as it must, with 21
+findings, every one of them optimistic, among them ``tx_word0`` latest clock
+to output 150.8 ps short. The fast view's earliest clock to output is
+shorter than the slow flat one too, which is pessimistic, so 687 port edges
+are listed as pessimistic and do not count as findings.
