@@ -1,48 +1,122 @@
 #!/usr/bin/env bash
-# Runs each CI step, prints its verdict, and ends with the pass and fail counts.
+# Runs the CI steps in parallel lanes, prints each verdict, and ends with the pass and fail counts.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+results=build/ci/results
+: > "$results"
+started=$SECONDS
+
+# The machine has 15 threads for CI. The top's sign-off holds 4 throughout,
+# the layouts take the flow's 8 (THREADS in tools/tools.mk) beside the
+# simulations alone, and each of the two check lanes that follow holds 4.
+# Checks get THREADS=4 only once their layouts exist, so that no layout is
+# ever built at another thread count.
+check_threads=4
+
+steps=(signoff_els four_state four_state_fails latency latency_fails
+  place_link_pair place_els
+  flow_link_pair floorplan_link_pair floorplan_check_fails scan_shift_link_pair scan_shift_fails
+  early_link_pair fifo_occupancy fifo_occupancy_fails
+  signoff_link_pair early_els)
 
 step() {
   local name=$1
   shift
-  local log=build/ci/$name.log
   local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name  $((SECONDS - start)) s"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    echo "PASS  $name  $((SECONDS - start)) s" | tee -a "$results"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name  $((SECONDS - start)) s"
-    tail -25 "$log" | sed 's/^/      /'
+    echo "FAIL  $name  $((SECONDS - start)) s" | tee -a "$results"
+    return 1
   fi
 }
 
-# Sign-off of sources, bench, coverage and mutants at each level
-step signoff_link_pair signoff run signoff/link_pair.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_link_pair
-step signoff_els signoff run signoff/els.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_els
+# A step whose layout was not built fails without running.
+not_run() {
+  local name=$1
+  local reason=$2
+  echo "not run: $reason" > "build/ci/$name.log"
+  echo "FAIL  $name  0 s  (not run: $reason)" | tee -a "$results"
+}
 
-# Partition flow through global placement, its netlist against the RTL
-step flow_link_pair make ci-flow
-step floorplan_link_pair make check-link_pair
-step floorplan_check_fails make check-case-link_pair
+source_checks=lock,design,bench,coverage,mutants
 
-# The project's own simulations, each also on its fault case
-step four_state make four-state
-step four_state_fails make four-state-case
-step latency make latency
-step latency_fails make latency-case
-step scan_shift_link_pair make scan-shift-link_pair SCAN_STAGE=place
-step scan_shift_fails make scan-shift-case
+# Sign-off of the top's sources, bench, coverage and mutants, the longest step
+step signoff_els signoff run signoff/els.toml --only $source_checks -j 4 --out build/ci/signoff_els &
 
-# Constraints and taps before routing, every level
-step early_link_pair make early-link_pair
-step early_els make early-els
+# The project's own simulations on the RTL. Each check and its fault case
+# share a work folder, so they run one after the other.
+simulations() {
+  step four_state make four-state
+  step four_state_fails make four-state-case
+  step latency make latency
+  step latency_fails make latency-case
+}
+simulations &
+simulation_lane=$!
 
-echo "$passed passed, $failed failed"
+# Both levels through global placement, with the partition's abstract and
+# timing views that the top and its early sign-off read
+pair_placed=0
+top_placed=0
+if step place_link_pair make place-link_pair build/link_pair/link_pair.lef \
+    build/link_pair/link_pair_ss.lib build/link_pair/link_pair_tt.lib build/link_pair/link_pair_ff.lib; then
+  pair_placed=1
+  step place_els make place-els && top_placed=1
+else
+  not_run place_els "place_link_pair failed"
+fi
+wait "$simulation_lane"
+
+# Partition checks on the placed layout, then the FIFO occupancy runs
+partition_checks() {
+  local name
+  if [ "$pair_placed" -eq 1 ]; then
+    step flow_link_pair make ci-flow THREADS=$check_threads
+    step floorplan_link_pair make check-link_pair
+    step floorplan_check_fails make check-case-link_pair THREADS=$check_threads
+    step scan_shift_link_pair make scan-shift-link_pair SCAN_STAGE=place
+    step scan_shift_fails make scan-shift-case
+    step early_link_pair make early-link_pair THREADS=$check_threads
+  else
+    for name in flow_link_pair floorplan_link_pair floorplan_check_fails scan_shift_link_pair \
+        scan_shift_fails early_link_pair; do
+      not_run $name "place_link_pair failed"
+    done
+  fi
+  step fifo_occupancy make fifo-occupancy
+  step fifo_occupancy_fails make fifo-occupancy-case
+}
+
+# Partition sign-off, then the top's constraints and taps
+top_checks() {
+  step signoff_link_pair signoff run signoff/link_pair.toml --only $source_checks -j 4 --out build/ci/signoff_link_pair
+  if [ "$top_placed" -eq 1 ]; then
+    step early_els make early-els THREADS=$check_threads
+  else
+    not_run early_els "place_els failed or did not run"
+  fi
+}
+
+partition_checks &
+top_checks &
+wait
+
+# Steps without a verdict, from a lane that died, count as failures.
+for name in "${steps[@]}"; do
+  if ! grep -q "^[A-Z]*  $name  " "$results"; then
+    echo "FAIL  $name  (no verdict)" | tee -a "$results"
+  fi
+done
+
+# Logs of the failed steps
+for name in $(awk '$1 == "FAIL" {print $2}' "$results"); do
+  echo "--- $name: build/ci/$name.log"
+  tail -25 "build/ci/$name.log" 2>&1 | sed 's/^/      /'
+done
+
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
+echo "$passed passed, $failed failed, $((SECONDS - started)) s"
 [ "$failed" -eq 0 ]
