@@ -77,11 +77,11 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(call source_of,$(signoff_run_$(1)))/parasitics/%.
 	cp $$< $$@
 
 $(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_SS.spef \
-    $(handoff_sdc_views_$(1)) flow/lib/handoff_sdc.tcl
+    $(handoff_sdc_views_$(1)) flow/handoff_sdc.tcl
 	$$(handoff_folders)
 	LEVEL=$(1) MODE=$$* NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1)_SS.spef SDC=$$< OUT=$$@ \
 	  PARTITION_LIBERTY=$(handoff_sdc_views_$(1)) $(TIME) -o $(HANDOFF_LOGS)/$(1)_$$*_sdc.time \
-	  $(HANDOFF_STA) flow/lib/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$$*_sdc.log 2>&1 || \
+	  $(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$$*_sdc.log 2>&1 || \
 	  { tail -20 $(HANDOFF_LOGS)/$(1)_$$*_sdc.log; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
