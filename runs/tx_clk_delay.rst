@@ -84,4 +84,39 @@ buffers the flow would see the words about 7 ps short at FF). That is left
 for the next release and listed in the README. The cost of keeping it is the
 10 ps of insertion margin at SS.
 
-Not done: no layout was built with fewer buffers.
+Trial with five buffers
+-----------------------
+
+To see what the flow does with less delay, the top was built once more from
+its placement with five buffers a pair in place of the sizing loop (a
+scratch build of commit ``8cf4d2f`` with that one change to the tree stage,
+not committed). The flow then saw the words 12.5 ps short of hold at FF
+after the tree, and its hold repair padded their data paths instead:
+
+.. list-table:: Trial against the release layout (flow's final report, and the target scripts on estimated top wires for the trial)
+   :header-rows: 1
+
+   * - figure
+     - seven buffers
+     - five buffers
+   * - hold cells after the tree stage
+     - 2,714
+     - 3,747
+   * - hold cells at the end, share of cell area
+     - 6,036, 5.11%
+     - 5,530, 4.91%
+   * - worst ``func`` setup at SS (flow's report)
+     - +58.0 ps
+     - +22.9 ps, on ``tx_word2[40]`` behind a chain of buffers and a hold cell
+   * - ``tx_clk0`` insertion, SS
+     - 340.0 ps
+     - 306.1 ps
+   * - words' shift hold at FF, flat
+     - 61.4 ps
+     - 49.7 to 54.1 ps
+
+The words keep about the same hold slack either way, and the delay moves
+from the clock into their data paths, where it costs ``func`` setup. So the
+delay can't be cut in the flow until the flow's reference agrees with
+sign-off's. Not done: the partition was not rebuilt for the smaller lag, and
+the trial had no sign-off run.
