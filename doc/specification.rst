@@ -560,8 +560,12 @@ registers inside the partitions.
 
 The cell memory and the switching stage are built to the same 590 ps
 insertion, so the north-edge port budgets hold between registers that see
-nearly the same clock edge. Trunk and partition together take about 530 ps,
-which leaves 60 ps of margin under the limit. The trunk's 15 ps and the
+nearly the same clock edge. The plan gave trunk and partition about 530 ps
+together, 60 ps under the limit. As built they take less: in the
+clean-checkout run of release 1.0 the partitions' registers see
+``core_clk`` at 300 to 313 ps and the top's at 251 to 329 ps (SS, flat),
+so a chip whose partners are built to 590 ps must delay our clock pin by the
+difference (integration notes, Clocks). The trunk's 15 ps and the
 partition's 40 ps put the partitions' registers within about 55 ps of each
 other. The top's registers are balanced to them, and the SRAMs are clocked
 about 40 ps early on purpose (`Cells, Vt and hold repair`_), which brings the
