@@ -115,13 +115,16 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
        early clock inside the port skew, and scan chains follow the order of
        the clock tree's leaves. The minimum input delay stays at 0, because
        the specification gives only one delay per interface.
-     - the hold-repair script (``make hold-share``), with its breakdown by
-       consumer: on the routed layouts of runs ``els_route_4`` and
-       ``link_pair_route_7`` the hold cells are 5.11% of the top's cell area
-       (input ports 3.01, other 1.83, scan 0.24, SRAM inputs 0.04) and 2.75%
-       of the partition's (other 1.58, input ports 0.79, scan 0.38), where
-       the partition's paths into ``tx_clk`` registers are padded for the
-       top's clock lag in ``shift`` (runs/link_pair_placement_repair.rst)
+     - the hold-repair report by consumer (``make handoff-hold``, run
+       record on hold repair by consumer) and the share's limit (``make
+       hold-share``): on the layouts of release 1.0 (runs ``els_route_5``
+       and ``link_pair_route_8``) the hold cells are 5.11% of the top's cell
+       area (input ports 3.11, paths into the SerDes words 1.53, scan shift
+       0.26, ``core_clk`` paths 0.12, SRAM inputs 0.09) and 2.75% of the
+       partition's (padding for the top's ``tx_clk`` lag in ``shift`` 1.40,
+       input ports 0.94, scan shift 0.37, ``tx_clk`` paths 0.03). The SRAM
+       and scan shares came in far under their estimates, and the input
+       ports' share far over it
    * - R10
      - With the refcount bank taken from handle bit 11, a cell memory that
        allocates handles in sequence puts the first 2,048 all on one bank.

@@ -8,10 +8,10 @@ supply pins are straps on M7. The cell memory and the switching stage connect
 on the north edge, and the eight SerDes lanes connect on the south edge, each
 pair of lanes with its own ``tx_clk`` and ``tx_rst_n`` between its two words.
 
-These notes describe the design as built, from the layouts of commit
-``7466a59``, which were signed off in runs ``link_pair_route_7`` (partition,
-SIGNOFF PASS) and ``els_route_4`` (top, SIGNOFF OPEN on one tool row, see
-`Open items`_). The
+These notes describe the design as built, from the layouts of release 1.0,
+built and signed off in the clean-checkout run of commit ``97fe773`` (runs
+``link_pair_route_8``, partition, SIGNOFF PASS, and ``els_route_5``, top,
+SIGNOFF OPEN on one tool row, see `Open items`_). The
 ports, registers and behaviour are specified in *Mbale-ELS interface*, and
 the constraints are derived in *Timing constraints*. Figures that will move
 with a new layout are kept in tables, each with the run that gave it.
@@ -19,7 +19,7 @@ with a new layout are kept in tables, each with the run that gave it.
 Outline and placement
 ---------------------
 
-.. list-table:: Outline (run ``els_route_4``, the same since RTL freeze)
+.. list-table:: Outline (run ``els_route_5``, the same since RTL freeze)
    :header-rows: 1
    :widths: 30 70
 
@@ -164,7 +164,7 @@ drops straight into its partition. The north middle, over the channel between
 ``scan_en``, ``core_clk`` and chains 12 to 15.
 
 .. list-table:: Pin positions at R0, x of the pin centres in um from the west
-   edge (routed layout of run ``els_route_4``)
+   edge (routed layout of run ``els_route_5``)
    :header-rows: 1
    :widths: 8 32 15 15 15 15
 
@@ -248,7 +248,7 @@ edge at the pin, and the SerDes must capture it on the next edge, with the
 420 ps budget.
 
 .. list-table:: Clock insertion, pin to register or SRAM pin (``make
-   clock-targets`` on the layouts of run ``els_route_4``, extracted wires)
+   clock-targets`` on the layouts of run ``els_route_5``, extracted wires)
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -268,7 +268,7 @@ edge at the pin, and the SerDes must capture it on the next edge, with the
      -
      - 54.6 ps
    * - ``core_clk`` mean arrival at the 1,365 port registers (sign-off run
-       ``els_route_4``)
+       ``els_route_5``)
      -
      - 316.5 ps
      - 237.9 ps
@@ -279,7 +279,7 @@ edge at the pin, and the SerDes must capture it on the next edge, with the
      -
      - 180.3 to 194.9 ps
    * - ``tx_clk<p>`` at the partition's pin, seven delay buffers each (tree
-       stage of run ``els_route_4``, estimated wires)
+       stage of run ``els_route_5``, estimated wires)
      -
      - 171.2 ps
      -
@@ -300,7 +300,7 @@ edge at the pin, and the SerDes must capture it on the next edge, with the
 lies inside a partition (*Timing constraints*, "Crossings and asynchronous
 inputs").
 
-.. list-table:: Timing (layouts of commit ``7466a59``)
+.. list-table:: Timing (layouts of commit ``97fe773``)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -329,8 +329,8 @@ inputs").
      - +140.1 ps
      - ``make flat-timing``
 
-The sign-off runs are ``link_pair_route_7`` and ``els_route_4``, and the
-target scripts ran on the layouts of ``els_route_4``. The sign-off command
+The sign-off runs are ``link_pair_route_8`` and ``els_route_5``, and the
+target scripts ran on the layouts of ``els_route_5``. The sign-off command
 times the top with the partitions' timing views, while flat timing reads every
 level's netlist and extracted wires.
 
@@ -399,7 +399,7 @@ matched arrival. Skew between them is not budgeted, and the hold margin left
 in ``shift`` is small (table above).
 
 .. list-table:: Chains (``make scan-shift-els`` on the routed netlists of
-   commit ``7466a59``, every chain passed)
+   commit ``97fe773``, every chain passed)
    :header-rows: 1
    :widths: 20 30 25 12 13
 
@@ -466,8 +466,8 @@ SRAM is counted at 2.0 mW, 20 mW for the ten.
    :widths: 28 24 24 24
 
    * - figure
-     - ``link_pair`` (``link_pair_route_7``)
-     - ``els`` (``els_route_4``)
+     - ``link_pair`` (``link_pair_route_8``)
+     - ``els`` (``els_route_5``)
      - share
    * - worst drop, VDD
      - 0.37% (2.62 mV)

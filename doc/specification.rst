@@ -884,7 +884,8 @@ the counted one. At the top the flow takes out the following.
      - 1,240.9
 
 ``make level-figures`` on the floorplans of ``link_pair_route_7`` and
-``els_route_4`` gives these figures.
+``els_route_4`` gives these figures, and the same on those of release 1.0
+(``link_pair_route_8`` and ``els_route_5``, whose layouts are identical).
 
 .. list-table::
    :header-rows: 1
@@ -1090,7 +1091,8 @@ Corrected planned size
 
 With the RTL frozen, the planned figures are replaced as follows. Placed
 figures come from the sign-off runs ``els_route_4`` and
-``link_pair_route_7``.
+``link_pair_route_7``, whose layouts release 1.0 rebuilt byte for byte
+(``els_route_5`` and ``link_pair_route_8``).
 
 .. list-table::
    :header-rows: 1

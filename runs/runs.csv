@@ -25,3 +25,5 @@ els_route_2,els,route,106.3,0.0,7.6,0,0,,soft keep-outs over the south rows and 
 els_route_3,els,route,10.3,0.0,7.2,0,0,8374.3,design repair on global routes; partition of link_pair_route_6; south port buffers held through every repair; no router marker; sign-off OPEN with 28 checks passed and only macros open (tool row); figures recorded with --record; 77 min and 10.8 GB with -j 4
 link_pair_route_7,link_pair,route,53.1,0.0,6.4,0,0,4324.3,repair at placement on failing paths first (1 cell resized); hold repaired again with 60 ps tx_clk lag in shift; placed utilization 62.3%; sign-off PASS with -j 4 and --record (about 35 min)
 els_route_4,els,route,56.7,0.0,7.5,0,0,8396.0,top rebuilt on link_pair_route_7 with its flow unchanged; no router marker; flat timing passes both modes (shift hold +6.4 ps FF); sign-off OPEN with 28 checks passed and only macros open (tool row); --record; 67 min and 11.1 GB with -j 4
+link_pair_route_8,link_pair,route,53.1,0.0,6.4,0,0,4324.3,clean-checkout run of make signoff at commit 97fe773 (release 1.0); DEF identical to link_pair_route_7; sign-off PASS with -j 4 and --record; 40 min and 4.3 GB
+els_route_5,els,route,56.7,0.0,7.5,0,0,8396.0,clean-checkout run of make signoff at commit 97fe773 (release 1.0); DEF identical to els_route_4; sign-off OPEN with 28 checks passed and only macros open (tool row); --record; 82 min and 10.3 GB with -j 4 beside a CI run

@@ -2,9 +2,9 @@ name,figure,value
 els,bench_all_handles_rate_permille,1000
 els,bench_line_rate_permille,1000
 els,bench_multicast8_rate_permille,452
-els,bench_multicast_rate_permille,896
+els,bench_multicast_rate_permille,756
 els,bench_one_link_rate_permille,1000
-els,bench_paused_queue_other_links_permille,656
+els,bench_paused_queue_other_links_permille,655
 els,bench_unicast1_rate_permille,511
 els,cell_area_um2,8395.98
 els,core_area_um2,46935.9
@@ -14,7 +14,7 @@ els,exceptions,7
 els,hold_slack_ns,0.007452
 els,max_delays_ns,1.176
 els,period_ns,1.176
-els,power_mw,90.5269
+els,power_mw,90.531
 els,setup_slack_ns,0.056707
 els,synth_cells,39878
 els,timed_endpoints,50357
@@ -22,9 +22,9 @@ els,wire_length_um,419406
 link_pair,bench_all_handles_rate_permille,1000
 link_pair,bench_line_rate_permille,1000
 link_pair,bench_multicast8_rate_permille,452
-link_pair,bench_multicast_rate_permille,896
+link_pair,bench_multicast_rate_permille,756
 link_pair,bench_one_link_rate_permille,1000
-link_pair,bench_paused_queue_other_links_permille,656
+link_pair,bench_paused_queue_other_links_permille,655
 link_pair,bench_unicast1_rate_permille,511
 link_pair,cell_area_um2,4324.25
 link_pair,core_area_um2,6982.89
@@ -34,7 +34,7 @@ link_pair,exceptions,9
 link_pair,hold_slack_ns,0.006439
 link_pair,max_delays_ns,1.176
 link_pair,period_ns,1.176
-link_pair,power_mw,7.2417
+link_pair,power_mw,7.24212
 link_pair,setup_slack_ns,0.053087
 link_pair,synth_cells,18017
 link_pair,timed_endpoints,33064
