@@ -246,3 +246,7 @@ findings, every one of them optimistic, among them ``tx_word0`` latest clock
 to output 150.8 ps short. The fast view's earliest clock to output is
 shorter than the slow flat one too, which is pessimistic, so 687 port edges
 are listed as pessimistic and do not count as findings.
+
+The clean-checkout run of release 1.0 (``link_pair_route_8`` and
+``els_route_5``, the same layouts) gave the same verdicts and the same
+pessimistic ports.

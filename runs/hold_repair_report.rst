@@ -202,3 +202,6 @@ their cell libraries only. The SRAM has a typical model only. No layout was
 rebuilt and no sign-off check was run. ``make hold-share`` keeps its own
 breakdown by net topology, which counts the SRAM and scan cells
 differently.
+
+The clean-checkout run of release 1.0 (``link_pair_route_8`` and
+``els_route_5``, the same layouts) wrote the same report, figure for figure.
