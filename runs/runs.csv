@@ -27,3 +27,5 @@ link_pair_route_7,link_pair,route,53.1,0.0,6.4,0,0,4324.3,repair at placement on
 els_route_4,els,route,56.7,0.0,7.5,0,0,8396.0,top rebuilt on link_pair_route_7 with its flow unchanged; no router marker; flat timing passes both modes (shift hold +6.4 ps FF); sign-off OPEN with 28 checks passed and only macros open (tool row); --record; 67 min and 11.1 GB with -j 4
 link_pair_route_8,link_pair,route,53.1,0.0,6.4,0,0,4324.3,clean-checkout run of make signoff at commit 97fe773 (release 1.0); DEF identical to link_pair_route_7; sign-off PASS with -j 4 and --record; 40 min and 4.3 GB
 els_route_5,els,route,56.7,0.0,7.5,0,0,8396.0,clean-checkout run of make signoff at commit 97fe773 (release 1.0); DEF identical to els_route_4; sign-off OPEN with 28 checks passed and only macros open (tool row); --record; 82 min and 10.3 GB with -j 4 beside a CI run
+link_pair_release_1,link_pair,route,53.1,0.0,6.4,0,0,4324.3,signoff run --release on the build of link_pair_route_8: SIGNOFF PASS with 28 checks (lock and record included); 34 min and 4.3 GB with -j 4
+els_release_1,els,route,56.7,0.0,7.5,0,0,8396.0,signoff run --release on the build of els_route_5: SIGNOFF FAIL with 29 checks passed and only macros failed (the tool row; a release allows nothing open); 86 min and 9.7 GB with -j 4

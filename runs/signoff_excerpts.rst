@@ -1,98 +1,182 @@
 Sign-off excerpts
 =================
 
-The verdict lines of the last whole sign-off run at each level, as the
-command printed them (``signoff`` 1.6d, ``-j 4`` and ``--record``, on the
-layouts of commit ``7466a59`` with the testbench of commit ``086cf2e``).
-Long item lines are cut at 160 characters. The full reports stay with the
-runs under ``build/``.
+The verdict lines of the whole sign-off runs of release 1.0, as the command
+printed them (``signoff`` 1.6d, ``-j 4``). The first two come from the
+clean-checkout run of ``make signoff`` (commit ``97fe773``, with
+``--record``), the last two from ``signoff run --release`` on the same
+build. Long item lines are cut at 160 characters, and one reason, marked, is
+cut. The full reports stay
+with the runs under ``build/``.
 
-link_pair, run link_pair_route_7 (about 35 minutes)
----------------------------------------------------
+link_pair, run link_pair_route_8 (40 minutes, 4.3 GB)
+-----------------------------------------------------
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
+   N/A   lock         [reason cut: it names the locked folder outside the repository, which the clone lacked]
    N/A   antenna      the kit has no antenna rules
    N/A   macros       the layout holds no macro
-   PASS  placement    4 of 4 items passed, 30 s
-   PASS  size         2 of 2 items passed, 39 s
-   PASS  structure    6 of 6 items passed, 42 s
-   PASS  design       14 of 14 items passed, 69 s
-   PASS  equiv        5 of 5 items passed, 116 s
-   PASS  lvs          7 of 7 items passed, 138 s
-   PASS  grid         7 of 7 items passed, 492 s
-   PASS  routing      6 of 6 items passed, 548 s
-   PASS  crossings    7 of 7 items passed, 626 s
-   PASS  parasitics   3 of 3 items passed, 700 s
-   PASS  electrical   13 of 13 items passed, 701 s
-   PASS  slack        30 of 30 items passed, 702 s
-   PASS  corners      11 of 11 items passed, 702 s
-   PASS  rtl          5 of 5 items passed, 823 s
-   PASS  coverage     3 of 3 items passed, 950 s
-   PASS  bench        16 of 16 items passed, 1207 s
-   PASS  exceptions   3 of 3 items passed, 1342 s
-   PASS  constrained  19 of 19 items passed, 1343 s
-   PASS  clocks       13 of 13 items passed, 1343 s
-   PASS  sdc          23 of 23 items passed, 1344 s
-   PASS  power        4 of 4 items passed, 1538 s
-   PASS  ir           2 of 2 items passed, 1624 s
-   PASS  gatesim      24 of 24 items passed, 1769 s
-   PASS  drc          3 of 3 items passed, 1860 s
-   PASS  mutants      2 of 2 items passed, 1954 s
+   PASS  placement    4 of 4 items passed, 26 s
+   PASS  size         2 of 2 items passed, 37 s
+   PASS  structure    6 of 6 items passed, 40 s
+   PASS  design       14 of 14 items passed, 62 s
+   PASS  lvs          7 of 7 items passed, 153 s
+   PASS  crossings    7 of 7 items passed, 352 s
+   PASS  equiv        5 of 5 items passed, 373 s
+   PASS  grid         7 of 7 items passed, 421 s
+   PASS  parasitics   3 of 3 items passed, 642 s
+   PASS  electrical   13 of 13 items passed, 642 s
+   PASS  slack        30 of 30 items passed, 646 s
+   PASS  corners      11 of 11 items passed, 647 s
+   PASS  routing      6 of 6 items passed, 760 s
+   PASS  rtl          5 of 5 items passed, 1248 s
+   PASS  power        4 of 4 items passed, 1575 s
+   PASS  coverage     3 of 3 items passed, 1588 s
+   PASS  ir           2 of 2 items passed, 1833 s
+   PASS  exceptions   3 of 3 items passed, 1879 s
+   PASS  constrained  19 of 19 items passed, 1880 s
+   PASS  clocks       13 of 13 items passed, 1880 s
+   PASS  sdc          23 of 23 items passed, 1882 s
+   PASS  bench        16 of 16 items passed, 1902 s
+   PASS  gatesim      24 of 24 items passed, 2246 s
+   PASS  drc          3 of 3 items passed, 2326 s
+   PASS  mutants      2 of 2 items passed, 2396 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
-   N/A   goals        no [[goal]] has a bound
+   PASS  goals        1 of 1 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       20 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS link_pair: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS link_pair: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
 
-els, run els_route_4 (67 minutes, 11.1 GB)
+els, run els_route_5 (82 minutes, 10.3 GB)
 ------------------------------------------
 
 .. code-block:: text
 
-   N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 46 s
-   PASS  structure    6 of 6 items passed, 63 s
-   PASS  placement    4 of 4 items passed, 66 s
-   PASS  grid         7 of 7 items passed, 84 s
-   PASS  design       14 of 14 items passed, 91 s
-   PASS  crossings    5 of 5 items passed, 475 s
-   PASS  rtl          6 of 6 items passed, 685 s
-   PASS  equiv        6 of 6 items passed, 687 s
-   PASS  lvs          7 of 7 items passed, 699 s
-   PASS  parasitics   3 of 3 items passed, 1068 s
-   PASS  electrical   13 of 13 items passed, 1069 s
-   PASS  slack        36 of 36 items passed, 1071 s
-   PASS  corners      11 of 11 items passed, 1071 s
-   PASS  routing      6 of 6 items passed, 1132 s
-   PASS  power        7 of 7 items passed, 1148 s
-   PASS  bench        19 of 19 items passed, 1232 s
-   OPEN  macros       10 of 11 items passed, 1293 s
-           fail overlap: 10 overlaps: gen_link[0].u_queues.u_nodes.u_macro and u_pair0 at (1.296, 2.7), gen_link[1].u_queues.u_nodes.u_macro and u_pair0 at (1.296,
-   PASS  coverage     3 of 3 items passed, 1453 s
-   PASS  ir           2 of 2 items passed, 1507 s
-   PASS  gatesim      24 of 24 items passed, 2658 s
-   PASS  exceptions   3 of 3 items passed, 2918 s
-   PASS  constrained  19 of 19 items passed, 2919 s
-   PASS  clocks       10 of 10 items passed, 2919 s
-   PASS  sdc          26 of 26 items passed, 2923 s
-   PASS  drc          3 of 3 items passed, 3867 s
-   PASS  mutants      2 of 2 items passed, 4008 s
+   PASS  size         2 of 2 items passed, 74 s
+   PASS  placement    4 of 4 items passed, 74 s
+   PASS  structure    6 of 6 items passed, 91 s
+   PASS  design       14 of 14 items passed, 99 s
+   PASS  grid         7 of 7 items passed, 104 s
+   PASS  equiv        6 of 6 items passed, 611 s
+   PASS  crossings    5 of 5 items passed, 732 s
+   PASS  lvs          7 of 7 items passed, 876 s
+   PASS  parasitics   3 of 3 items passed, 1097 s
+   PASS  electrical   13 of 13 items passed, 1098 s
+   PASS  slack        36 of 36 items passed, 1100 s
+   PASS  corners      11 of 11 items passed, 1101 s
+   OPEN  macros       10 of 11 items passed, 1242 s
+   PASS  rtl          6 of 6 items passed, 1592 s
+   PASS  coverage     3 of 3 items passed, 1700 s
+   PASS  routing      6 of 6 items passed, 1778 s
+   PASS  power        7 of 7 items passed, 2019 s
+   PASS  bench        19 of 19 items passed, 2301 s
+   PASS  ir           2 of 2 items passed, 2761 s
+   PASS  exceptions   3 of 3 items passed, 2973 s
+   PASS  clocks       10 of 10 items passed, 2974 s
+   PASS  constrained  19 of 19 items passed, 2974 s
+   PASS  sdc          26 of 26 items passed, 2978 s
+   PASS  gatesim      24 of 24 items passed, 3202 s
+   PASS  mutants      2 of 2 items passed, 4870 s
+   PASS  drc          3 of 3 items passed, 4880 s
    PASS  levels       1 of 1 items passed, 0 s
-   PASS  goals        1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       20 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN els (not signed off): 28 passed; open: macros; not applicable: frozen, antenna, rebuilt, faults, record
 
-The one open item at the top is ``macros:overlap``: the check takes each
-partition as the rectangle of its LEF outline, so the ten SRAMs standing in
-the partitions' notches count as overlaps. Its row in signoff/pending starts
-with ``tool:``, and the floorplan check (``make check-els``) stands in. The
-slack figures of the top are +56.7 ps setup (``func``, SS) and +7.5 ps hold
-(FF); IR drop 0.90%, power 90.5 mW, 58,832 placed cells of its own.
+The open item's first line:
+
+.. code-block:: text
+
+   OPEN  macros       10 of 11 items passed, 1242 s
+           fail overlap: 10 overlaps: gen_link[0].u_queues.u_nodes.u_macro and u_pair0 at (1.296, 2.7), gen_link[1].u_queues.u_nodes.u_macro and u_pair0 at (1.296,
+
+link_pair, signoff run --release (34 minutes, 4.3 GB)
+-----------------------------------------------------
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 29 s
+   PASS  size         2 of 2 items passed, 39 s
+   PASS  structure    6 of 6 items passed, 42 s
+   PASS  design       14 of 14 items passed, 83 s
+   PASS  lvs          7 of 7 items passed, 146 s
+   PASS  equiv        5 of 5 items passed, 273 s
+   PASS  grid         7 of 7 items passed, 364 s
+   PASS  routing      6 of 6 items passed, 417 s
+   PASS  rtl          5 of 5 items passed, 428 s
+   PASS  parasitics   3 of 3 items passed, 524 s
+   PASS  electrical   13 of 13 items passed, 525 s
+   PASS  slack        30 of 30 items passed, 526 s
+   PASS  corners      11 of 11 items passed, 526 s
+   PASS  crossings    7 of 7 items passed, 617 s
+   PASS  exceptions   3 of 3 items passed, 1054 s
+   PASS  constrained  19 of 19 items passed, 1054 s
+   PASS  clocks       13 of 13 items passed, 1054 s
+   PASS  sdc          23 of 23 items passed, 1055 s
+   PASS  coverage     3 of 3 items passed, 1163 s
+   PASS  power        4 of 4 items passed, 1208 s
+   PASS  bench        16 of 16 items passed, 1240 s
+   PASS  ir           2 of 2 items passed, 1335 s
+   PASS  gatesim      24 of 24 items passed, 1860 s
+   PASS  drc          3 of 3 items passed, 1922 s
+   PASS  mutants      2 of 2 items passed, 2019 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS link_pair: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+els, signoff run --release (86 minutes, 9.7 GB)
+-----------------------------------------------
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  structure    6 of 6 items passed, 85 s
+   PASS  placement    4 of 4 items passed, 88 s
+   PASS  design       14 of 14 items passed, 99 s
+   PASS  grid         7 of 7 items passed, 296 s
+   PASS  equiv        6 of 6 items passed, 497 s
+   PASS  crossings    5 of 5 items passed, 707 s
+   PASS  lvs          7 of 7 items passed, 876 s
+   PASS  bench        19 of 19 items passed, 1239 s
+   PASS  routing      6 of 6 items passed, 1414 s
+   PASS  parasitics   3 of 3 items passed, 1456 s
+   PASS  electrical   13 of 13 items passed, 1456 s
+   PASS  corners      11 of 11 items passed, 1458 s
+   PASS  slack        36 of 36 items passed, 1460 s
+   PASS  rtl          6 of 6 items passed, 1508 s
+   PASS  power        7 of 7 items passed, 1695 s
+   FAIL  macros       10 of 11 items passed, 1747 s
+   PASS  coverage     3 of 3 items passed, 1854 s
+   PASS  ir           2 of 2 items passed, 2025 s
+   PASS  exceptions   3 of 3 items passed, 3447 s
+   PASS  clocks       10 of 10 items passed, 3448 s
+   PASS  constrained  19 of 19 items passed, 3448 s
+   PASS  sdc          26 of 26 items passed, 3454 s
+   PASS  gatesim      24 of 24 items passed, 3548 s
+   PASS  drc          3 of 3 items passed, 5049 s
+   PASS  mutants      2 of 2 items passed, 5171 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL els (not signed off): 29 passed; failed: macros; not applicable: frozen, antenna, rebuilt, faults
+
