@@ -18,16 +18,16 @@ records are under [runs/](runs/).
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Every layout, sign-off and target
-figure below comes from one clean-checkout run of `make signoff`: a fresh
-clone of commit `97fe773`, with build/ linked to a new, empty folder and the
-thread count pinned at 8 (4 for sign-off). Both levels were built from the
-committed files to GDS, the sign-off command ran whole on `link_pair` and
-then on `els`, followed by every target script and `make handoff`. The
-commits between `97fe773` and the release change documents, run records
-(among them runs/signoff.csv, as that run's `--record` wrote it), CI's
-script and the place of the hand-off SDC script, and nothing that the
-layouts or the testbench read. The run's record is
+Release 1.0 is commit `9ebf16b`, tagged `v1.0`. Every layout, sign-off and
+target figure below comes from one clean-checkout run of `make signoff`: a
+fresh clone of commit `97fe773`, with build/ linked to a new, empty folder
+and the thread count pinned at 8 (4 for sign-off). Both levels were built
+from the committed files to GDS, the sign-off command ran whole on
+`link_pair` and then on `els`, followed by every target script and `make
+handoff`. The commits between `97fe773` and the release change documents,
+run records (among them runs/signoff.csv, as that run's `--record` wrote
+it), CI's script and the place of the hand-off SDC script, and nothing that
+the layouts or the testbench read. The run's record is
 runs/clean_checkout_run.rst, and its sign-off verdicts are in
 runs/signoff_excerpts.rst.
 
