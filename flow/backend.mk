@@ -6,7 +6,7 @@ KIT_VTS := L SL R
 GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(KIT_VTS),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 GDS_CELLS := $(foreach vt,$(KIT_VTS),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SIGNOFF_JOBS := 4
-BACKEND_LIB := flow/lib/backend.tcl
+BACKEND_LIB := flow/lib/backend.tcl flow/lib/port_budgets.tcl $(LAGGED_HOLD_SETTINGS)
 
 .PHONY: signoff-link_pair
 

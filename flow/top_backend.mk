@@ -2,7 +2,8 @@
 # flow/backend.mk
 
 TOP_LIB := flow/lib/stage.tcl flow/lib/backend.tcl flow/lib/scan.tcl flow/lib/scan_order.tcl \
-  flow/lib/clock_trunk.tcl flow/lib/top_stage.tcl flow/lib/macros.tcl flow/lib/outline.tcl
+  flow/lib/clock_trunk.tcl flow/lib/top_stage.tcl flow/lib/macros.tcl flow/lib/outline.tcl \
+  flow/lib/port_budgets.tcl
 TOP_OUT := build/top_backend
 
 # The partition's views and GDS are read where they stand and are no

@@ -151,6 +151,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 detailed_placement
 estimate_parasitics -placement
+report_context_lag cts_tree
 report_corner_timing cts_tree
 
 # Setup, then hold

@@ -42,5 +42,6 @@ if {[catch {extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules} mess
   write_spef $build_dir/final.spef
   read_spef $build_dir/final.spef
 }
+report_context_lag final
 report_corner_timing final
 report_hold_consumers final

@@ -45,6 +45,17 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -global_routing
 }
 set_dont_use {HB*}
+# Setup once more on the repaired routes. The first setup repair can be
+# taken back whole when it costs hold slack that the hold rounds then find
+# no cells for: in one build a path in u_refcount between the done queues'
+# heads and read_handle was left 137 ps short that way, where the repair had
+# reached +4.9 ps before it was undone. With hold cells in place this round
+# starts from where they leave it.
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
 report_corner_timing route_repaired
 report_hold_consumers route_repaired
 

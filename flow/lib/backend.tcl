@@ -17,6 +17,7 @@ proc open_mode_stage {name modes corners} {
   read_db $build_dir/$name.odb
   source $kit_rc
   set_dont_use $kit_dont_use
+  align_output_budgets
   dict for {mode file} $modes {
     read_sdc -mode $mode $file
     foreach corner $corners {
@@ -32,6 +33,7 @@ proc open_mode_stage {name modes corners} {
 # are read again once the tree stands.
 proc read_constraints_on_tree {} {
   set ::clock_tree_built 1
+  align_output_budgets
   set first [lindex [dict keys $::mode_sdc] 0]
   dict for {mode file} $::mode_sdc {
     read_sdc -mode $mode $file
@@ -48,6 +50,17 @@ proc read_constraints_on_tree {} {
 # that registers on the delayed clock keep their own paths as they are, and
 # only paths into them are padded. Paths out of them get no credit, since
 # the first pass repaired them without the lag.
+# The second pass leaves out paths from and to the level's ports: the lag
+# also moves the port budgets' reference register when that register is on
+# the delayed clock, which the top's own budgets, timed and repaired at the
+# top, do not do; padded here, the SerDes words took about 40 ps that the
+# top's tx_clk delay gives them at less cost. It pads only ends that miss
+# the margin under the lag, and not those that meet it narrowly, since the
+# first pass has already kept those in hand: the options for that are the
+# tool's own, from the settings file that LAGGED_HOLD_SETTINGS names
+# (lagged_hold_repair). The shift constraints have no
+# path exceptions of their own, so taking the pass's ones back afterwards
+# restores them as read.
 proc repair_hold {margin} {
   unset_dont_use {HB*}
   repair_timing -hold -hold_margin $margin
@@ -55,12 +68,21 @@ proc repair_hold {margin} {
     foreach {mode clock port lag} $::context_latency {
       set_mode $mode
       set_clock_latency -source $lag -clock [get_clocks $clock] [get_ports $port]
+      set_false_path -hold -from [all_inputs -no_clocks]
+      set_false_path -hold -to [all_outputs]
       puts "context latency: $mode $clock at $port, $lag"
     }
-    repair_timing -hold -hold_margin $margin
+    set options {}
+    if {[info exists ::env(LAGGED_HOLD_SETTINGS)]} {
+      source $::env(LAGGED_HOLD_SETTINGS)
+      set options $lagged_hold_repair
+    }
+    repair_timing -hold -hold_margin $margin {*}$options
     foreach {mode clock port lag} $::context_latency {
       set_mode $mode
       set_clock_latency -source 0 -clock [get_clocks $clock] [get_ports $port]
+      unset_path_exceptions -hold -from [all_inputs -no_clocks]
+      unset_path_exceptions -hold -to [all_outputs]
     }
     set_mode [lindex [dict keys $::mode_sdc] 0]
   }

@@ -1,4 +1,5 @@
 # Reading, saving and sizing up stage databases
+source flow/lib/port_budgets.tcl
 
 # A partition's abstract comes from its own build folder.
 proc read_cell_views {} {
@@ -29,6 +30,7 @@ proc read_timing_views {} {
 
 proc read_constraints {} {
   global sdc_file kit_rc kit_dont_use
+  align_output_budgets
   read_sdc $sdc_file
   source $kit_rc
   set_dont_use $kit_dont_use

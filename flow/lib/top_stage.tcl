@@ -22,6 +22,7 @@ proc open_top_stage {name modes corners} {
   read_db $build_dir/$name.odb
   source $kit_rc
   set_dont_use $kit_dont_use
+  align_output_budgets
   dict for {mode file} $modes {
     read_sdc -mode $mode $file
     dict for {corner files} $views {
@@ -131,19 +132,30 @@ proc hang_on_tree {pins roots target scene reach cell} {
     set sram [$iterm getInst]
     set pin [get_pins [$sram getName]/[[$iterm getMTerm] getName]]
     lassign [iterm_location $iterm] x y
-    set near {}
-    foreach candidate $candidates {
-      lassign $candidate net arrival centre
-      lassign $centre cx cy
-      if {abs([microns $cx] - $x) + abs([microns $cy] - $y) <= $reach} {
-        lappend near [list $net $arrival]
+    set room 25.0
+    # Within the reach first; where no net there is early enough, as the
+    # tree of one placement left gen_link[5]'s SRAM, within up to twice it.
+    foreach scale {1.0 1.5 2.0} {
+      set near {}
+      foreach candidate $candidates {
+        lassign $candidate net arrival centre
+        lassign $centre cx cy
+        if {abs([microns $cx] - $x) + abs([microns $cy] - $y) <= $scale * $reach} {
+          lappend near [list $net $arrival]
+        }
+      }
+      set near [lsort -real -decreasing -index 1 $near]
+      set chosen [latest_before $near [expr {$target - $room}]]
+      if {$chosen ne ""} {
+        break
       }
     }
-    set near [lsort -real -decreasing -index 1 $near]
-    set room 25.0
-    set chosen [latest_before $near [expr {$target - $room}]]
     if {$chosen eq ""} {
-      error "no tree net within $reach um of [$sram getName] reaches it early enough"
+      error "no tree net within [expr {2 * $reach}] um of [$sram getName] reaches it early enough"
+    }
+    if {$scale > 1.0} {
+      puts [format "SRAM %s: no tree net within %.0f um early enough, taken from within %.0f um" \
+        [$sram getName] $reach [expr {$scale * $reach}]]
     }
     lassign $chosen net arrival
     $iterm connect [$block findNet $net]
@@ -287,3 +299,17 @@ proc report_hold_consumers {stage} {
   close $file
 }
 
+
+# Lag of tx_clk behind core_clk at each partition's pins in shift, at SS
+# and FF: the context that the partition's lagged hold repair takes
+# (context_latency in the partition's settings)
+proc report_context_lag {stage} {
+  foreach scene {shift_SS shift_FF} {
+    for {set pair 0} {$pair < 4} {incr pair} {
+      set core [pin_arrival [get_pins u_pair$pair/core_clk] $scene]
+      set tx [pin_arrival [get_pins u_pair$pair/tx_clk] $scene]
+      puts [format "context lag %s %s u_pair%d: core_clk %.1f ps, tx_clk %.1f ps, lag %+.1f ps" \
+        $stage $scene $pair $core $tx [expr {$tx - $core}]]
+    }
+  }
+}

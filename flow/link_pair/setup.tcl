@@ -78,14 +78,18 @@ set pin_plan {
 set tap_distance 25
 
 # The top's clocks in shift
-# In shift one clock drives both clock pins, and the top delays tx_clk for
-# the SerDes words' output hold, so a partition's tx_clk pin lags its
-# core_clk pin there. In flat timing of run els_route_3 the lag at u_pair3
-# was 25 ps (FF) and 54 ps (SS) beyond the partition's own, and hold from
-# core_clk registers into the tx synchronizers' first stages missed by up to
-# 6.6 ps. The tree and route stages repair hold without the lag and then
-# with 60 ps of it (repair_hold).
-set context_latency {shift shift_clk tx_clk 60}
+# In shift one clock drives both clock pins, and the top delays each tx_clk
+# for the SerDes words' output hold, less than release 1.0 did, so at a
+# partition's pins tx_clk comes before core_clk there. The top's tree stage
+# and final report give that lag at SS and FF for each copy (context lag
+# lines). The tree and route stages repair hold without it and then again
+# with core_clk that much later than tx_clk (repair_hold), which pads only
+# paths from tx_clk registers into core_clk registers. One figure serves
+# both corners: the larger lag of the two, rounded up to 5 ps. In the top
+# built on these settings the final report gave tx_clk 5.8 to 11.2 ps before
+# core_clk at SS and 9.7 to 13.6 ps at FF (release 1.0 had tx_clk 60 ps
+# after it).
+set context_latency {shift shift_clk core_clk 15}
 
 # Power grid
 set supply_pin_layer M6
