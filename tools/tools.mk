@@ -13,6 +13,9 @@ export REPAIR_SETTINGS := $(CURDIR)/tools/repair_settings.tcl
 # The partition's placement first repairs setup on failing paths alone, with
 # the options in NARROW_REPAIR_SETTINGS.
 export NARROW_REPAIR_SETTINGS := $(CURDIR)/tools/narrow_repair.tcl
+# The partition's lagged hold pass pads only ends that miss, with the
+# options in LAGGED_HOLD_SETTINGS.
+export LAGGED_HOLD_SETTINGS := $(CURDIR)/tools/lagged_hold.tcl
 
 # Equivalence: tools/equivalence.sh takes the level, top, netlist, synthesis
 # stages folder, work folder and RTL files as words.
