@@ -11,6 +11,11 @@ set core_skew_limit 100.0
 set tx_insertion_limit 350.0
 set tx_skew_limit 80.0
 
+# Release targets for tx_clk at SS (release notes of 1.1): insertion at most
+# 300 ps, 50 ps inside the limit, and the late arrival with the constraints'
+# OCV derate inside the limit as well
+set tx_insertion_target 300.0
+
 # Arrival of a clock's rising edge at each of its sinks in one scene, as
 # {pin {early late}}. Sinks are the clock pins of registers and SRAMs. Clock
 # gates are part of the tree and are not sinks.
@@ -114,6 +119,10 @@ dict for {clock corners_of} $figures {
     judge "$clock insertion $corner" $high $insertion_limit \
       [format "%.1f ps latest, %.1f ps earliest (%.1f ps late, %.1f ps early with OCV)" $high $low $late $early]
     judge "$clock skew $corner" $skew $skew_limit [format "%.1f ps over %d sinks" $skew $count]
+    if {$clock ne "core_clk" && $corner eq "SS"} {
+      judge "$clock insertion target $corner" $high $tx_insertion_target [format "%.1f ps latest" $high]
+      judge "$clock insertion with OCV $corner" $late $insertion_limit [format "%.1f ps late with OCV" $late]
+    }
   }
 }
 exit [expr {$failures > 0 ? 1 : 0}]

@@ -117,6 +117,27 @@ if {[info exists ::env(ESTIMATE_DEF)]} {
   exit 0
 }
 
+# Clock gates in shift
+# In shift the constraints hold scan_en at 1, which holds every clock gate's
+# SE pin at 1, and the installed sta then passes no rising edge through the
+# gate: the registers behind it go unclocked and their paths untimed (the
+# sign-off command's closing notes, ASAP7). Sign-off and the layout tool
+# time them. Sessions in shift therefore hold the gates' SE pins at 0, set
+# before the constraints so that the budgets' mean arrival counts these
+# registers too. The gate's clock arc is the same either way, and its enable
+# becomes a signal rather than a constant. Returns the count of gates.
+proc open_clock_gates {mode} {
+  if {$mode ne "shift"} {
+    return 0
+  }
+  set pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] \
+    -filter "direction == input && name == SE"]
+  if {[llength $pins] > 0} {
+    set_case_analysis 0 $pins
+  }
+  return [llength $pins]
+}
+
 # Flat session
 # Both levels' netlists are linked into one design, and each partition
 # copy's parasitics are read under its instance path. SS and FF are scenes
@@ -201,6 +222,10 @@ proc open_flat_session {mode} {
   # The constraints take the port budgets from the mean clock arrival, which
   # needs the clocks propagated while they are read.
   set ::clock_tree_built $propagated
+  set gates [open_clock_gates $mode]
+  if {$gates > 0} {
+    say "note: the $gates clock gates' SE pins are held at 0 in shift, so that the clock reaches the registers behind them"
+  }
   read_sdc -mode $mode $sdc
   if {$propagated} {
     set_propagated_clock [all_clocks]

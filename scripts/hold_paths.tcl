@@ -27,6 +27,8 @@ proc open_partition_session {mode corner} {
   link_design link_pair
   read_spef [input_file PAIR_SPEF_$corner]
   set ::clock_tree_built 1
+  uplevel #0 {set flat_session_only 1; source scripts/flat_timing.tcl}
+  puts "clock gates held open in $mode: [open_clock_gates $mode]"
   read_sdc constraints/link_pair_$mode.sdc
   set_propagated_clock [all_clocks]
 }

@@ -10,6 +10,10 @@ import sys
 from pathlib import Path
 
 SHARE_LIMIT = 8.0
+# Release target (release notes of 1.1): no group of hold cells whose median
+# slack at its sizing corner is above this, since such cells pad more than
+# any path through them needs
+MEDIAN_TARGET_PS = 60.0
 MODE_ORDER = ["func", "shift", "shift_lag"]
 MODE_NAMES = {"func": "func", "shift": "shift", "shift_lag": "shift+lag"}
 TIE_PS = 0.5
@@ -112,13 +116,23 @@ def lagged_cells(stage_dir, stages, final_cells):
 # Consumers, in order of precedence
 CONSUMERS = [
     ("sram", "SRAM inputs"),
-    ("lag", "shift, tx_clk lag"),
+    ("lag", "shift, clock lag"),
     ("scan", "scan shift"),
     ("port", "input ports"),
 ]
 
 
-def consumer(path, lag_path, lagged):
+def lag_port(lag):
+    """The clock pin that the lag line makes later, as in 'shift_clk at core_clk 40 ps'."""
+    match = re.fullmatch(r"\S+ at (\S+) -?[0-9.]+ ps", lag)
+    if not match:
+        raise ReportError(f"lag line not understood: {lag}")
+    return match.group(1)
+
+
+def consumer(path, lag_path, lagged, later=None):
+    """later: the clock pin that the lag delays. Paths from a register of
+    another clock into a register of that one lose hold with the lag."""
     if path is None:
         return "untimed"
     if path["end_kind"] == "sram":
@@ -126,8 +140,9 @@ def consumer(path, lag_path, lagged):
     if lagged:
         return "lag"
     lag_check = lag_path if lag_path is not None else path
-    if (lag_check["start_kind"] == "register" and lag_check["start_domain"] == "core_clk"
-            and lag_check["end_domain"].startswith("tx_clk")):
+    if (later is not None and lag_check["start_kind"] == "register"
+            and lag_check["start_domain"] not in ("-", later) and not lag_check["start_domain"].startswith(later)
+            and lag_check["end_domain"].startswith(later)):
         return "lag"
     if path["end_kind"] == "scan" or path["start"].startswith("scan_in"):
         return "scan"
@@ -198,6 +213,7 @@ def main():
             raise ReportError("the lagged sessions need both corners and one lag")
 
         lagged = {}
+        later = lag_port(next(iter(lags))) if has_lag else None
         if has_lag:
             if not args.stage_dir:
                 raise ReportError("a level with a lag needs --stage-dir for the provenance of its cells")
@@ -215,9 +231,9 @@ def main():
                 lag_path = min((sessions[("shift_lag", corner)][cell] for corner in ("SS", "FF")
                                 if sessions[("shift_lag", corner)][cell] is not None),
                                key=lambda found: found["slack"], default=None)
-            kind = consumer(path, lag_path, cell in lagged)
+            kind = consumer(path, lag_path, cell in lagged, later)
             if kind == "lag":
-                by_path = lag_path is not None and consumer(lag_path, None, False) == "lag"
+                by_path = lag_path is not None and consumer(lag_path, None, False, later) == "lag"
                 lag_reasons[(cell in lagged, by_path)] = lag_reasons.get((cell in lagged, by_path), 0) + 1
             row = rows.setdefault(kind, {"cells": 0, "area": 0.0, "SS": 0.0, "FF": 0.0, "modes": {}, "slacks": []})
             row["cells"] += 1
@@ -240,6 +256,8 @@ def main():
     verdict = "PASS" if share <= SHARE_LIMIT else "FAIL"
 
     labels = dict(CONSUMERS)
+    if later is not None:
+        labels["lag"] = f"shift, {later} lag"
     clocks = sorted(kind for kind in rows if kind.startswith("clock:"))
     order = [kind for kind, _ in CONSUMERS] + clocks + ["other", "untimed"]
     labels.update({kind: f"{kind[6:]} functional" for kind in clocks})
@@ -256,6 +274,7 @@ def main():
     lines.append("")
     lines.append(f"{'consumer':<22} {'cells':>6} {'um2':>8} {'share':>7}  {'SS um2':>7} {'FF um2':>7}"
                  f"  {'slack ps':>8}  binding modes (um2)")
+    medians = []
     for kind in order:
         if kind not in rows and kind in ("other", "untimed"):
             continue
@@ -263,6 +282,8 @@ def main():
         modes = ", ".join(f"{mode} {area:.1f}" for mode, area in sorted(row["modes"].items())) or "-"
         slacks = sorted(row["slacks"])
         median = f"{slacks[len(slacks) // 2]:.1f}" if slacks else "-"
+        if slacks:
+            medians.append((slacks[len(slacks) // 2], labels[kind]))
         lines.append(f"{labels[kind]:<22} {row['cells']:>6} {row['area']:>8.1f} {100 * row['area'] / cell_area:>6.2f}%"
                      f"  {row['SS']:>7.1f} {row['FF']:>7.1f}  {median:>8}  {modes}")
     lines.append(f"{'total':<22} {len(cells):>6} {hold_area:>8.1f} {share:>6.2f}%")
@@ -271,21 +292,26 @@ def main():
     lines.append("them; slack ps: the median of that slack; binding modes: those within 0.5 ps of it.")
     lines.append("Each cell is counted once, by the worst hold path through it.")
     lines.append("Consumers in order of precedence: the path ends at an SRAM pin; the lagged repair")
-    lines.append("added the cell, or with the lag its worst path runs from a core_clk to a tx_clk")
-    lines.append("register; the path ends at a scan input or scan output, or starts at a scan input")
-    lines.append("port; it starts at an input port; else the clock of its end register (of its start")
-    lines.append("register for an output port).")
+    lines.append("added the cell, or with the lag its worst path runs from a register of another clock")
+    lines.append("into one of the clock that the lag delays; the path ends at a scan input or scan")
+    lines.append("output, or starts at a scan input port; it starts at an input port; else the clock")
+    lines.append("of its end register (of its start register for an output port).")
     if has_lag:
         by_stage = {}
         for stage in lagged.values():
             by_stage[stage] = by_stage.get(stage, 0) + 1
         lines.append("Cells added by the lagged repair, by stage: " + ", ".join(
             f"{stage} {count}" for stage, count in by_stage.items()))
-        lines.append("Lag line by reason: added by the lagged repair only {}, core_clk to tx_clk path only {},"
+        lines.append("Lag line by reason: added by the lagged repair only {}, path into the lagged clock only {},"
                      " both {}".format(lag_reasons.get((True, False), 0), lag_reasons.get((False, True), 0),
                                        lag_reasons.get((True, True), 0)))
     lines.append("")
     lines.append(f"{verdict} hold-repair share {args.level}: {share:.2f}%, limit {SHARE_LIMIT:.0f}%")
+    worst_median, worst_group = max(medians) if medians else (None, None)
+    median_verdict = "PASS" if worst_median is not None and worst_median <= MEDIAN_TARGET_PS else "FAIL"
+    lines.append(f"{median_verdict} hold-repair medians {args.level}: " + (
+        f"largest median slack {worst_median:.1f} ps ({worst_group})" if worst_median is not None else "no timed group")
+        + f", target {MEDIAN_TARGET_PS:.0f} ps")
     lines.append("")
     lines.append("# cell\tmaster\tum2\tconsumer\tmode\tcorner\tslack_ps\tlagged_pass\tstart\tend")
     lines.extend("\t".join(detail) for detail in details)
@@ -296,7 +322,7 @@ def main():
         if line.startswith("# cell"):
             break
         print(line)
-    return 1 if verdict == "FAIL" else 0
+    return 1 if "FAIL" in (verdict, median_verdict) else 0
 
 
 if __name__ == "__main__":

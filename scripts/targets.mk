@@ -174,6 +174,7 @@ handoff-hold-case:
 	  $(foreach session,$(hold_sessions_link_pair),--session $(session)=$(HOLD_CASE)/$(session).tsv) \
 	  --stage-dir $(HOLD_CASE) --out $(HOLD_DIR)/case.rpt > $(HOLD_DIR)/case.log 2>&1; test $$? -eq 1
 	grep -q '^FAIL hold-repair share case' $(HOLD_DIR)/case.rpt
+	grep -q '^FAIL hold-repair medians case: largest median slack 180.0 ps (shift, tx_clk lag)' $(HOLD_DIR)/case.rpt
 	grep -Eq '^SRAM inputs +1 ' $(HOLD_DIR)/case.rpt
 	grep -Eq '^shift, tx_clk lag +2 ' $(HOLD_DIR)/case.rpt
 	grep -Eq '^scan shift +1 ' $(HOLD_DIR)/case.rpt
@@ -203,6 +204,9 @@ clock-targets-case:
 	test $$(cat $(TARGETS_DIR)/clock_case.status) -eq 1
 	grep -q '^FAIL core_clk insertion SS' $(TARGETS_DIR)/clock_case.txt
 	grep -q '^FAIL core_clk skew SS' $(TARGETS_DIR)/clock_case.txt
+	grep -q '^FAIL tx_clk1 insertion target SS' $(TARGETS_DIR)/clock_case.txt
+	grep -q '^FAIL tx_clk1 insertion with OCV SS' $(TARGETS_DIR)/clock_case.txt
+	grep -q '^PASS tx_clk0 insertion target SS' $(TARGETS_DIR)/clock_case.txt
 	awk '/^  core_clk SS u_pair[02] / { late[$$3] = $$8 } END { exit !(late["u_pair2"] - late["u_pair0"] > 150) }' \
 	  $(TARGETS_DIR)/clock_case.txt
 
@@ -252,3 +256,41 @@ tx-word-hold:
 	$(estimate_top)
 	$(call run_target,tx_word_hold,$(FLAT_INPUTS),$(TARGET_STA),scripts/tx_word_hold.tcl)
 	$(call worst_status,tx_word_hold)
+
+# The flow's timing against sign-off's on the same top, netlist, parasitics,
+# Liberty and constraints, at SS and FF in shift: the layout tool as it
+# comes, the layout tool with the flow's output budgets, and sta. Figures
+# only, for the run record on timer correlation. The probe register of the
+# stage table is the one that sta's budgets count from.
+CORRELATION_DIR := $(TARGETS_DIR)/timer_correlation
+CORRELATION_MODE ?= shift
+CORRELATION_PAIR_DIR ?= build/link_pair
+correlation_inputs = CORNER=$(1) MODE=$(CORRELATION_MODE) TOP_DEF=$(TOP_DEF) TOP_NETLIST=$(TOP_NETLIST) \
+  TOP_SPEF=$(TOP_SPEF_$(1)) PAIR_LEF=$(CORRELATION_PAIR_DIR)/link_pair.lef \
+  PAIR_LIBERTY=$(CORRELATION_PAIR_DIR)/link_pair_$(shell echo $(1) | tr A-Z a-z).lib
+.PHONY: timer-correlation
+timer-correlation:
+	$(estimate_top)
+	@mkdir -p $(CORRELATION_DIR)
+	@rm -f $(CORRELATION_DIR)/*.txt
+	@$(MAKE) --no-print-directory -s -j2 timer-correlation-sta-SS timer-correlation-sta-FF
+	@$(MAKE) --no-print-directory -s -j2 $(foreach corner,SS FF,timer-correlation-layout-$(corner) \
+	  timer-correlation-aligned-$(corner))
+	@$(PYTHON_EXE) scripts/timer_correlation.py $(CORRELATION_DIR)/*.txt > $(TARGETS_DIR)/timer_correlation.txt; \
+	  code=$$?; cat $(TARGETS_DIR)/timer_correlation.txt; exit $$code
+
+define correlation_corner
+.PHONY: timer-correlation-sta-$(1) timer-correlation-layout-$(1) timer-correlation-aligned-$(1)
+timer-correlation-sta-$(1):
+	$(call correlation_inputs,$(1)) OUT=$(CORRELATION_DIR)/sta_$(1).txt $(TARGET_STA) scripts/timer_correlation.tcl \
+	  > $(CORRELATION_DIR)/sta_$(1).log 2>&1 || { tail -5 $(CORRELATION_DIR)/sta_$(1).log; exit 2; }
+timer-correlation-layout-$(1):
+	$(call correlation_inputs,$(1)) REFERENCE="$$$$(sed -n 's/^probe //p' $(CORRELATION_DIR)/sta_$(1).txt)" \
+	  OUT=$(CORRELATION_DIR)/layout_$(1).txt $(TARGET_TIMEOUT) $(LAYOUT) scripts/timer_correlation.tcl \
+	  > $(CORRELATION_DIR)/layout_$(1).log 2>&1 || { tail -5 $(CORRELATION_DIR)/layout_$(1).log; exit 2; }
+timer-correlation-aligned-$(1):
+	$(call correlation_inputs,$(1)) ALIGN=1 REFERENCE="$$$$(sed -n 's/^probe //p' $(CORRELATION_DIR)/sta_$(1).txt)" \
+	  OUT=$(CORRELATION_DIR)/aligned_$(1).txt $(TARGET_TIMEOUT) $(LAYOUT) scripts/timer_correlation.tcl \
+	  > $(CORRELATION_DIR)/aligned_$(1).log 2>&1 || { tail -5 $(CORRELATION_DIR)/aligned_$(1).log; exit 2; }
+endef
+$(foreach corner,SS FF,$(eval $(call correlation_corner,$(corner))))

@@ -1,7 +1,8 @@
 # Faults for flat timing and the clock targets, which must fail on each:
 # eight delay cells between the core_clk port and its tree, as a root
 # buffer far too weak would add, and four more ahead of u_pair2's core_clk
-# pin, as a late tap would add
+# pin, as a late tap would add, and four ahead of u_pair1's tx_clk pin, as
+# a delay chain sized on the wrong timing would add
 
 proc delay_ahead {net pins count prefix} {
   set cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_L] 0]
@@ -26,3 +27,6 @@ delay_ahead core_clk $loads 8 case_root
 
 set tap [get_full_name [lindex [get_nets -of_objects [get_pins u_pair2/core_clk]] 0]]
 delay_ahead $tap [list u_pair2/core_clk] 4 case_tap
+
+set tx_net [get_full_name [lindex [get_nets -of_objects [get_pins u_pair1/tx_clk]] 0]]
+delay_ahead $tx_net [list u_pair1/tx_clk] 4 case_tx
