@@ -43,5 +43,13 @@ if {[catch {extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules} mess
   read_spef $build_dir/final.spef
 }
 report_context_lag final
+# The SerDes words and the tx chains' scan outputs, which the route stage
+# left out of its hold rounds, must meet hold in shift on the extracted
+# parasitics.
+set tx_hold [worst_hold_to [get_ports {tx_word* scan_out[2] scan_out[5] scan_out[8] scan_out[11]}] {shift_SS shift_FF}]
+puts [format "tx outputs' hold in shift: %.1f ps" $tx_hold]
+if {$tx_hold < 0} {
+  error [format "the SerDes words or tx scan outputs miss hold in shift by %.1f ps" $tx_hold]
+}
 report_corner_timing final
 report_hold_consumers final

@@ -36,6 +36,22 @@ report_corner_timing route_global
 set hold_margin 5
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
+
+# The SerDes words and the tx chains' scan outputs in shift
+# Their hold in shift is what the tree stage sized the tx_clk delay for. On
+# global routes the flow's estimate puts the top's clock tree 20 to 27 ps
+# (FF) later than extraction does, which moves the budgets' reference
+# register later and makes these outputs read that much short here: the
+# hold rounds padded them with about 2,500 cells, whose paths then kept a
+# median of 91 ps at sign-off's timing (development build of release 1.1).
+# They are left out of the hold rounds and of the hold check before
+# detailed routing, and the final stage checks them on extracted
+# parasitics.
+set tx_outputs [get_ports {tx_word* scan_out[2] scan_out[5] scan_out[8] scan_out[11]}]
+set_mode shift
+set_false_path -hold -to $tx_outputs
+set_mode func
+
 unset_dont_use {HB*}
 for {set round 0} {$round < 2} {incr round} {
   repair_timing -hold -hold_margin $hold_margin
@@ -68,6 +84,9 @@ foreach scene [sta::scenes] {
     error [format "global routes miss hold in %s by %.1f ps" [$scene name] $hold]
   }
 }
+set_mode shift
+unset_path_exceptions -hold -to $tx_outputs
+set_mode func
 
 # Detailed route
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
