@@ -43,6 +43,13 @@ as the reference pin, so the SDC has to be read again after clock tree
 synthesis. The minimum delay is 0 everywhere, as the specification takes it
 for the block's ports.
 
+The layout tool counts an output's hold from the reference register's late
+clock arrival and its setup from the early one, where sign-off's timer takes
+the other sides. The flow's layout sessions therefore ease each output
+budget that has a reference pin by that register's late less early arrival,
+the smallest over the corners loaded (flow/lib/port_budgets.tcl; run record
+on timer correlation). The SDC files stay as sign-off reads them.
+
 At the top, the budgets are those of the specification, section *Port
 budgets*. Each ``tx_word`` takes the ``tx_clk`` of its pair. The top has no
 register of its own on a ``tx_clk``, so there the budget counts from the
@@ -118,7 +125,10 @@ keep 15 ps in hand, so the partition has 1204.5 - 35 - 530 - 180 - 50 - 15 =
 leaves about 220 ps after its mean clock arrival, a budget of 1204.5 - 35 -
 220 = 950 ps. We round it up to 980 ps for the top's heavier load (16 fF against the 4 fF of
 the partition's own constraints). With the 220 ps of the other outputs, the
-top missed this budget by 16 ps at sign-off.
+top missed this budget by 16 ps at sign-off. The budget was sized for
+release 1.0's delay; release 1.1 delays each ``tx_clk`` by about 122 ps at
+SS (five buffers, run record on the ``tx_clk`` delay), which leaves it about
+58 ps in hand. It was left as it is.
 
 On the hold side the minimum stays 0. With balanced trees, the clock to output
 of the launching register (32 ps at the fast corner) covers the hold time and

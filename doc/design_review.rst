@@ -117,14 +117,14 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
        the specification gives only one delay per interface.
      - the hold-repair report by consumer (``make handoff-hold``, run
        record on hold repair by consumer) and the share's limit (``make
-       hold-share``): on the layouts of release 1.0 (runs ``els_route_5``
-       and ``link_pair_route_8``) the hold cells are 5.11% of the top's cell
-       area (input ports 3.11, paths into the SerDes words 1.53, scan shift
-       0.26, ``core_clk`` paths 0.12, SRAM inputs 0.09) and 2.75% of the
-       partition's (padding for the top's ``tx_clk`` lag in ``shift`` 1.40,
-       input ports 0.94, scan shift 0.37, ``tx_clk`` paths 0.03). The SRAM
-       and scan shares came in far under their estimates, and the input
-       ports' share far over it
+       hold-share``): on the layouts of release 1.1 (runs ``els_route_6``
+       and ``link_pair_route_9``) the hold cells are 3.06% of the top's cell
+       area (input ports 2.58, scan shift 0.28, ``core_clk`` paths 0.11,
+       SRAM inputs 0.07, paths into the SerDes words 0.01) and 1.31% of the
+       partition's (input ports 0.82, scan shift 0.34, ``tx_clk`` paths
+       0.14, the top's clock lag in ``shift`` 0.01), against 5.11% and
+       2.75% in release 1.0. The SRAM and scan shares came in far under
+       their estimates, and the input ports' share far over it
    * - R10
      - With the refcount bank taken from handle bit 11, a cell memory that
        allocates handles in sequence puts the first 2,048 all on one bank.

@@ -1,12 +1,138 @@
-Hold repair by consumer: link_pair_route_7 and els_route_4
-==========================================================
+Hold repair by consumer
+=======================
 
-The hold-repair cells (``hold<N>``) of both signed layouts were split by the
-consumer they serve. The figures come from the layouts, netlists and SPEF of
-the sign-off runs ``link_pair_route_7`` and ``els_route_4``, through
+Release 1.1's report comes first. The rest of this record is release
+1.0's: the hold-repair cells (``hold<N>``) of both signed layouts were split
+by the consumer they serve, from the layouts, netlists and SPEF of the
+sign-off runs ``link_pair_route_7`` and ``els_route_4``, through
 ``make handoff-hold``, which writes ``hold_repair.rpt`` into each level's
 hand-off folder. The share is still judged per level against the 8% limit,
 and both levels pass, unchanged at 2.75% and 5.11%.
+
+Release 1.1
+-----------
+
+``make handoff-hold`` on the layouts of release 1.1's clean-checkout run
+(``link_pair_route_9``, ``els_route_6``), with sign-off's parasitics and
+the clock gates held open in ``shift``. The lag line now carries
+``core_clk`` 15 ps after ``tx_clk``, and median slack is taken at each
+cell's sizing corner.
+
+.. list-table:: ``link_pair_route_9``, 4,240.6 um2 of standard cells
+   :header-rows: 1
+
+   * - consumer
+     - cells
+     - um2
+     - share
+     - corner
+     - median slack
+   * - SRAM inputs
+     - 0
+     - 0.0
+     - 0.00%
+     - -
+     - -
+   * - ``shift``, ``core_clk`` lag
+     - 7
+     - 0.4
+     - 0.01%
+     - FF
+     - 20.2 ps
+   * - scan shift
+     - 246
+     - 14.5
+     - 0.34%
+     - FF
+     - 18.2 ps
+   * - input ports
+     - 377
+     - 34.8
+     - 0.82%
+     - FF
+     - 17.0 ps
+   * - ``tx_clk`` functional
+     - 100
+     - 5.8
+     - 0.14%
+     - FF
+     - 27.1 ps
+   * - total
+     - 730
+     - 55.5
+     - 1.31%
+     -
+     -
+
+.. list-table:: ``els_route_6``, 8,220.1 um2 of standard cells (top only)
+   :header-rows: 1
+
+   * - consumer
+     - cells
+     - um2
+     - share
+     - corner
+     - median slack
+   * - SRAM inputs
+     - 89
+     - 5.4
+     - 0.07%
+     - FF
+     - 20.4 ps
+   * - scan shift
+     - 364
+     - 22.9
+     - 0.28%
+     - FF
+     - 22.8 ps
+   * - input ports
+     - 2,581
+     - 212.3
+     - 2.58%
+     - FF
+     - 21.0 ps
+   * - ``core_clk`` functional
+     - 145
+     - 9.0
+     - 0.11%
+     - FF
+     - 40.6 ps
+   * - ``tx_clk0`` to ``tx_clk3`` functional
+     - 16
+     - 1.6
+     - 0.02%
+     - FF
+     - 45.2 to 45.9 ps
+   * - total
+     - 3,195
+     - 251.3
+     - 3.06%
+     -
+     -
+
+All seven cells of the lag line were added by the lagged pass (four at the
+tree stage, three at the route stage), and each stands on a path from a
+FIFO read pointer's Gray register (``tx_clk``) into the first stage of its
+synchronizer (``core_clk``), which the lag makes tighter; with the lag they
+keep 18.2 to 24.6 ps at FF, without it 33.2 to 39.7 ps (development build 8,
+the same layout, the flow's parasitics). Against release 1.0's 739 cells on
+the lag line and 1,946 on the words' paths at the top, these are the only
+ones left. No group's median slack exceeds the 60 ps target (largest 45.9
+ps at the top, 27.1 ps in the partition).
+
+Correction (release 1.1)
+------------------------
+
+This record says below that 691 of the partition's lagged cells serve no
+path that sign-off times. That was wrong. They stand on paths from the
+FIFO entry registers, which are clocked through clock gates, into the
+``tx_word`` registers. In ``shift`` the clock gates' SE pins are held at 1,
+and the plain sta that this report used then passes no clock through the
+gates, so it saw only the ``tx_clk`` paths through these cells. Sign-off and
+the layout tool time the entry registers (run record on timer correlation).
+The cells were sized for the 60 ps lag of the partition's settings. Release
+1.1's report holds the gates open in ``shift``, turns the lag round and
+gives its own figures (release notes of 1.1).
 
 How a cell is assigned
 ----------------------

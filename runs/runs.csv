@@ -16,7 +16,7 @@ link_pair_route_3,link_pair,route,203.0,0.0,6.0,0,0,4206.8,cfg_wdata narrowed to
 link_pair_route_4,link_pair,route,203.0,0.0,6.0,0,0,4206.8,layout of run 3 with its GDS streamed without time stamps; sign-off PASS with the record check in 22 min; the hand-off run in build/backend/signoff_link_pair
 els_route_stale,els,route,-65.6,-159.3,7.4,47,97,7614.8,top placement and partition abstract from before cfg_wdata was narrowed; trunk and leaf trees; notch columns closed; M6 straps thinned over the SRAMs; 97 router markers over link 4's and link 3's node memories; no SPEF (shorts); sign-off could not time the top (views lack cfg_wdata[43:45]) and found 480 nets open against the moved partition pins
 els_route_thin_m6,els,route,-8.2,-12.8,7.1,,65,7684.1,rejected: fresh abstract and placement with all but the top pair of M6 straps taken off the SRAM groups; 65 router markers; sign-off IR 6.68% VDD and 6.96% VSS at link 1's node memory
-els_route_1,els,route,-16.0,-30.9,7.4,28,40,7719.2,fresh abstract and top placement; full supply grid; trunk taps 136.6 to 145.1 ps (SS); flat core_clk skew 74.8 ps SS and 53.5 ps FF; hold cells 5.34% of cell area; sign-off FAIL on routing (40 markers over link 4's node memory) lvs (19 shorts) macros (10 SRAMs in the notches) electrical (1060 bare south ports and one slew) and slack (scan_out[11]); IR 0.90%; abstract, placement and sign-off made in a separate work area
+els_route_1,els,route,-16.0,-30.9,7.4,28,40,7719.2,fresh abstract and top placement; full supply grid; trunk taps 136.6 to 145.1 ps (SS); flat core_clk skew 74.8 ps SS and 53.5 ps FF; hold cells 5.34% of cell area; sign-off FAIL on routing (40 markers over link 4's node memory) lvs (19 shorts) macros (10 SRAMs in the notches) electrical (1060 bare south ports and one slew) and slack (scan_out[11]); IR 0.90%; abstract; placement and sign-off made in a separate work area
 link_pair_route_5,link_pair,route,198.8,0.0,8.9,0,0,4229.5,notch 12.96 um deep for a routing band over the top's SRAM groups; core 6515 um2 (61.3% at the floorplan); sign-off PASS with -j 4 in 25 min; record within 2% of the recorded figures
 els_route_band_1,els,route,-352.6,,,3044,,,rejected: notch band and four south rows with unheld port buffers; 258 tx port buffers sized up and legalized 70 um north; 3044 gcell edges short at global route; stopped in detailed routing
 els_route_band_2,els,route,17.2,0.0,7.4,0,2306,,rejected: six south rows and held port buffers; 2856 cells in the middle channel; detailed routing stopped at 2306 markers where the middle channel meets the strip
@@ -29,3 +29,17 @@ link_pair_route_8,link_pair,route,53.1,0.0,6.4,0,0,4324.3,clean-checkout run of 
 els_route_5,els,route,56.7,0.0,7.5,0,0,8396.0,clean-checkout run of make signoff at commit 97fe773 (release 1.0); DEF identical to els_route_4; sign-off OPEN with 28 checks passed and only macros open (tool row); --record; 82 min and 10.3 GB with -j 4 beside a CI run
 link_pair_release_1,link_pair,route,53.1,0.0,6.4,0,0,4324.3,signoff run --release on the build of link_pair_route_8: SIGNOFF PASS with 28 checks (lock and record included); 34 min and 4.3 GB with -j 4
 els_release_1,els,route,56.7,0.0,7.5,0,0,8396.0,signoff run --release on the build of els_route_5: SIGNOFF FAIL with 29 checks passed and only macros failed (the tool row; a release allows nothing open); 86 min and 9.7 GB with -j 4
+link_pair_dev11_1,link_pair,route,,,,,,,release 1.1 development build 1: output budgets eased in the flow; lag turned round (core_clk 20 ps after tx_clk) with port paths still in the lagged pass; not signed off (runs/release_1_1_development.rst)
+els_dev11_1,els,route,127.4,,6.9,,,,release 1.1 development build 1 (flow's final report): four tx_clk delay buffers a pair; final lag -27.5 to -38.2 ps (SS); not signed off
+link_pair_dev11_2,link_pair,route,,,,,,,release 1.1 development build 2: lag 40 ps; the lagged pass added 286 and 338 cells and padded the SerDes words inside the partition; rejected
+els_dev11_2,els,route,151.5,,7.2,,,,release 1.1 development build 2 (flow's final report): two delay buffers a pair on the padded words; lag -70 to -73 ps (SS); rejected
+els_dev11_3,els,cts,,,,,,,release 1.1 development build 3: failed at the tree stage: no clock net within 40 um of gen_link[5]'s SRAM early enough; the hang now looks twice as far
+els_dev11_3b,els,cts,,,,,,,release 1.1 development build 3b: stopped by hand; the partition's placed timing view stood in for the routed one after a flow-library change (make order of the development checkout); core_clk tree 909 to 958 ps
+els_dev11_4,els,route,-40.0,,7.0,,,,release 1.1 development build 4 (flow's final report): five delay buffers; the route stage's setup repair was taken back whole for its hold cost; rejected; a second setup round added
+link_pair_dev11_7,link_pair,route,59.0,0.0,6.5,,,,release 1.1 development build 7: lag 15 ps; 730 hold cells (7 lagged); sign-off --only slack clocks electrical PASS (figures are sign-off's)
+els_dev11_7,els,route,122.2,,7.0,,,,release 1.1 development build 7 (flow's final report): 5441 hold cells; tx_clk insertion 290.5 ps at SS; 2273 cells on the words' paths with a median 91 ps; rejected for the route stage's padding of the words
+els_dev11_8,els,route,120.6,,7.2,,,,release 1.1 development build 8 (flow's final report) at commit 31df7aa: 3195 hold cells (3.06%); flat timing and every target script pass; DEFs of both levels identical to the clean-checkout run of 9b58a7d
+link_pair_route_9,link_pair,route,59.0,0.0,6.5,0,0,4240.6,clean-checkout run of make signoff at commit 9b58a7d (release 1.1); DEF identical to development build 8; sign-off PASS with 27 checks (lock judged) with -j 4 and --record; 40.9 min and 4.3 GB
+els_route_6,els,route,120.4,0.0,7.3,0,0,8220.1,clean-checkout run of make signoff at commit 9b58a7d (release 1.1); DEF identical to development build 8; sign-off OPEN with 28 checks passed and only macros open (tool row); --record; 84.2 min and 10.0 GB with -j 4 beside link_pair_release_2 and a CI run
+link_pair_release_2,link_pair,route,59.0,0.0,6.5,0,0,4240.6,signoff run --release on the build of link_pair_route_9: SIGNOFF PASS with 28 checks (lock and record included); 38.6 min and 4.3 GB with -j 4 beside the top's sign-off
+els_release_2,els,route,120.4,0.0,7.3,0,0,8220.1,signoff run --release on the build of els_route_6: SIGNOFF FAIL with 29 checks passed and only macros failed (the tool row; a release allows nothing open); 81.5 min and 11.0 GB with -j 4 beside the target scripts and the hand-off views

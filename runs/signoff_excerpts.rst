@@ -1,16 +1,189 @@
 Sign-off excerpts
 =================
 
-The verdict lines of the whole sign-off runs of release 1.0, as the command
-printed them (``signoff`` 1.6d, ``-j 4``). The first two come from the
-clean-checkout run of ``make signoff`` (commit ``97fe773``, with
-``--record``), the last two from ``signoff run --release`` on the same
-build. Long item lines are cut at 160 characters, and one reason, marked, is
-cut. The full reports stay
-with the runs under ``build/``.
+The verdict lines of the whole sign-off runs of release 1.1 and, below
+them, of release 1.0, as the command printed them (``signoff`` 1.6d,
+``-j 4``). In each release the first two come from the clean-checkout run
+of ``make signoff`` with ``--record`` (commit ``9b58a7d`` for release 1.1,
+``97fe773`` for release 1.0), the last two from ``signoff run --release``
+on the same build. Long item lines are cut at 160 characters, and reasons
+marked as cut are cut. The full reports stay with the runs under
+``build/``.
+
+Release 1.1
+-----------
+
+link_pair, run link_pair_route_9 (40.9 minutes, 4.3 GB)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 40 s
+   PASS  size         2 of 2 items passed, 63 s
+   PASS  structure    6 of 6 items passed, 70 s
+   PASS  design       14 of 14 items passed, 73 s
+   PASS  lvs          7 of 7 items passed, 258 s
+   PASS  crossings    7 of 7 items passed, 378 s
+   PASS  equiv        5 of 5 items passed, 395 s
+   PASS  routing      6 of 6 items passed, 580 s
+   PASS  rtl          5 of 5 items passed, 882 s
+   PASS  parasitics   3 of 3 items passed, 1028 s
+   PASS  electrical   13 of 13 items passed, 1028 s
+   PASS  corners      11 of 11 items passed, 1029 s
+   PASS  slack        30 of 30 items passed, 1029 s
+   PASS  grid         7 of 7 items passed, 1198 s
+   PASS  exceptions   3 of 3 items passed, 1692 s
+   PASS  constrained  19 of 19 items passed, 1693 s
+   PASS  clocks       13 of 13 items passed, 1694 s
+   PASS  sdc          23 of 23 items passed, 1696 s
+   PASS  coverage     3 of 3 items passed, 1810 s
+   PASS  power        4 of 4 items passed, 1826 s
+   PASS  bench        16 of 16 items passed, 1831 s
+   PASS  ir           2 of 2 items passed, 2225 s
+   PASS  drc          3 of 3 items passed, 2334 s
+   PASS  gatesim      24 of 24 items passed, 2336 s
+   PASS  mutants      2 of 2 items passed, 2445 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS link_pair: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+els, run els_route_6 (84.2 minutes, 10.0 GB)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 55 s
+   PASS  placement    4 of 4 items passed, 60 s
+   PASS  structure    6 of 6 items passed, 72 s
+   PASS  design       14 of 14 items passed, 94 s
+   PASS  grid         7 of 7 items passed, 101 s
+   PASS  crossings    5 of 5 items passed, 218 s
+   PASS  equiv        6 of 6 items passed, 482 s
+   PASS  lvs          7 of 7 items passed, 835 s
+   PASS  rtl          6 of 6 items passed, 977 s
+   PASS  electrical   13 of 13 items passed, 1214 s
+   PASS  parasitics   3 of 3 items passed, 1216 s
+   PASS  corners      11 of 11 items passed, 1218 s
+   PASS  slack        36 of 36 items passed, 1220 s
+   PASS  routing      6 of 6 items passed, 1242 s
+   PASS  coverage     3 of 3 items passed, 1825 s
+   OPEN  macros       10 of 11 items passed, 1836 s
+           fail overlap: 10 overlaps: gen_link[0].u_queues.u_nodes.u_macro and u_pair0 at (1.296, 2.7), gen_link[1].u_queues.u_nodes.u_macro and u_pair0 at (1.296,
+   PASS  power        7 of 7 items passed, 2173 s
+   PASS  ir           2 of 2 items passed, 2425 s
+   PASS  bench        19 of 19 items passed, 2426 s
+   PASS  exceptions   3 of 3 items passed, 3281 s
+   PASS  clocks       10 of 10 items passed, 3283 s
+   PASS  constrained  19 of 19 items passed, 3284 s
+   PASS  sdc          26 of 26 items passed, 3289 s
+   PASS  gatesim      24 of 24 items passed, 3338 s
+   PASS  drc          3 of 3 items passed, 4918 s
+   PASS  mutants      2 of 2 items passed, 5042 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN els (not signed off): 28 passed; open: macros; not applicable: frozen, antenna, rebuilt, faults, record
+
+link_pair, signoff run --release (38.6 minutes, 4.3 GB)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 34 s
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  structure    6 of 6 items passed, 54 s
+   PASS  design       14 of 14 items passed, 57 s
+   PASS  lvs          7 of 7 items passed, 216 s
+   PASS  equiv        5 of 5 items passed, 356 s
+   PASS  grid         7 of 7 items passed, 384 s
+   PASS  crossings    7 of 7 items passed, 647 s
+   PASS  rtl          5 of 5 items passed, 793 s
+   PASS  routing      6 of 6 items passed, 1006 s
+   PASS  bench        16 of 16 items passed, 1146 s
+   PASS  parasitics   3 of 3 items passed, 1153 s
+   PASS  electrical   13 of 13 items passed, 1154 s
+   PASS  corners      11 of 11 items passed, 1154 s
+   PASS  slack        30 of 30 items passed, 1155 s
+   PASS  power        4 of 4 items passed, 1187 s
+   PASS  ir           2 of 2 items passed, 1314 s
+   PASS  coverage     3 of 3 items passed, 1382 s
+   PASS  exceptions   3 of 3 items passed, 1884 s
+   PASS  clocks       13 of 13 items passed, 1885 s
+   PASS  constrained  19 of 19 items passed, 1885 s
+   PASS  sdc          23 of 23 items passed, 1886 s
+   PASS  gatesim      24 of 24 items passed, 2196 s
+   PASS  drc          3 of 3 items passed, 2238 s
+   PASS  mutants      2 of 2 items passed, 2314 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS link_pair: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+els, signoff run --release (81.5 minutes, 11.0 GB)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 105 s
+   PASS  size         2 of 2 items passed, 107 s
+   PASS  placement    4 of 4 items passed, 120 s
+   PASS  structure    6 of 6 items passed, 126 s
+   PASS  grid         7 of 7 items passed, 277 s
+   PASS  equiv        6 of 6 items passed, 647 s
+   FAIL  macros       10 of 11 items passed, 833 s
+           fail overlap: 10 overlaps: gen_link[0].u_queues.u_nodes.u_macro and u_pair0 at (1.296, 2.7), gen_link[1].u_queues.u_nodes.u_macro and u_pair0 at (1.296,
+   PASS  bench        19 of 19 items passed, 924 s
+   PASS  crossings    5 of 5 items passed, 929 s
+   PASS  lvs          7 of 7 items passed, 966 s
+   PASS  routing      6 of 6 items passed, 1214 s
+   PASS  rtl          6 of 6 items passed, 1368 s
+   PASS  coverage     3 of 3 items passed, 1447 s
+   PASS  parasitics   3 of 3 items passed, 1636 s
+   PASS  electrical   13 of 13 items passed, 1636 s
+   PASS  corners      11 of 11 items passed, 1639 s
+   PASS  slack        36 of 36 items passed, 1640 s
+   PASS  power        7 of 7 items passed, 1666 s
+   PASS  ir           2 of 2 items passed, 2526 s
+   PASS  gatesim      24 of 24 items passed, 3413 s
+   PASS  exceptions   3 of 3 items passed, 3591 s
+   PASS  clocks       10 of 10 items passed, 3592 s
+   PASS  constrained  19 of 19 items passed, 3593 s
+   PASS  sdc          26 of 26 items passed, 3598 s
+   PASS  drc          3 of 3 items passed, 4717 s
+   PASS  mutants      2 of 2 items passed, 4880 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL els (not signed off): 29 passed; failed: macros; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0
+-----------
 
 link_pair, run link_pair_route_8 (40 minutes, 4.3 GB)
------------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -51,7 +224,7 @@ link_pair, run link_pair_route_8 (40 minutes, 4.3 GB)
    SIGNOFF PASS link_pair: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
 
 els, run els_route_5 (82 minutes, 10.3 GB)
-------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -99,7 +272,7 @@ The open item's first line:
            fail overlap: 10 overlaps: gen_link[0].u_queues.u_nodes.u_macro and u_pair0 at (1.296, 2.7), gen_link[1].u_queues.u_nodes.u_macro and u_pair0 at (1.296,
 
 link_pair, signoff run --release (34 minutes, 4.3 GB)
------------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -140,7 +313,7 @@ link_pair, signoff run --release (34 minutes, 4.3 GB)
    SIGNOFF PASS link_pair: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 els, signoff run --release (86 minutes, 9.7 GB)
------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 

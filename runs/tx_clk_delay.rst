@@ -1,6 +1,58 @@
 tx_clk delay against the SerDes words' hold in shift
 =====================================================
 
+Release 1.1
+-----------
+
+Release 1.0's delay of seven buffers a pair came from the flow reading the
+words' hold about 26 ps (FF) tighter than sign-off. The cause was the rule
+by which the layout tool counts an output budget from its reference
+register (run record on timer correlation), and the flow now corrects it.
+With that, and with the partition's lag turned round, the top's tree stage
+sizes five BUFx4 a pair, and the route stage no longer pads the words
+(run record on release 1.1's development builds):
+
+.. list-table:: Release 1.0 against release 1.1 (clean-checkout runs; the flow's reports and make clock-targets, tx-word-hold on the sign-off parasitics)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - delay buffers a pair
+     - 7
+     - 5
+   * - chain delay, SS / FF (flat)
+     - 170.0 / 98.8 ps
+     - 121.5 / 70.6 ps
+   * - words' hold in ``shift``, SS / FF (flat)
+     - 135.1 / 61.4 ps
+     - 81.6 / 30.5 ps
+   * - chain delay the words need, SS / FF
+     - 34.9 / 37.4 ps
+     - 39.9 / 40.1 ps
+   * - ``tx_clk`` insertion at SS / with OCV / at FF
+     - 340.0 / 362.0 / 200.6 ps
+     - 290.4 / 309.5 / 171.5 ps
+   * - ``tx_clk`` at the partition pin against ``core_clk``, ``shift``
+     - about 54 ps after (SS)
+     - 7.0 to 11.9 ps before (SS), 10.5 to 14.4 ps before (FF)
+   * - top hold cells on the words' paths
+     - 1,946, median 98 ps
+     - 16, medians 45.2 to 45.9 ps
+
+The words need about 3 ps more than release 1.0's measurement gave; that
+measurement counted the route stage's padding of their data paths and took
+its reference without the registers behind clock gates. The margin is the
+tree stage's 10 ps in the flow's own reading. Before routing that reading
+puts the top's clock tree later than extraction does (20 to 36 ps on the
+words at FF), so on the routed layout the words keep 30.5 ps at FF, and four
+buffers (about 56 ps at FF) would have kept the 10 ps margin: the delay is
+one buffer longer than the routed layout needs. Sizing it on the routed
+layout was not tried.
+
+Release 1.0
+-----------
+
 In ``shift`` one clock drives every clock port, and the output budgets count
 from the top's mean register arrival. The partitions' tx registers are
 clocked from the south-edge ``tx_clk`` ports through short trees, so without
@@ -11,7 +63,7 @@ top's tree stage therefore puts BUFx4 cells ahead of each partition's
 ``tx_clk`` insertion came to 340.0 ps at SS against the 350 ps limit.
 
 Measurement
------------
+~~~~~~~~~~~
 
 ``make tx-word-hold`` times the flat design (both levels' netlists with the
 parasitics of their sign-off runs, one mode in one session) and gives, per
@@ -47,7 +99,7 @@ not SS. The chain gives four to five times that. The insertion figures come
 from ``make clock-targets`` on the same layouts.
 
 Cause
------
+~~~~~
 
 The tree stage judges the words in the flow's own session. There, on the
 routed layout, the budgets' reference register is clocked at 337.1 ps (SS)
@@ -63,10 +115,12 @@ sign-off's at 181.0 ps, so the words' slack came out at 32.3 ps against
 changed it by less than 4 ps. The flow's timing thus places the top's mean
 clock arrival about 26 ps (FF) later than sign-off does, which the words'
 hold and each delay buffer follow. Why the two timers differ by that much
-on the top's clock tree was not found.
+on the top's clock tree was not found. (Found for release 1.1: the two
+timers take opposite sides of the reference register's clock arrival for
+output budgets; run record on timer correlation.)
 
 Decision
---------
+~~~~~~~~
 
 The delay is kept for this release. Cutting it to four buffers (about 56 ps
 at FF and 97 ps at SS) would bring ``tx_clk`` insertion to about 267 ps at
@@ -85,7 +139,7 @@ for the next release and listed in the README. The cost of keeping it is the
 10 ps of insertion margin at SS.
 
 Trial with five buffers
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 To see what the flow does with less delay, the top was built once more from
 its placement with five buffers a pair in place of the sizing loop (a

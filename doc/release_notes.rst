@@ -1,0 +1,161 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Area and power recovery on the same RTL and testbench as release 1.0: the
+flow's timing now reads the port budgets as sign-off does, and the top's
+``tx_clk`` delay and the partition's hold repair are sized from that.
+
+Changes and their reasons
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. **Output budgets in the flow.** The layout tool counts an output budget
+   with a reference register from the register's late clock arrival for hold
+   and its early one for setup; sign-off's timer takes the other sides. With
+   the 5% derates every output read about 28 ps (FF) tighter in the flow than
+   at sign-off, which was release 1.0's 26 ps on the SerDes words. Layout
+   sessions now ease those budgets by the reference's late less early
+   arrival, the smallest over the corners loaded (run record on timer
+   correlation).
+#. **tx_clk delay.** With the budgets read as sign-off reads them, the top's
+   tree stage sizes five delay buffers a pair where it sized seven, still
+   with its 10 ps margin in the flow's reading (run record on the tx_clk
+   delay).
+#. **The partition's lag.** ``tx_clk`` now reaches each partition about
+   10 ps before ``core_clk`` in ``shift`` (it came about 54 ps after at SS).
+   The partition's lagged hold pass delays ``core_clk`` by 15 ps, the larger
+   of the measured lags rounded up, leaves port paths out (the lag would
+   move the port budgets' reference register with it) and pads only ends
+   that miss.
+#. **The words at the top's route stage.** Before extraction the flow reads
+   the top's clock tree 20 to 27 ps (FF) later than extraction does, and its
+   route stage padded the words' paths for that. The route stage now leaves
+   the words' ``shift`` hold to the ``tx_clk`` delay and the final stage
+   fails unless they meet it on extracted parasitics.
+#. **The project's timing scripts in shift** hold the clock gates' SE pins
+   at 0, since the installed sta passes no clock through a gate whose SE is
+   held at 1; the registers behind the gates, which sign-off times, were
+   untimed there. Release 1.0's hold-repair report judged 691 partition
+   cells unneeded for that reason (corrected in the run record on the hold
+   repair report).
+#. **Flow robustness.** The SRAM clock hang looks twice as far before it
+   gives up, and the top's route stage repairs setup once more after hold,
+   after a development build in which the first repair was taken back
+   whole (run record on release 1.1's development builds).
+#. **Targets judged by the project's scripts:** ``tx_clk`` insertion at SS
+   against 300 ps and with OCV against 350 ps (``make clock-targets``), and
+   no hold-cell group with a median slack above 60 ps (the hold-repair
+   report). ``make timer-correlation`` reproduces the correlation.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.0: the clean-checkout run of commit ``97fe773`` (runs
+``link_pair_route_8``, ``els_route_5`` and their ``--release`` runs).
+Release 1.1: the clean-checkout run of commit ``9b58a7d`` (runs
+``link_pair_route_9``, ``els_route_6``, ``link_pair_release_2`` and
+``els_release_2``; record runs/clean_checkout_run_1_1.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+     - reason for the change
+   * - ``link_pair`` verdict, whole run / ``--release``
+     - PASS / PASS
+     - PASS / PASS
+     - unchanged; the lock is now judged in the whole run (27 checks)
+   * - ``els`` verdict, whole run / ``--release``
+     - OPEN / FAIL, on ``macros`` alone
+     - OPEN / FAIL, on ``macros`` alone
+     - the ``macros:overlap`` tool row, tried again, stays open
+   * - setup at SS, partition / top
+     - +53.1 / +56.7 ps
+     - +59.0 / +120.4 ps
+     - the top's worst paths are still the tx chains' scan outputs, which
+       count from the ``tx_clk`` port and now pass 48 ps less delay at SS;
+       the flow also no longer reads every output 28 ps (FF) short
+   * - hold at FF, partition / top
+     - +6.4 / +7.5 ps
+     - +6.5 / +7.3 ps
+     - repaired to the same margin
+   * - flat timing (``make flat-timing``): setup at SS, hold at FF
+     - +57.8 ps, +6.4 ps; pass
+     - +119.8 ps, +6.5 ps in ``func``; hold in ``shift`` at FF -0.5 ps, a
+       listed miss
+     - the lag now runs the other way, so paths from ``tx_clk`` into
+       ``core_clk`` registers carry it, and the partition's lagged pass
+       left one of them 0.5 ps short in flat timing (``u_pair2``'s read
+       pointer bit 0 into its synchronizer)
+   * - ``tx_clk`` insertion at SS / with OCV / at FF
+     - 340.0 / 362.0 / 200.6 ps
+     - 290.4 / 309.5 / 171.5 ps
+     - five delay buffers a pair instead of seven
+   * - ``tx_clk`` at the partition pins against ``core_clk``, ``shift``
+     - about 54 ps after (SS)
+     - 7.0 to 11.9 ps before (SS), 10.5 to 14.4 ps before (FF)
+     - the shorter delay
+   * - hold cells, partition / top
+     - 1,512 / 6,036
+     - 730 / 3,195
+     - lag of 15 ps the other way round, port paths out of the lagged pass,
+       and no padding of the words at the top's route stage
+   * - hold-repair share, partition / top
+     - 2.75% / 5.11%
+     - 1.31% / 3.06%
+     - as above
+   * - cells of the partition's lagged pass
+     - 739
+     - 7
+     - as above
+   * - largest median slack of a hold-cell group, partition / top
+     - 180.3 / 98 ps (gated registers untimed in ``shift``)
+     - 27.1 / 45.9 ps
+     - as above
+   * - placed cells, partition / top's own / in all
+     - 21,315 / 58,832 / 144,092
+     - 20,300 / 56,337 / 137,537
+     - fewer hold cells and repair buffers
+   * - standard-cell area, partition / top's own
+     - 4,324.3 / 8,396.0 um2
+     - 4,240.6 / 8,220.1 um2
+     - as above
+   * - power (TT, ``test=workload``), partition / top
+     - 7.24 / 90.53 mW
+     - 7.14 / 89.05 mW
+     - as above
+   * - static IR drop, partition / top
+     - 0.37% / 0.90%
+     - 0.38% / 0.96%
+     - the top's worst VDD point moved to a load buffer near the north
+       edge; within the 1.5% limit
+   * - ``die_area_um2`` goals
+     - pass
+     - pass
+     - the outlines are frozen
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* ``els:macros:overlap``, the sign-off command's tool row (signoff/pending).
+* Flat hold in ``shift`` at FF, 0.5 ps short inside ``u_pair2``
+  (signoff/pending, ``els_flat_shift_hold_FF``), found at the end of the
+  release run; the next step is a lag of 20 ps or a margin for flat timing
+  in the partition's lagged pass. Sign-off's own ``slack`` check passes.
+* The starting utilization of both levels (signoff/pending), since the
+  outlines are frozen with the RTL.
+* The ``tx_clk`` delay is one buffer longer than the routed layout needs;
+  sizing it on the routed layout was not tried.
+* The weaknesses that the README lists, among them the four surviving
+  mutants and the SRAM's typical-only model.
+
+Release 1.0
+-----------
+
+Commit ``9ebf16b``, tag ``v1.0``: ``link_pair`` SIGNOFF PASS, ``els``
+SIGNOFF OPEN on the ``macros:overlap`` tool row alone; record
+runs/clean_checkout_run.rst. It stays buildable from its tag.

@@ -8,7 +8,7 @@ built in ASAP7 for an 850 MHz core clock at the slow corner (SS, 0.63 V,
 100 C), as a top level `els` with ten SRAMs and four copies of a hardened
 partition `link_pair`, each serving two links.
 
-![Routed top, 436.8 x 110.2 um: four link_pair partitions with the SRAMs in their notches](doc/images/els_routed.png)
+![Routed top of release 1.1 (run els_route_6), 436.8 x 110.2 um: four link_pair partitions with the SRAMs in their notches](doc/images/els_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 port and register contract [doc/interface.rst](doc/interface.rst), the
@@ -16,43 +16,66 @@ review table [doc/design_review.rst](doc/design_review.rst), the notes for
 the chip team [doc/integration.rst](doc/integration.rst), and the run
 records are under [runs/](runs/).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `9ebf16b`, tagged `v1.0`. Every layout, sign-off and
-target figure below comes from one clean-checkout run of `make signoff`: a
-fresh clone of commit `97fe773`, with build/ linked to a new, empty folder
-and the thread count pinned at 8 (4 for sign-off). Both levels were built
-from the committed files to GDS, the sign-off command ran whole on
-`link_pair` and then on `els`, followed by every target script and `make
-handoff`. The commits between `97fe773` and the release change documents,
-run records (among them runs/signoff.csv, as that run's `--record` wrote
-it), CI's script and the place of the hand-off SDC script, and nothing that
-the layouts or the testbench read. The run's record is
-runs/clean_checkout_run.rst, and its sign-off verdicts are in
+Release 1.1 is the commit tagged `v1.1`. It keeps release 1.0's RTL
+and testbench and recovers area and power: the flow now reads the port
+budgets as sign-off does, and the top's `tx_clk` delay and both levels' hold
+repair are sized from that (release notes: [doc/release_notes.rst](doc/release_notes.rst),
+with the table against release 1.0). Every layout, sign-off and target
+figure below comes from one clean-checkout run of `make signoff
+SIGNOFF_ARGS=--record`: a fresh clone of commit `9b58a7d`, with build/
+linked to a new, empty folder, the locked files beside the clone, and the
+thread count pinned at 8 (4 for sign-off). Both levels were built from the
+committed files to GDS, the sign-off command ran whole on `link_pair` and
+then on `els`, followed by every target script and `make handoff`; then
+`signoff run --release` ran on each level. The commits between `9b58a7d`
+and the release change documents and run records only (among them
+runs/signoff.csv, as that run's `--record` wrote it). The run's record is
+runs/clean_checkout_run_1_1.rst, and its sign-off verdicts are in
 runs/signoff_excerpts.rst.
 
 ### What is signed off
 
-* `link_pair` is signed off: SIGNOFF PASS in the whole sign-off run
-  (26 checks), and SIGNOFF PASS again with `signoff run --release` (28
-  checks, among them the lock and the recorded figures).
+* `link_pair` is signed off: SIGNOFF PASS in the whole sign-off run (27
+  checks, the lock among them), and SIGNOFF PASS again with `signoff run
+  --release` (28 checks, the lock and the recorded figures among them).
 * `els` is not signed off by the command. Its whole run gives SIGNOFF OPEN:
-  28 checks pass, among them routing, DRC, LVS, setup and hold in
-  both modes at SS, TT and FF, slew, port buffers, IR drop, the gate-level
-  runs and equivalence, and the one open item is `macros:overlap`, a
-  `tool:` row in signoff/pending. The check reads `link_pair` as its
-  rectangular LEF outline and counts each SRAM standing in a partition's
-  notch as an overlap, and the kit's technology LEF defines no OVERLAP
-  layer, so the partition's LEF can't describe the notch. The floorplan
-  check (`make check-els`) stands in and passes. `signoff run --release`
-  prints `SIGNOFF FAIL els (not signed off): 29 passed; failed: macros; not
-  applicable: frozen, antenna, rebuilt, faults`, since a release allows
-  nothing open.
+  28 checks pass, among them the lock, routing, DRC, LVS, setup and hold
+  in both modes at SS, TT and FF, slew, port buffers, IR drop, the
+  gate-level runs and equivalence. The one open item is `macros:overlap`, a `tool:` row in signoff/pending: the check reads
+  `link_pair` as its rectangular LEF outline and counts each SRAM standing
+  in a partition's notch as an overlap, and the kit's technology LEF
+  defines no OVERLAP layer, so the partition's LEF can't describe the
+  notch. It was tried again with sign-off 1.6d on release 1.0's layout
+  and again in this run, with the same 10 overlaps. The floorplan check (`make check-els`) stands in
+  and passes. `signoff run --release` prints `SIGNOFF FAIL els (not signed off): 29 passed; failed: macros; not applicable: frozen, antenna, rebuilt, faults`, since a
+  release allows nothing open.
 * Both outline goals of the limits (`die_area_um2`) pass: 7,167.1 um2
   against 7,168 for the partition and 48,112.6 um2 against 48,113 for the
   top.
-* The project's target scripts pass on the release layouts, with two
-  listed misses: the starting utilization of both levels (below).
+* The project's target scripts pass on the release layouts, release 1.1's
+  own targets among them, with three listed misses: the starting
+  utilization of both levels, and flat hold in `shift` at FF, 0.5 ps short
+  on one path inside `u_pair2` (below).
+
+### Release 1.1 against release 1.0
+
+| figure | release 1.0 | release 1.1 | measured by |
+|---|---|---|---|
+| setup at SS, partition / top | +53.1 / +56.7 ps | +59.0 / +120.4 ps | sign-off `slack` |
+| hold at FF, partition / top | +6.4 / +7.5 ps | +6.5 / +7.3 ps | sign-off `slack` |
+| `tx_clk` insertion at SS (target 300 ps) | 340.0 ps | 290.4 ps | `make clock-targets` |
+| `tx_clk` insertion at SS with OCV (limit 350 ps) | 362.0 ps | 309.5 ps | `make clock-targets` |
+| `tx_clk` insertion at FF | 200.6 ps | 171.5 ps | `make clock-targets` |
+| delay buffers on each `tx_clk` | 7 | 5 | the top's tree stage |
+| hold-repair share, partition / top | 2.75% / 5.11% | 1.31% / 3.06% | hold-repair report |
+| hold cells, partition / top | 1,512 / 6,036 | 730 / 3,195 | hold-repair report |
+| cells of the partition's lagged hold pass | 739 | 7 | hold-repair report |
+| largest median slack of a hold-cell group (target 60 ps), partition / top | 180.3 / 98 ps (that report left the gated registers untimed in `shift`) | 27.1 / 45.9 ps | hold-repair report |
+| placed cells, partition / top's own | 21,315 / 58,832 | 20,300 / 56,337 | sign-off `placement` |
+| placed cells in all | 144,092 | 137,537 | partitions times four plus the top |
+| power (TT, `test=workload`), partition / top | 7.24 / 90.53 mW | 7.14 / 89.05 mW | sign-off `power` |
 
 ### Hand-off views
 
@@ -63,15 +86,30 @@ physical-only cells, the SPEF of each corner that sign-off extracts, the
 `func` and `shift` SDCs with every budget's reference pin named, the
 hold-repair report and the abstract check, into build/handoff/LEVEL/ with a
 manifest (size, SHA-256, make target and commit of each file). None of it
-is committed. In the release run the abstract check passed both levels at
-SS and FF, and the hold-repair report gave 2.75% and 5.11% of the cell area
-against the 8% limit. The integration notes say how to use the views.
+is committed. In the release run the abstract check passed both levels at SS and FF, and the hold-repair
+report gave 1.31% and 3.06% of the cell area against the 8%
+limit, with no group's median slack above 45.9 ps. The integration
+notes say how to use the views.
 
 ### Open items and known weaknesses
 
 Each is written up where it is measured.
 
 * `els:macros:overlap`, the sign-off command's `tool:` row above.
+* Flat hold in `shift` at FF misses by 0.5 ps (`make flat-timing` on the
+  release layouts with sign-off's parasitics), listed in signoff/pending
+  as `els_flat_shift_hold_FF`. The path runs inside `u_pair2` from the
+  FIFO's read pointer bit 0 (`tx_clk`) into its synchronizer's first stage
+  (`core_clk`); the next worst are 1.1 ps (`u_pair2`'s reset hand-over) and
+  2.5 ps (`u_pair1`). The partition's lagged hold pass took `core_clk` 15 ps
+  after `tx_clk`, the flow's final report gave `u_pair2` 14.4 ps at FF, and
+  flat timing reads hold inside a partition a few ps worse than the
+  partition alone. Sign-off's `slack` check, which times the top with the
+  partition's views, passes with +7.3 ps at FF, and flat timing passes in
+  `func` at both corners and in `shift` at SS. It was found at the end of
+  the release run and not yet attempted; a lag of 20 ps, or a margin for
+  flat timing in the lagged pass, is the next step. With the development
+  build's own extraction the same layout gave +5.3 ps.
 * Starting utilization, listed in signoff/pending under
   `link_pair_starting_utilization` and `els_starting_utilization`: 61.3%
   against 60% in the partition and 51.1% against 54% at the top, each
@@ -81,23 +119,41 @@ Each is written up where it is measured.
   then deepened. The top's outline is fixed by the upright SRAMs' height
   and the 4:1 shape, and its routing band and south rows hold no logic.
   The outline is frozen with the RTL.
-* `tx_clk` insertion is 340.0 ps against the 350 ps limit at SS (200.6 ps
-  at FF). The top delays `tx_clk` for the SerDes words' hold in `shift`,
-  and the words need about 35 ps (SS) and 37 ps (FF) of the chain's 170 and
-  99 ps. The flow's timing places the top's mean clock arrival about 26 ps
-  later than sign-off's and sized the delay from that. A trial with less
-  delay moved it into the words' data paths (runs/tx_clk_delay.rst). The
-  fix, sizing against sign-off's reference and rebuilding the partition for
-  the smaller lag, is left for a later release.
-* The partition's hold repair against the top's `tx_clk` lag added 739
-  cells (1.40% of its area), of which 691 stand on paths between `tx_clk`
-  registers and keep 160 to 220 ps of hold slack at FF, so they serve no
-  path that sign-off times (runs/hold_repair_report.rst). At the top, the
-  1,946 cells on the `tx_word` paths keep more than 60 ps in `shift`.
-* The partition's Liberty views are pessimistic by up to 12.4 ps (SS) on
-  the configuration controls and `core_rst_n` against flat timing. The
-  abstract check passes them, since a pessimistic view hides no miss
-  (runs/abstract_check.rst).
+* The `tx_clk` delay is five buffers a pair, one more than the routed
+  layout needs with the same 10 ps margin. The top's tree stage sizes it
+  in the flow's reading before routing, which puts the top's clock tree 20
+  to 27 ps (FF) later than extraction does; on the routed layout the SerDes
+  words keep 30.5 ps of hold at FF and need about 40 ps of the
+  chain's 71 ps (`make tx-word-hold`). `tx_clk` insertion is 290.4 ps at SS, inside the
+  300 ps target by 9.6 ps. Sizing the delay on the routed layout
+  was not tried (runs/tx_clk_delay.rst).
+* The top's route stage leaves the words' and tx scan outputs' `shift`
+  hold to that delay and repairs none of it; the final stage only checks
+  it on the flow's extraction and stops the build if it misses. A layout
+  where the delay falls short would need a repair step that does not
+  exist yet.
+* The partition's lagged hold pass takes one lag for both corners, 15 ps,
+  the larger lag that the flow measured, rounded up (7.0 to 11.9 ps at SS,
+  10.5 to 14.4 ps at FF, on the flow's extraction). Flat timing on
+  sign-off's parasitics shows it about 0.5 ps too small for one path
+  (above).
+* The flow eases its output budgets by the smallest late-less-early
+  spread over the loaded corners, so at SS it still reads outputs about 18
+  ps tighter than sign-off. With two corners loaded it may also take a
+  different reference register than sign-off's one-corner sessions (1.5
+  ps on release 1.0's layout), and sign-off's flat mean counts the
+  partitions' registers, which the flow's top sessions can't (4 to 5 ps).
+  The first and the last leave the flow on the safe side for the top's
+  output hold; the second can go either way (runs/timer_correlation.rst).
+* In a development checkout, a change to the flow library followed by
+  `make final-els` alone remakes the partition's placement and its placed
+  timing view, which then stands in for the routed one at the top (it did
+  once in development: runs/release_1_1_development.rst). Make the
+  partition's back end and views first, as `make signoff` does.
+* The partition's Liberty views are pessimistic against flat timing by up
+  to 18.4 ps (SS) on `core_rst_n` and 12.0 ps on the configuration
+  controls (up to 12.4 ps on these in release 1.0). The abstract check passes
+  them, since a pessimistic view hides no miss (runs/abstract_check.rst).
 * The floorplan check in CI judges the placed design's utilization within
   3 points (partition) and 5 (top), a wider bound than the level figures'
   rounding tolerance for the starting utilization.
@@ -128,7 +184,8 @@ Each is written up where it is measured.
   would otherwise replace. No simulation compares them with the design.
 * The top synthesizes to 39,878 cells and 10,984 flops against the 16,000
   cells planned, and a partition to 18,017 against 27,000. Placed, the
-  design has 144,092 cells against the planned 124,000. The specification
+  design has 137,537 cells against the planned 124,000 (144,092 in
+  release 1.0). The specification
   (Size of the top) gives each unit's share and lists five later
   area-recovery items. Nothing was added or cut to move these.
 * All-multicast traffic runs below line rate, because an update holds its
@@ -142,29 +199,30 @@ Each is written up where it is measured.
 
 ## Targets
 
-Figures from the clean-checkout run of commit `97fe773` (sign-off runs
-`link_pair_route_8` and `els_route_5` in runs/runs.csv, and the target scripts on those
-layouts). Figures marked "inside" come from the partition flow's final
-report on its extracted wires (SS).
+Figures from the clean-checkout run of commit `9b58a7d` (release 1.1;
+sign-off runs `link_pair_route_9` and `els_route_6` in runs/runs.csv, and
+the target scripts on those layouts). Figures marked "inside" come from the
+partition flow's final report on its extracted wires (SS).
 
 | target | limit | link_pair | els (top) | measured by |
 |---|---|---|---|---|
-| setup at SS, 850 MHz | slack >= 0 | +53.1 ps | +56.7 ps | sign-off `slack` |
-| hold at SS and FF, func and shift | slack >= 0 | +6.4 ps (FF) | +7.5 ps (FF) | sign-off `slack` |
-| flat setup and hold across the levels | slack >= 0 | | setup +57.8 ps (func SS), hold +6.4 ps (func and shift FF) | `make flat-timing` |
-| core_clk insertion, port to any register or SRAM pin | <= 590 ps | 171.7 ps inside | 329.3 ps (SS), 202.3 ps (FF) | `make clock-targets` |
-| core_clk skew, block-wide | <= 100 ps | 11.1 ps inside | 78.1 ps (SS) | `make clock-targets` |
-| tx_clk insertion, each partition | <= 350 ps | 169.7 ps inside | 340.0 ps (SS), 200.6 ps (FF) | `make clock-targets` |
-| tx_clk skew, each partition | <= 80 ps | 4.1 ps inside | 3.5 ps (SS), 4.2 ps (FF) | `make clock-targets` |
-| hold-repair cells | <= 8% of cell area | 2.75% | 5.11% | `make hold-share`, hold-repair report |
+| setup at SS, 850 MHz | slack >= 0 | +59.0 ps | +120.4 ps | sign-off `slack` |
+| hold at SS and FF, func and shift | slack >= 0 | +6.5 ps (FF) | +7.3 ps (FF) | sign-off `slack` |
+| flat setup and hold across the levels | slack >= 0 | | setup +119.8 ps (func SS); hold +6.5 ps (func FF), +25.1 ps (shift SS), -0.5 ps (shift FF, listed miss) | `make flat-timing` |
+| core_clk insertion, port to any register or SRAM pin | <= 590 ps | 171.9 ps inside | 313.4 ps (SS), 195.8 ps (FF) | `make clock-targets` |
+| core_clk skew, block-wide | <= 100 ps | 10.4 ps inside | 70.5 ps (SS), 53.5 ps (FF) | `make clock-targets` |
+| tx_clk insertion, each partition | <= 350 ps; release target 300 ps at SS | 168.9 ps inside | 290.4 ps (SS), 309.5 ps with OCV, 171.5 ps (FF) | `make clock-targets` |
+| tx_clk skew, each partition | <= 80 ps | 3.5 ps inside | 3.1 ps (SS), 3.3 ps (FF) | `make clock-targets` |
+| hold-repair cells | <= 8% of cell area | 1.31% | 3.06% | `make hold-share`, hold-repair report |
+| hold-cell groups' median slack | release target <= 60 ps | 27.1 ps | 45.9 ps | hold-repair report |
 | SLVT cells | <= 25% | 0% | 0% | `make level-figures` |
-| static IR drop | 1.0% (partition), 1.5% (top) | 0.37% | 0.90% | sign-off `ir` |
+| static IR drop | 1.0% (partition), 1.5% (top) | 0.38% | 0.96% | sign-off `ir` |
 | starting utilization | 60%, 54% | 61.3% (listed miss) | 51.1% (listed miss) | `make level-figures` |
 | channels between partitions | <= 12 um | | 11.664 um | `make level-figures` |
 | outline | about 4:1; 7,168 and 48,113 um2 | 99.792 x 71.82 um with a 34.992 x 12.96 um notch | 436.752 x 110.16 um (3.96:1) | sign-off `goals` |
 | pick to first word in staging | <= 13 core cycles | 9 | | `make latency` |
 | throughput (`line_rate_permille`) | 1000 | 1000 | | testbench `test=workload` |
-| placed cells | about 124,000 | 21,315 each | 58,832 of its own (144,092 in all) | sign-off `placement` |
+| placed cells | about 124,000 | 20,300 each | 56,337 of its own (137,537 in all) | sign-off `placement` |
 
 ## Building and testing
 
@@ -178,10 +236,10 @@ the partition's equivalence proof, the floorplan and flow checks and their
 fault cases, the four-state, latency, FIFO occupancy and scan shift
 simulations with their fault cases, and the early sign-off of both levels,
 in parallel lanes of at most 15 threads, and ends with the pass and fail
-counts. In a fresh clone of commit `8cf4d2f` with an empty HOME it passed
-17 of 17 steps in 845 s (14 minutes), while a whole sign-off run of the top
-shared the machine (load average 6 to 15). The commits after it change
-documents and run records only.
+counts. In a fresh clone of commit `9b58a7d` with an empty HOME it passed
+17 of 17 steps in 988 s (16.5 minutes), while the release run's whole
+sign-off of the top shared the machine (load average 11 to 14). The commits
+after it change documents and run records only.
 
 Other targets:
 
@@ -196,6 +254,7 @@ Other targets:
 | `make flat-timing`, `make clock-targets`, `make hold-share`, `make level-figures`, `make tx-word-hold` | the targets that the sign-off command does not measure (each `-case` target must fail on its fault case) |
 | `make fifo-occupancy`, `make four-state`, `make latency`, `make scan-shift-link_pair`, `make scan-shift-els` | the project's own simulations (each with a `-case` target) |
 | `make handoff` | the hand-off views of both levels in build/handoff/LEVEL/, with `make handoff-hold` (hold-repair report) and `make abstract-check` (each level's Liberty against flat timing at its ports); `PAIR_SIGNOFF` and `TOP_SIGNOFF` name the sign-off runs |
+| `make timer-correlation` | the flow's timing against sign-off's on the top's layout: the budgets' reference register, both sides of its arrival, the words' slacks and one register's clock path stage by stage, at SS and FF (runs/timer_correlation.rst) |
 | `make unit-sizes` | cells and flops of every top unit from the synthesized netlist |
 
 ## Tools
