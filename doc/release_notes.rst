@@ -4,7 +4,7 @@ Release notes
 Release 1.1
 -----------
 
-Area and power recovery on the same RTL and testbench as release 1.0: the
+Commit ``0508eb4``, tag ``v1.1``. Area and power recovery on the same RTL and testbench as release 1.0: the
 flow's timing now reads the port budgets as sign-off does, and the top's
 ``tx_clk`` delay and the partition's hold repair are sized from that.
 
@@ -158,4 +158,4 @@ Release 1.0
 
 Commit ``9ebf16b``, tag ``v1.0``: ``link_pair`` SIGNOFF PASS, ``els``
 SIGNOFF OPEN on the ``macros:overlap`` tool row alone; record
-runs/clean_checkout_run.rst. It stays buildable from its tag.
+runs/clean_checkout_run.rst. It stays buildable from that commit.

@@ -18,7 +18,8 @@ records are under [runs/](runs/).
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. It keeps release 1.0's RTL
+Release 1.1 is commit `0508eb4`, tagged `v1.1`; release 1.0 is commit
+`9ebf16b`, tagged `v1.0`, and stays buildable from it. It keeps release 1.0's RTL
 and testbench and recovers area and power: the flow now reads the port
 budgets as sign-off does, and the top's `tx_clk` delay and both levels' hold
 repair are sized from that (release notes: [doc/release_notes.rst](doc/release_notes.rst),
