@@ -85,11 +85,17 @@ proc split_by_x {iterms boundaries} {
 
 # Clock arrival at a pin in one scene, midway between early and late, in ps
 proc pin_arrival {pin scene} {
+  lassign [pin_arrival_sides $pin $scene] early late
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Early and late rising clock arrival at a pin in one scene, in ps
+proc pin_arrival_sides {pin scene} {
   with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
   if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "no rising clock arrival at [get_full_name $pin] in $scene"
   }
-  return [expr {($early + $late) / 2.0}]
+  return [list $early $late]
 }
 
 # Series buffers next to a pin, on a net of their own, while the pin's

@@ -302,14 +302,21 @@ proc report_hold_consumers {stage} {
 
 # Lag of tx_clk behind core_clk at each partition's pins in shift, at SS
 # and FF: the context that the partition's lagged hold repair takes
-# (context_latency in the partition's settings)
+# (context_latency in the partition's settings). The lag compares the mean
+# of each pin's early and late arrival. A hold check from a tx_clk register
+# into a core_clk register takes tx_clk's early arrival and core_clk's late
+# one, so the derates on the top's part of both clock paths widen it: the
+# hold lag line gives core_clk's late arrival less tx_clk's early one, which
+# is the figure that the partition's setting follows.
 proc report_context_lag {stage} {
   foreach scene {shift_SS shift_FF} {
     for {set pair 0} {$pair < 4} {incr pair} {
-      set core [pin_arrival [get_pins u_pair$pair/core_clk] $scene]
-      set tx [pin_arrival [get_pins u_pair$pair/tx_clk] $scene]
-      puts [format "context lag %s %s u_pair%d: core_clk %.1f ps, tx_clk %.1f ps, lag %+.1f ps" \
-        $stage $scene $pair $core $tx [expr {$tx - $core}]]
+      lassign [pin_arrival_sides [get_pins u_pair$pair/core_clk] $scene] core_early core_late
+      lassign [pin_arrival_sides [get_pins u_pair$pair/tx_clk] $scene] tx_early tx_late
+      set core [expr {($core_early + $core_late) / 2.0}]
+      set tx [expr {($tx_early + $tx_late) / 2.0}]
+      puts [format "context lag %s %s u_pair%d: core_clk %.1f ps, tx_clk %.1f ps, lag %+.1f ps, hold lag %.1f ps (core_clk late %.1f less tx_clk early %.1f)" \
+        $stage $scene $pair $core $tx [expr {$tx - $core}] [expr {$core_late - $tx_early}] $core_late $tx_early]
     }
   }
 }

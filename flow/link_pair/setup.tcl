@@ -84,12 +84,19 @@ set tap_distance 25
 # and final report give that lag at SS and FF for each copy (context lag
 # lines). The tree and route stages repair hold without it and then again
 # with core_clk that much later than tx_clk (repair_hold), which pads only
-# paths from tx_clk registers into core_clk registers. One figure serves
-# both corners: the larger lag of the two, rounded up to 5 ps. In the top
-# built on these settings the final report gave tx_clk 5.8 to 11.2 ps before
-# core_clk at SS and 9.7 to 13.6 ps at FF (release 1.0 had tx_clk 60 ps
-# after it).
-set context_latency {shift shift_clk core_clk 15}
+# paths from tx_clk registers into core_clk registers. The lag that such a
+# hold check sees is core_clk's late arrival less tx_clk's early one (the
+# hold lag figure of those lines), since the derates act on the top's part
+# of both clock paths too; the source latency given here is not derated.
+# One figure serves both corners: the largest hold lag over the copies and
+# the two corners, rounded up to 5 ps. Release 1.1 took the lag between
+# mean arrivals instead (15 ps; tx_clk 7.0 to 11.9 ps before core_clk at SS
+# and 10.5 to 14.4 ps at FF), and flat timing on sign-off's parasitics then
+# missed hold in shift at FF by 0.5 ps on a read pointer's synchronizer:
+# there core_clk's late arrival came about 23 ps after tx_clk's early one at
+# the partition's pins. Estimated from that top's mean arrivals with the 5%
+# derates, its hold lag is at most 22.3 ps at FF and 24.8 ps at SS.
+set context_latency {shift shift_clk core_clk 25}
 
 # Power grid
 set supply_pin_layer M6
