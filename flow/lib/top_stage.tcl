@@ -300,6 +300,17 @@ proc report_hold_consumers {stage} {
 }
 
 
+# The partition's context lag in shift (context_latency in its settings)
+proc partition_context_lag {} {
+  set in [open flow/link_pair/setup.tcl]
+  set text [read $in]
+  close $in
+  if {![regexp -line {^set context_latency \{shift shift_clk core_clk ([0-9.]+)\}} $text -> lag]} {
+    error "no shift context_latency in flow/link_pair/setup.tcl"
+  }
+  return $lag
+}
+
 # Lag of tx_clk behind core_clk at each partition's pins in shift, at SS
 # and FF: the context that the partition's lagged hold repair takes
 # (context_latency in the partition's settings). The lag compares the mean
@@ -309,14 +320,17 @@ proc report_hold_consumers {stage} {
 # hold lag line gives core_clk's late arrival less tx_clk's early one, which
 # is the figure that the partition's setting follows.
 proc report_context_lag {stage} {
+  set setting [partition_context_lag]
   foreach scene {shift_SS shift_FF} {
     for {set pair 0} {$pair < 4} {incr pair} {
       lassign [pin_arrival_sides [get_pins u_pair$pair/core_clk] $scene] core_early core_late
       lassign [pin_arrival_sides [get_pins u_pair$pair/tx_clk] $scene] tx_early tx_late
       set core [expr {($core_early + $core_late) / 2.0}]
       set tx [expr {($tx_early + $tx_late) / 2.0}]
-      puts [format "context lag %s %s u_pair%d: core_clk %.1f ps, tx_clk %.1f ps, lag %+.1f ps, hold lag %.1f ps (core_clk late %.1f less tx_clk early %.1f)" \
-        $stage $scene $pair $core $tx [expr {$tx - $core}] [expr {$core_late - $tx_early}] $core_late $tx_early]
+      set hold_lag [expr {$core_late - $tx_early}]
+      puts [format "context lag %s %s u_pair%d: core_clk %.1f ps, tx_clk %.1f ps, lag %+.1f ps, hold lag %.1f ps (core_clk late %.1f less tx_clk early %.1f), %s the partition's %s ps" \
+        $stage $scene $pair $core $tx [expr {$tx - $core}] $hold_lag $core_late $tx_early \
+        [expr {$hold_lag <= $setting ? "within" : "OVER"}] $setting]
     }
   }
 }

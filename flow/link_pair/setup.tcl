@@ -89,14 +89,22 @@ set tap_distance 25
 # hold lag figure of those lines), since the derates act on the top's part
 # of both clock paths too; the source latency given here is not derated.
 # One figure serves both corners: the largest hold lag over the copies and
-# the two corners, rounded up to 5 ps. Release 1.1 took the lag between
-# mean arrivals instead (15 ps; tx_clk 7.0 to 11.9 ps before core_clk at SS
-# and 10.5 to 14.4 ps at FF), and flat timing on sign-off's parasitics then
-# missed hold in shift at FF by 0.5 ps on a read pointer's synchronizer:
-# there core_clk's late arrival came about 23 ps after tx_clk's early one at
-# the partition's pins. Estimated from that top's mean arrivals with the 5%
-# derates, its hold lag is at most 22.3 ps at FF and 24.8 ps at SS.
-set context_latency {shift shift_clk core_clk 25}
+# the two corners, rounded up to 5 ps, and 5 ps more, since the top's tree
+# moves core_clk at the partitions' pins from build to build (below). Too
+# large a figure costs a few hold cells on the tx_clk-to-core_clk paths
+# alone, whose setup in shift has microseconds to spare and which are
+# asynchronous crossings in func.
+# Release 1.1 took the lag between mean arrivals instead (15 ps; tx_clk 7.0
+# to 11.9 ps before core_clk at SS and 10.5 to 14.4 ps at FF), and flat
+# timing on sign-off's parasitics then missed hold in shift at FF by 0.5 ps
+# on a read pointer's synchronizer: there core_clk's late arrival came about
+# 23 ps after tx_clk's early one at the partition's pins. The next build,
+# with 25 ps here, changed the top's tree: the tree builder drove both trunk
+# branches from one buffer under the trunk's root, where release 1.1 had one
+# for each, and core_clk reached the partitions' pins 10 to 20 ps later.
+# That top's final report gave hold lags of 34.0 to 35.9 ps at FF and 45.7
+# to 49.8 ps at SS.
+set context_latency {shift shift_clk core_clk 55}
 
 # Power grid
 set supply_pin_layer M6
