@@ -43,3 +43,7 @@ link_pair_route_9,link_pair,route,59.0,0.0,6.5,0,0,4240.6,clean-checkout run of 
 els_route_6,els,route,120.4,0.0,7.3,0,0,8220.1,clean-checkout run of make signoff at commit 9b58a7d (release 1.1); DEF identical to development build 8; sign-off OPEN with 28 checks passed and only macros open (tool row); --record; 84.2 min and 10.0 GB with -j 4 beside link_pair_release_2 and a CI run
 link_pair_release_2,link_pair,route,59.0,0.0,6.5,0,0,4240.6,signoff run --release on the build of link_pair_route_9: SIGNOFF PASS with 28 checks (lock and record included); 38.6 min and 4.3 GB with -j 4 beside the top's sign-off
 els_release_2,els,route,120.4,0.0,7.3,0,0,8220.1,signoff run --release on the build of els_route_6: SIGNOFF FAIL with 29 checks passed and only macros failed (the tool row; a release allows nothing open); 81.5 min and 11.0 GB with -j 4 beside the target scripts and the hand-off views
+link_pair_dev111_A,link_pair,route,58.8,0.0,6.9,,,,release 1.1.1 development build A: partition lag 25 ps (11 lagged cells); figures from sign-off --only parasitics slack
+els_dev111_A,els,route,,,,,,,release 1.1.1 development build A (flow's final report): the tree builder put one buffer under the trunk root for both branches; hold lags 34.0 to 35.9 ps (FF) and 45.7 to 49.8 ps (SS) over the 25 ps setting; rejected
+link_pair_dev111_B,link_pair,route,59.0,0.0,8.4,,,,release 1.1.1 development build B at commit 23612bf: partition lag 55 ps (18 lagged cells); figures from sign-off --only parasitics slack; DEF identical to the clean-checkout run of fad1725
+els_dev111_B,els,route,101.7,0.0,7.0,,,,release 1.1.1 development build B at commit 23612bf: hold lags 15.0 to 22.6 ps within 55; figures from sign-off --only parasitics slack; make flat-timing on its parasitics passes (shift FF hold +7.0 ps); DEF identical to the clean-checkout run of fad1725
