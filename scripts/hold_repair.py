@@ -9,6 +9,10 @@ import re
 import sys
 from pathlib import Path
 
+# The layout tool's messages in the stage logs are read in tools/
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "tools"))
+import repair_log  # noqa: E402
+
 SHARE_LIMIT = 8.0
 # Release target (release notes of 1.1): no group of hold cells whose median
 # slack at its sizing corner is above this, since such cells pad more than
@@ -67,7 +71,8 @@ def read_session(path):
 # stage's new cells are those its layout has and the previous stage's lacks,
 # and the lagged pass is the last in the stage, so its cells are the last
 # ones by N. How many it added is taken from the stage log, the count that
-# follows the flow's "context latency" line.
+# follows the flow's "context latency" line (none where the pass found no end
+# missing hold).
 def hold_names(def_path):
     names = set()
     pattern = re.compile(r"^\s*-\s+(hold\d+)\s")
@@ -80,16 +85,7 @@ def hold_names(def_path):
 
 
 def lagged_count(log_path):
-    count = None
-    after_lag = False
-    for line in Path(log_path).read_text().splitlines():
-        if line.startswith("context latency:"):
-            after_lag = True
-            count = None
-            continue
-        match = re.search(r"Inserted (\d+) hold buffers", line)
-        if after_lag and match and count is None:
-            count = int(match.group(1))
+    count = repair_log.lagged_count(log_path)
     if count is None:
         raise ReportError(f"{log_path} shows no hold repair after a context latency line")
     return count

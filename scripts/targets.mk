@@ -166,7 +166,9 @@ handoff-hold: $(foreach level,$(LEVELS),hold-cells-$(level) $(foreach session,$(
 	  exit $$status
 
 # A made-up level whose share misses the limit must fail with 1, not 2, and
-# each consumer must come out in its own row.
+# each consumer must come out in its own row; its tree-stage log has a lagged
+# pass that found no end missing hold. The same level with a route log that
+# shows no repair after its lag line must fail with 2.
 HOLD_CASE := tests/cases/hold_repair
 handoff-hold-case:
 	@mkdir -p $(HOLD_DIR)
@@ -180,6 +182,12 @@ handoff-hold-case:
 	grep -Eq '^scan shift +1 ' $(HOLD_DIR)/case.rpt
 	grep -Eq '^input ports +1 ' $(HOLD_DIR)/case.rpt
 	grep -Eq '^core_clk functional +1 .* 20\.0 +shift/shift\+lag 0\.1$$' $(HOLD_DIR)/case.rpt
+	rm -rf $(HOLD_DIR)/case_unread; cp -r $(HOLD_CASE) $(HOLD_DIR)/case_unread
+	printf 'context latency: shift shift_clk at tx_clk, 60\n' > $(HOLD_DIR)/case_unread/route.log
+	$(PYTHON_EXE) scripts/hold_repair.py --level case --run case --layout none --cells $(HOLD_CASE)/cells.tsv \
+	  $(foreach session,$(hold_sessions_link_pair),--session $(session)=$(HOLD_CASE)/$(session).tsv) \
+	  --stage-dir $(HOLD_DIR)/case_unread --out $(HOLD_DIR)/case_unread.rpt > $(HOLD_DIR)/case_unread.log 2>&1; test $$? -eq 2
+	grep -q 'route.log shows no hold repair after a context latency line' $(HOLD_DIR)/case_unread.log
 
 level-figures:
 	$(call run_target,figures_link_pair_floorplan,LEVEL=link_pair DEF=$(PAIR_FLOORPLAN_DEF) STAGE=floorplan,$(TARGET_LAYOUT),scripts/level_figures.tcl)
