@@ -128,7 +128,9 @@ the partition's own constraints). With the 220 ps of the other outputs, the
 top missed this budget by 16 ps at sign-off. The budget was sized for
 release 1.0's delay; release 1.1 delays each ``tx_clk`` by about 122 ps at
 SS (five buffers, run record on the ``tx_clk`` delay), which leaves it about
-58 ps in hand. It was left as it is.
+58 ps in hand. Release 1.1.1 keeps the five buffers, and its top's worst
+setup path at sign-off, a tx chain's scan output, keeps +101.7 ps (run
+``els_route_7``). It was left as it is.
 
 On the hold side the minimum stays 0. With balanced trees, the clock to output
 of the launching register (32 ps at the fast corner) covers the hold time and

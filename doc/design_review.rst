@@ -117,13 +117,13 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
        the specification gives only one delay per interface.
      - the hold-repair report by consumer (``make handoff-hold``, run
        record on hold repair by consumer) and the share's limit (``make
-       hold-share``): on the layouts of release 1.1 (runs ``els_route_6``
-       and ``link_pair_route_9``) the hold cells are 3.06% of the top's cell
-       area (input ports 2.58, scan shift 0.28, ``core_clk`` paths 0.11,
-       SRAM inputs 0.07, paths into the SerDes words 0.01) and 1.31% of the
-       partition's (input ports 0.82, scan shift 0.34, ``tx_clk`` paths
-       0.14, the top's clock lag in ``shift`` 0.01), against 5.11% and
-       2.75% in release 1.0. The SRAM and scan shares came in far under
+       hold-share``): on the layouts of release 1.1.1 (runs ``els_route_7``
+       and ``link_pair_route_10``) the hold cells are 3.94% of the top's cell
+       area (input ports 3.41, scan shift 0.23, ``core_clk`` paths 0.16,
+       SRAM inputs 0.13) and 1.30% of the partition's (input ports 0.82,
+       scan shift 0.34, ``tx_clk`` paths 0.10, the top's clock lag in
+       ``shift`` 0.04), against 3.06% and 1.31% in release 1.1 and 5.11%
+       and 2.75% in release 1.0. The SRAM and scan shares came in far under
        their estimates, and the input ports' share far over it
    * - R10
      - With the refcount bank taken from handle bit 11, a cell memory that

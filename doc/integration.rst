@@ -8,9 +8,9 @@ supply pins are straps on M7. The cell memory and the switching stage connect
 on the north edge, and the eight SerDes lanes connect on the south edge, each
 pair of lanes with its own ``tx_clk`` and ``tx_rst_n`` between its two words.
 
-These notes describe the design as built, from the layouts of release 1.1,
-built and signed off in the clean-checkout run of commit ``9b58a7d`` (runs
-``link_pair_route_9``, partition, SIGNOFF PASS, and ``els_route_6``, top,
+These notes describe the design as built, from the layouts of release 1.1.1,
+built and signed off in the clean-checkout run of commit ``1be4c3e`` (runs
+``link_pair_route_10``, partition, SIGNOFF PASS, and ``els_route_7``, top,
 SIGNOFF OPEN on one tool row, see `Open items`_). The
 ports, registers and behaviour are specified in *Mbale-ELS interface*, and
 the constraints are derived in *Timing constraints*. Figures that will move
@@ -19,7 +19,7 @@ with a new layout are kept in tables, each with the run that gave it.
 Outline and placement
 ---------------------
 
-.. list-table:: Outline (run ``els_route_6``, the same since RTL freeze)
+.. list-table:: Outline (run ``els_route_7``, the same since RTL freeze)
    :header-rows: 1
    :widths: 30 70
 
@@ -164,7 +164,7 @@ drops straight into its partition. The north middle, over the channel between
 ``scan_en``, ``core_clk`` and chains 12 to 15.
 
 .. list-table:: Pin positions at R0, x of the pin centres in um from the west
-   edge (routed layout of run ``els_route_6``)
+   edge (routed layout of run ``els_route_7``)
    :header-rows: 1
    :widths: 8 32 15 15 15 15
 
@@ -233,7 +233,7 @@ are built to the same 590 ps. The north-edge budgets hold only when the
 registers on both sides of an interface see the same edge. As built, our
 registers see ``core_clk`` well before 590 ps (table below), so the chip's
 clock tree must make up the difference ahead of our pin. At SS that is
-590 - 304.9 = 285.1 ps after the cell memory's and the switching stage's
+590 - 296.5 = 293.5 ps after the cell memory's and the switching stage's
 clock roots. Equally, the chip's tree can balance our ``core_clk`` pin as a
 sink with the mean arrival below as its own insertion, at each corner. Left
 unbalanced, the difference comes off the setup of our inputs and off the hold
@@ -248,7 +248,7 @@ edge at the pin, and the SerDes must capture it on the next edge, with the
 420 ps budget.
 
 .. list-table:: Clock insertion, pin to register or SRAM pin (``make
-   clock-targets`` on the layouts of run ``els_route_6``, extracted wires)
+   clock-targets`` on the layouts of run ``els_route_7``, extracted wires)
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -259,48 +259,48 @@ edge at the pin, and the SerDes must capture it on the next edge, with the
      - FF
    * - ``core_clk``, every sink (42,078)
      - at most 590 ps
-     - 242.9 to 313.4 ps
+     - 232.8 to 307.7 ps
      -
-     - 142.3 to 195.8 ps
+     - 138.9 to 189.4 ps
    * - ``core_clk`` skew, block-wide
      - at most 100 ps
-     - 70.5 ps
+     - 74.9 ps
      -
-     - 53.5 ps
+     - 50.5 ps
    * - ``core_clk`` mean arrival at the 1,365 port registers (sign-off run
-       ``els_route_6``)
+       ``els_route_7``)
      -
-     - 304.9 ps
-     - 228.8 ps
-     - 186.0 ps
+     - 296.5 ps
+     - 222.8 ps
+     - 181.2 ps
    * - ``core_clk`` at the partitions' registers
      -
-     - 289.0 to 305.9 ps
+     - 282.0 to 299.4 ps
      -
-     - 175.3 to 190.5 ps
+     - 170.2 to 185.9 ps
    * - ``tx_clk<p>`` at the partition's pin, five delay buffers each (tree
-       stage of run ``els_route_6``, estimated wires)
+       stage of run ``els_route_7``, estimated wires)
      -
-     - 122.9 ps
+     - 123.3 to 123.4 ps
      -
      -
    * - ``tx_clk0`` to ``tx_clk3``, each pair's 306 sinks
      - at most 350 ps
-     - 287.1 to 290.4 ps
+     - 287.4 to 289.8 ps
      -
-     - 168.1 to 171.5 ps
+     - 168.1 to 170.7 ps
    * - ``tx_clk`` skew, each pair
      - at most 80 ps
-     - 3.1 ps
+     - 2.3 ps
      -
-     - 3.3 ps
+     - 2.5 ps
 
 ``core_clk`` runs at 850 MHz and each ``tx_clk`` at 830.08 MHz within
 100 ppm. The five clocks are asynchronous to each other, and every crossing
 lies inside a partition (*Timing constraints*, "Crossings and asynchronous
 inputs").
 
-.. list-table:: Timing (layouts of commit ``9b58a7d``)
+.. list-table:: Timing (layouts of commit ``1be4c3e``)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -310,27 +310,27 @@ inputs").
      - run
    * - worst setup slack, ``func``, SS
      - +59.0 ps
-     - +120.4 ps
+     - +101.7 ps
      - sign-off runs
    * - worst hold slack, both modes, FF
-     - +6.5 ps
-     - +7.3 ps
+     - +8.4 ps
+     - +7.0 ps
      - sign-off runs
    * - flat setup slack, ``func``, SS
      -
-     - +57.8 ps
+     - +101.1 ps
      - ``make flat-timing``
    * - flat hold slack, ``func`` and ``shift``, FF
      -
-     - +6.4 ps
+     - +7.0 ps
      - ``make flat-timing``
    * - worst setup slack on a ``tx_word`` pin, SS
      -
-     - +140.1 ps
+     - +250.9 ps
      - ``make flat-timing``
 
-The sign-off runs are ``link_pair_route_9`` and ``els_route_6``, and the
-target scripts ran on the layouts of ``els_route_6``. The sign-off command
+The sign-off runs are ``link_pair_route_10`` and ``els_route_7``, and the
+target scripts ran on the layouts of ``els_route_7``. The sign-off command
 times the top with the partitions' timing views, while flat timing reads every
 level's netlist and extracted wires.
 
@@ -399,7 +399,7 @@ matched arrival. Skew between them is not budgeted, and the hold margin left
 in ``shift`` is small (table above).
 
 .. list-table:: Chains (``make scan-shift-els`` on the routed netlists of
-   commit ``9b58a7d``, every chain passed)
+   commit ``1be4c3e``, every chain passed)
    :header-rows: 1
    :widths: 20 30 25 12 13
 
@@ -466,26 +466,26 @@ SRAM is counted at 2.0 mW, 20 mW for the ten.
    :widths: 28 24 24 24
 
    * - figure
-     - ``link_pair`` (``link_pair_route_9``)
-     - ``els`` (``els_route_6``)
+     - ``link_pair`` (``link_pair_route_10``)
+     - ``els`` (``els_route_7``)
      - share
    * - worst drop, VDD
      - 0.38% (2.63 mV)
-     - 0.96% (6.73 mV)
+     - 0.86% (6.05 mV)
      - 1.0% and 1.5%
    * - worst drop, VSS
      - 0.30% (2.08 mV)
      - 0.90% (6.30 mV)
      - 1.0% and 1.5%
    * - power
-     - 7.14 mW
-     - 89.0 mW, with the four partitions and the SRAMs (72.8 mW for the
+     - 7.13 mW
+     - 89.3 mW, with the four partitions and the SRAMs (72.8 mW for the
        macros together)
      -
 
-The top's worst drop on VDD is at a load buffer near the north edge
-(180.6, 102.3 um) and on VSS at link 1's node memory, and the sum of the two
-levels' worst drops is 1.34%. The activity comes from a simulation without
+The top's worst drops on VDD and VSS are both at link 1's node memory
+(62.0, 83.9 and 62.0, 83.5 um), and the sum of the two levels' worst drops
+is 1.28%. The activity comes from a simulation without
 cell delays, so glitch power is left out.
 
 Routing layers
@@ -593,7 +593,7 @@ and each is measured in its run record:
   (one moves a read request by a cycle).
 * The top synthesizes to about 40,000 cells against the 16,000 planned, a
   partition to about 18,000 against 27,000, and the placed block holds about
-  138,000 cells against 124,000.
+  137,000 cells against 124,000.
 * All-multicast traffic runs below line rate (756 per mille in the
   testbench's rates run, 756 to 900 over five seeds), because a reference
   count update holds its bank for two cycles.
@@ -602,8 +602,12 @@ and each is measured in its run record:
 * The top delays each ``tx_clk`` by five buffers for the words' hold in
   ``shift``, one more than the routed layout needs with a 10 ps margin,
   since the flow sizes the delay before routing, where it reads the top's
-  clock tree later than extraction does (``tx_clk`` insertion 290.4 ps at
+  clock tree later than extraction does (``tx_clk`` insertion 289.8 ps at
   SS against the 350 ps limit).
-* The partition's hold repair assumes ``core_clk`` 15 ps after ``tx_clk``
-  at its pins in ``shift``, at both corners; the top as built gives 7.0 to
-  11.9 ps (SS) and 10.5 to 14.4 ps (FF). Seven hold cells serve that lag.
+* The partition's hold repair assumes, at both corners, a hold lag of 55 ps
+  in ``shift``: ``core_clk``'s late arrival at its pins less ``tx_clk``'s
+  early one. The top as built gives 16.1 to 22.6 ps (SS) and 15.0 to 20.5
+  ps (FF); the setting allows for the top's tree changing from build to
+  build. Eighteen hold cells serve that lag. A chip that delivers the two
+  clocks further apart in ``shift`` than 55 ps would need the partition's
+  hold checked again.

@@ -1,6 +1,167 @@
 Release notes
 =============
 
+Release 1.1.1
+-------------
+
+Tag ``v1.1.1``. A correction of release 1.1's flow on the
+same RTL and testbench: the partition's lagged hold pass now allows for
+the lag that a hold check from ``tx_clk`` into ``core_clk`` sees, which
+closes release 1.1's one target miss (flat hold in ``shift`` at FF, 0.5 ps
+short inside ``u_pair2``).
+
+Changes and their reasons
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. **The lag that the lagged pass takes.** In ``shift`` one clock drives
+   both of a partition's clock pins, and the partition's second hold pass
+   gives ``core_clk`` a source latency for the lag at which the top
+   delivers it. Release 1.1 took the lag between the mean arrivals (15 ps),
+   but a hold check from a ``tx_clk`` register into a ``core_clk`` register
+   takes the launch clock's early arrival and the capture clock's late one,
+   and the 5% derates act on the top's part of both clock paths, which a
+   source latency in the partition's session does not carry. On release
+   1.1's layouts the failing path saw about 23 ps (run record on release
+   1.1.1's development builds). The top's lag lines now give that hold
+   lag, ``core_clk``'s late arrival less ``tx_clk``'s early one, beside the
+   mean lag, and say whether it lies within the partition's setting.
+#. **The setting, 55 ps.** A first build with 25 ps (release 1.1's hold
+   lag, estimated) showed the top's tree builder changing the buffers under
+   the trunk's root from build to build, which moved ``core_clk`` at the
+   partitions' pins by up to 21 ps and gave hold lags up to 49.8 ps (SS).
+   The setting takes that largest hold lag, rounded up, and 5 ps more. The
+   lagged pass still leaves port paths out and pads only ends that miss:
+   18 cells on 9 ends, eight FIFO read pointers into their synchronizers
+   and the reset hand-over register into its synchronizer.
+#. **Pending list.** The flat-timing row ``els_flat_shift_hold_FF`` is gone
+   with the miss; the ``macros:overlap`` tool row names the tries on release
+   1.1's and this release's layouts.
+#. **The hold-repair report** now reads a lagged pass that finds no end
+   missing hold as zero cells. The release's clean-checkout run met that at
+   the partition's route stage, and its hand-off step stopped there; the
+   reader moved to tools/ with the layout tool's messages, and a fault case
+   in CI must fail on a log with no repair after the lag line (commit
+   ``1de508c``; the hand-off step ran again at that commit).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.1: the clean-checkout run of commit ``9b58a7d`` (runs
+``link_pair_route_9``, ``els_route_6`` and their ``--release`` runs).
+Release 1.1.1: the clean-checkout run of commit ``1be4c3e``, its hand-off
+step again at ``1de508c`` (runs
+``link_pair_route_10``, ``els_route_7``, ``link_pair_release_3`` and
+``els_release_3``; record runs/clean_checkout_run_1_1_1.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.1.1
+     - reason for the change
+   * - ``link_pair`` verdict, whole run / ``--release``
+     - PASS / PASS
+     - PASS / PASS
+     - unchanged
+   * - ``els`` verdict, whole run / ``--release``
+     - OPEN / FAIL, on ``macros`` alone
+     - OPEN / FAIL, on ``macros`` alone
+     - the ``macros:overlap`` tool row, tried again, stays open
+   * - flat timing (``make flat-timing``), hold in ``shift`` at FF
+     - -0.5 ps, a listed miss
+     - +7.0 ps; every flat check passes
+     - the lagged pass now takes the hold lag, 55 ps, and padded the
+       read-pointer-to-synchronizer ends for it
+   * - flat timing: setup at SS, hold at FF in ``func``
+     - +119.8 ps, +6.5 ps
+     - +101.1 ps, +7.0 ps
+     - the top was rebuilt on the new partition (below)
+   * - setup at SS, partition / top
+     - +59.0 / +120.4 ps
+     - +59.0 / +101.7 ps
+     - the top's worst path is still ``u_pair2``'s tx scan chain output to
+       ``scan_out[8]``; in development build B, whose figures this run
+       repeats, the top's repair had put three length buffers on the wire
+       from the partition's pin to the port's buffer, against two in
+       release 1.1 (18.7 ps more); still above release 1.0's +56.7 ps
+   * - hold at FF, partition / top
+     - +6.5 / +7.3 ps
+     - +8.4 / +7.0 ps
+     - repaired to the same margin
+   * - partition's lag setting, ``shift``
+     - 15 ps
+     - 55 ps
+     - change 2 above
+   * - hold lag at the partitions' pins, top as built (flow's final report)
+     - not reported (mean lag 7.0 to 11.9 ps SS, 10.5 to 14.4 ps FF)
+     - 16.1 to 22.6 ps (SS), 15.0 to 20.5 ps (FF)
+     - now reported beside the mean lag (-0.2 to -6.2 ps SS, -5.7 to -10.8
+       ps FF, ``tx_clk`` first)
+   * - cells of the partition's lagged pass
+     - 7
+     - 18
+     - the larger lag
+   * - hold cells, partition / top
+     - 730 / 3,195
+     - 712 / 4,463
+     - partition: the larger lag; top: 1,196 more on input ports, mostly
+       from the route stage's first hold repair (1,558 cells against 478),
+       why not found (README, open items)
+   * - hold-repair share, partition / top (limit 8%)
+     - 1.31% / 3.06%
+     - 1.30% / 3.94%
+     - as above; release 1.0 had 2.75% / 5.11%
+   * - largest median slack of a hold-cell group (target 60 ps), partition / top
+     - 27.1 / 45.9 ps
+     - 25.8 / 35.5 ps
+     - as above
+   * - ``tx_clk`` insertion at SS / with OCV / at FF
+     - 290.4 / 309.5 / 171.5 ps
+     - 289.8 / 308.9 / 170.7 ps
+     - the same five delay buffers, a rebuilt top
+   * - placed cells, partition / top's own / in all
+     - 20,300 / 56,337 / 137,537
+     - 20,282 / 56,315 / 137,443
+     - a rebuilt top and partition; release 1.0 had 21,315 / 58,832 /
+       144,092
+   * - standard-cell area, partition / top's own
+     - 4,240.6 / 8,220.1 um2
+     - 4,240.1 / 8,232.5 um2
+     - as above
+   * - power (TT, ``test=workload``), partition / top
+     - 7.14 / 89.05 mW
+     - 7.13 / 89.31 mW
+     - as above; release 1.0 had 7.24 / 90.53 mW
+   * - static IR drop, partition / top
+     - 0.38% / 0.96%
+     - 0.38% / 0.90%
+     - the top's worst point is now at link 1's node memory
+   * - ``die_area_um2`` goals
+     - pass
+     - pass
+     - the outlines are frozen
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* ``els:macros:overlap``, the sign-off command's tool row (signoff/pending),
+  tried again on this release's layout.
+* The starting utilization of both levels (signoff/pending), since the
+  outlines are frozen with the RTL.
+* The top's hold-repair share rose to 3.94% (3.06% in release 1.1), mostly
+  from its route stage's first hold repair on input ports, which keep a
+  median 35.5 ps at FF; the next step is to leave the input ports out of
+  that repair, as the words already are.
+* The top's tree builder chooses the buffers under the trunk's root afresh
+  in each build, so ``core_clk``'s arrival at the partitions' pins moves
+  between builds; the 55 ps setting allows for the largest seen, and the
+  top's lag lines say whether a build stays within it.
+* The ``tx_clk`` delay is one buffer longer than the routed layout needs;
+  sizing it on the routed layout was not tried.
+* The weaknesses that the README lists, among them the four surviving
+  mutants and the SRAM's typical-only model.
+
 Release 1.1
 -----------
 

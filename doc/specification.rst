@@ -16,7 +16,7 @@ that is 108.8 Gb/s against the 106.25 Gb/s that the SerDes sends, so the core
 side has about 2.4% of headroom over line rate.
 
 The block is built in ASAP7 for an 850 MHz core clock at the slow corner
-(SS, 0.63 V, 100 C). It has about 138,000 placed cells and ten SRAM macros.
+(SS, 0.63 V, 100 C). It has about 137,000 placed cells and ten SRAM macros.
 What is seen at its ports and registers is specified in *Mbale-ELS
 interface*, which is the reference for the testbench and the reference model.
 
@@ -562,8 +562,8 @@ The cell memory and the switching stage are built to the same 590 ps
 insertion, so the north-edge port budgets hold between registers that see
 nearly the same clock edge. The plan gave trunk and partition about 530 ps
 together, 60 ps under the limit. As built they take less: in the
-clean-checkout run of release 1.1 the partitions' registers see
-``core_clk`` at 289 to 306 ps and the top's at 243 to 313 ps (SS, flat),
+clean-checkout run of release 1.1.1 the partitions' registers see
+``core_clk`` at 282 to 299 ps and the top's at 233 to 308 ps (SS, flat),
 so a chip whose partners are built to 590 ps must delay our clock pin by the
 difference (integration notes, Clocks). The trunk's 15 ps and the
 partition's 40 ps put the partitions' registers within about 55 ps of each
@@ -886,8 +886,9 @@ the counted one. At the top the flow takes out the following.
 ``make level-figures`` on the floorplans of ``link_pair_route_7`` and
 ``els_route_4`` gives these figures, and the same on those of release 1.0
 (``link_pair_route_8`` and ``els_route_5``, whose layouts are identical)
-and of release 1.1 (``link_pair_route_9`` and ``els_route_6``, whose
-floorplans are unchanged).
+and of releases 1.1 (``link_pair_route_9`` and ``els_route_6``) and 1.1.1
+(``link_pair_route_10`` and ``els_route_7``), whose floorplans are
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -1092,8 +1093,8 @@ Corrected planned size
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With the RTL frozen, the planned figures are replaced as follows. Placed
-figures come from the sign-off runs of release 1.1, ``els_route_6`` and
-``link_pair_route_9``; release 1.0's (``els_route_5`` and
+figures come from the sign-off runs of release 1.1.1, ``els_route_7`` and
+``link_pair_route_10``; release 1.0's (``els_route_5`` and
 ``link_pair_route_8``) are given beside them.
 
 .. list-table::
@@ -1111,19 +1112,20 @@ figures come from the sign-off runs of release 1.1, ``els_route_6`` and
      - 17,987 cells
    * - top, placed
      -
-     - 56,337 cells (58,832 in release 1.0)
+     - 56,315 cells (58,832 in release 1.0)
    * - partition, placed
      -
-     - 20,300 cells (21,315)
+     - 20,282 cells (21,315)
    * - whole design, placed
      - 124,000 cells
-     - 137,537 cells, about 138,000 (144,092)
+     - 137,443 cells, about 137,000 (144,092)
 
 In release 1.0 the top's own cells grew by 18,954 from synthesis to the
 signed layout; by the names the flow gives its inserted cells in the final
 netlist of ``els_route_4``, that was mostly 6,054 buffers for load and
 slew, 6,036 hold cells, 2,792 rebuffering cells, 2,354 port buffers and 955
-clock buffers. Release 1.1 has 3,195 hold cells at the top.
+clock buffers. Release 1.1 has 3,195 hold cells at the top, and release
+1.1.1 4,463.
 
 Area recovery
 ~~~~~~~~~~~~~

@@ -1,13 +1,143 @@
 Hold repair by consumer
 =======================
 
-Release 1.1's report comes first. The rest of this record is release
-1.0's: the hold-repair cells (``hold<N>``) of both signed layouts were split
+Release 1.1.1's report comes first, then release 1.1's. The rest of this
+record is release 1.0's: the hold-repair cells (``hold<N>``) of both signed layouts were split
 by the consumer they serve, from the layouts, netlists and SPEF of the
 sign-off runs ``link_pair_route_7`` and ``els_route_4``, through
 ``make handoff-hold``, which writes ``hold_repair.rpt`` into each level's
 hand-off folder. The share is still judged per level against the 8% limit,
 and both levels pass, unchanged at 2.75% and 5.11%.
+
+Release 1.1.1
+-------------
+
+``make handoff-hold`` on the layouts of release 1.1.1's clean-checkout run
+(``link_pair_route_10``, ``els_route_7``), with sign-off's parasitics and
+the clock gates held open in ``shift``, run again in the same clone at
+commit ``1de508c`` after the first try stopped on the partition's route log
+(runs/clean_checkout_run_1_1_1.rst). The lag line now carries ``core_clk``
+55 ps after ``tx_clk``, the partition's new setting. The report's ``run``
+line names the development builds ``link_pair_dev111_B`` and
+``els_dev111_B``, the last route rows of runs/runs.csv when it ran; the
+layouts it read are the release run's.
+
+.. list-table:: ``link_pair_route_10``, 4,240.1 um2 of standard cells
+   :header-rows: 1
+
+   * - consumer
+     - cells
+     - um2
+     - share
+     - corner
+     - median slack
+   * - SRAM inputs
+     - 0
+     - 0.0
+     - 0.00%
+     - -
+     - -
+   * - ``shift``, ``core_clk`` lag
+     - 18
+     - 1.5
+     - 0.04%
+     - FF
+     - 19.4 ps
+   * - scan shift
+     - 245
+     - 14.4
+     - 0.34%
+     - FF
+     - 18.0 ps
+   * - input ports
+     - 376
+     - 34.7
+     - 0.82%
+     - FF
+     - 16.6 ps
+   * - ``tx_clk`` functional
+     - 73
+     - 4.3
+     - 0.10%
+     - FF
+     - 25.8 ps
+   * - total
+     - 712
+     - 55.0
+     - 1.30%
+     -
+     -
+
+.. list-table:: ``els_route_7``, 8,232.5 um2 of standard cells (top only)
+   :header-rows: 1
+
+   * - consumer
+     - cells
+     - um2
+     - share
+     - corner
+     - median slack
+   * - SRAM inputs
+     - 152
+     - 11.0
+     - 0.13%
+     - FF
+     - 26.2 ps
+   * - scan shift
+     - 305
+     - 18.9
+     - 0.23%
+     - FF
+     - 23.2 ps
+   * - input ports
+     - 3,777
+     - 280.7
+     - 3.41%
+     - FF
+     - 35.5 ps
+   * - ``core_clk`` functional
+     - 229
+     - 13.5
+     - 0.16%
+     - FF
+     - 33.0 ps
+   * - total
+     - 4,463
+     - 324.1
+     - 3.94%
+     -
+     -
+
+All 18 cells of the lag line were added by the lagged pass at the tree
+stage (none at the route stage), on the paths from the FIFO read pointers'
+Gray registers (``tx_clk``) into the first stages of their synchronizers
+(``core_clk``), eight ends, and from the reset hand-over register
+``u_reset_sync.flush_hold`` into the first stage of
+``u_reset_sync.u_serdes_sync`` (``core_clk``), one end.
+With the 55 ps lag they keep 16.0 to 22.8 ps at FF; in the partition's
+``shift`` session without the lag, 71.0 to 77.8 ps (the report's session
+files). The top as built gives a hold lag of 15.0 to 20.5 ps at FF, so in
+the assembled design these cells pad for about 35 ps more lag than this
+build has: the cost of a setting that allows for the top's tree changing
+between builds (runs/release_1_1_1_development.rst). Flat timing passes
+with +7.0 ps in ``shift`` at FF, and no partition path is among its worst.
+
+At the top the input ports' group grew from 2,581 cells (212.3 um2) in
+release 1.1 to 3,777 (280.7 um2), and its median slack from 21.0 to 35.5
+ps at FF, binding in ``shift``; the top's flow is release 1.1's. The top's
+tree stage added 2,748 hold cells and its route stage 1,705 (the stage
+logs). Release 1.1 was built again from its tag on this machine (partition
+and top to the top's final stage, threads at 8, in a folder of its own; no
+sign-off run): its top came out with the same 3,195 hold cells as its
+release, 2,604 from the tree stage and 589 from the route stage. The growth
+is therefore mostly at the route stage, whose first hold repair, on the
+flow's estimate before detailed routing, found 22 ends and added 1,558
+cells, against 19 and 8 ends and 478 cells in release 1.1. That estimate
+reads the top's clock tree 20 to 27 ps (FF) later than extraction does, so
+cells sized there keep more slack at sign-off. Why this build put more
+ends within the repair's margin was not found. The SRAM inputs' group grew
+from 89 to 152 cells. No group's median exceeds the 60 ps target, and the
+share stays below release 1.0's 5.11%.
 
 Release 1.1
 -----------

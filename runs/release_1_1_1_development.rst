@@ -99,8 +99,12 @@ SS +59.0 ps in the partition and +101.7 ps at the top, hold at FF +8.4 and
 
 The worst hold path in ``shift`` at FF is now the top's own (a done-queue
 entry into the next entry's scan input); no read-pointer synchronizer is
-among the worst paths. The clean-checkout run's DEFs of both levels are
-identical to dev B's, apart from the header.
+among the worst paths. A first clean-checkout run, of commit ``fad1725``,
+gave DEFs of both levels identical to dev B's apart from the header; a
+machine stop ended it during the top's sign-off. The release's run, of
+commit ``1be4c3e`` with the same flow, could not be compared byte for byte,
+since dev B's files went with that machine; its sign-off and flat-timing
+figures equal dev B's to the 0.1 ps (runs/clean_checkout_run_1_1_1.rst).
 
 Top setup at SS fell from release 1.1's +120.4 ps to +101.7 ps with the
 rebuilt top, still above release 1.0's +56.7 ps. The worst path is the

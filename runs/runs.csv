@@ -47,3 +47,10 @@ link_pair_dev111_A,link_pair,route,58.8,0.0,6.9,,,,release 1.1.1 development bui
 els_dev111_A,els,route,,,,,,,release 1.1.1 development build A (flow's final report): the tree builder put one buffer under the trunk root for both branches; hold lags 34.0 to 35.9 ps (FF) and 45.7 to 49.8 ps (SS) over the 25 ps setting; rejected
 link_pair_dev111_B,link_pair,route,59.0,0.0,8.4,,,,release 1.1.1 development build B at commit 23612bf: partition lag 55 ps (18 lagged cells); figures from sign-off --only parasitics slack; DEF identical to the clean-checkout run of fad1725
 els_dev111_B,els,route,101.7,0.0,7.0,,,,release 1.1.1 development build B at commit 23612bf: hold lags 15.0 to 22.6 ps within 55; figures from sign-off --only parasitics slack; make flat-timing on its parasitics passes (shift FF hold +7.0 ps); DEF identical to the clean-checkout run of fad1725
+link_pair_attempt_fad1725,link_pair,route,59.0,0.0,8.4,0,0,4240.1,first clean-checkout run of release 1.1.1 at commit fad1725: sign-off PASS with 27 checks and --release PASS with 28; DEFs identical to development build B; a machine stop ended the run during the top's sign-off; not counted
+els_attempt_fad1725,els,route,,,,,,,first clean-checkout run of release 1.1.1 at commit fad1725: DEF identical to development build B; the top's whole sign-off was ended by a machine stop before its verdict; not counted
+link_pair_route_10,link_pair,route,59.0,0.0,8.4,0,0,4240.1,clean-checkout run of make signoff at commit 1be4c3e (release 1.1.1); sign-off PASS with 27 checks (lock judged); --record; 30.6 min and 4.3 GB with -j 4 beside the top's layout and a CI run
+els_route_7,els,route,101.7,0.0,7.0,0,0,8232.5,clean-checkout run of make signoff at commit 1be4c3e (release 1.1.1); sign-off OPEN with 28 checks passed and only macros open (tool row; 10 overlaps again); --record; 62.2 min and 10.9 GB with -j 4 beside the simulations; the run's hand-off step then failed once on the hold-repair report and passed at commit 1de508c
+link_pair_release_3,link_pair,route,59.0,0.0,8.4,0,0,4240.1,signoff run --release on the build of link_pair_route_10: SIGNOFF PASS with 28 checks (lock and record included); 43.7 min and 4.3 GB with -j 4 beside the target scripts and hand-off views
+els_release_3,els,route,101.7,0.0,7.0,0,0,8232.5,signoff run --release on the build of els_route_7: SIGNOFF FAIL with 29 checks passed and only macros failed (the tool row; a release allows nothing open); 85.2 min and 10.8 GB with -j 4 beside the hand-off views
+els_v11_rebuild,els,final,120.6,0.0,7.2,,,,release 1.1 built again from tag v1.1 to the top's final stage (flow's final report; no sign-off) to compare hold repair: 3195 hold cells at the top as in its release; tree stage 2604 and route stage 589

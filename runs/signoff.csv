@@ -6,19 +6,19 @@ els,bench_multicast_rate_permille,756
 els,bench_one_link_rate_permille,1000
 els,bench_paused_queue_other_links_permille,655
 els,bench_unicast1_rate_permille,511
-els,cell_area_um2,8220.09
+els,cell_area_um2,8232.49
 els,core_area_um2,46935.9
 els,die_area_um2,48112.6
 els,excepted_endpoints,10
 els,exceptions,7
-els,hold_slack_ns,0.007277
+els,hold_slack_ns,0.006994
 els,max_delays_ns,1.176
 els,period_ns,1.176
-els,power_mw,89.0468
-els,setup_slack_ns,0.120383
+els,power_mw,89.3116
+els,setup_slack_ns,0.101651
 els,synth_cells,39878
 els,timed_endpoints,50357
-els,wire_length_um,415875
+els,wire_length_um,417352
 link_pair,bench_all_handles_rate_permille,1000
 link_pair,bench_line_rate_permille,1000
 link_pair,bench_multicast8_rate_permille,452
@@ -26,16 +26,16 @@ link_pair,bench_multicast_rate_permille,756
 link_pair,bench_one_link_rate_permille,1000
 link_pair,bench_paused_queue_other_links_permille,655
 link_pair,bench_unicast1_rate_permille,511
-link_pair,cell_area_um2,4240.56
+link_pair,cell_area_um2,4240.1
 link_pair,core_area_um2,6982.89
 link_pair,die_area_um2,7167.06
 link_pair,excepted_endpoints,568
 link_pair,exceptions,9
-link_pair,hold_slack_ns,0.006486
+link_pair,hold_slack_ns,0.008423
 link_pair,max_delays_ns,1.176
 link_pair,period_ns,1.176
-link_pair,power_mw,7.13705
-link_pair,setup_slack_ns,0.059014
+link_pair,power_mw,7.13442
+link_pair,setup_slack_ns,0.05895
 link_pair,synth_cells,18017
 link_pair,timed_endpoints,33064
-link_pair,wire_length_um,134104
+link_pair,wire_length_um,134044

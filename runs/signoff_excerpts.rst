@@ -1,14 +1,184 @@
 Sign-off excerpts
 =================
 
-The verdict lines of the whole sign-off runs of release 1.1 and, below
-them, of release 1.0, as the command printed them (``signoff`` 1.6d,
-``-j 4``). In each release the first two come from the clean-checkout run
-of ``make signoff`` with ``--record`` (commit ``9b58a7d`` for release 1.1,
-``97fe773`` for release 1.0), the last two from ``signoff run --release``
-on the same build. Long item lines are cut at 160 characters, and reasons
+The verdict lines of the whole sign-off runs of release 1.1.1 and, below
+them, of releases 1.1 and 1.0, as the command printed them (``signoff``
+1.6d, ``-j 4``). In each release the first two come from the
+clean-checkout run of ``make signoff`` with ``--record`` (commit
+``1be4c3e`` for release 1.1.1, ``9b58a7d`` for release 1.1, ``97fe773``
+for release 1.0), the last two from ``signoff run --release`` on the same
+build. Long item lines are cut at 160 characters, and reasons
 marked as cut are cut. The full reports stay with the runs under
 ``build/``.
+
+Release 1.1.1
+-------------
+
+link_pair, run link_pair_route_10 (30.6 minutes, 4.3 GB)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 29 s
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  structure    6 of 6 items passed, 42 s
+   PASS  design       14 of 14 items passed, 83 s
+   PASS  lvs          7 of 7 items passed, 138 s
+   PASS  grid         7 of 7 items passed, 269 s
+   PASS  equiv        5 of 5 items passed, 411 s
+   PASS  crossings    7 of 7 items passed, 447 s
+   PASS  parasitics   3 of 3 items passed, 714 s
+   PASS  electrical   13 of 13 items passed, 714 s
+   PASS  slack        30 of 30 items passed, 715 s
+   PASS  corners      11 of 11 items passed, 715 s
+   PASS  routing      6 of 6 items passed, 792 s
+   PASS  rtl          5 of 5 items passed, 811 s
+   PASS  power        4 of 4 items passed, 964 s
+   PASS  coverage     3 of 3 items passed, 1073 s
+   PASS  exceptions   3 of 3 items passed, 1370 s
+   PASS  constrained  19 of 19 items passed, 1370 s
+   PASS  clocks       13 of 13 items passed, 1370 s
+   PASS  sdc          23 of 23 items passed, 1371 s
+   PASS  bench        16 of 16 items passed, 1374 s
+   PASS  ir           2 of 2 items passed, 1478 s
+   PASS  gatesim      24 of 24 items passed, 1707 s
+   PASS  drc          3 of 3 items passed, 1772 s
+   PASS  mutants      2 of 2 items passed, 1829 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS link_pair: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+els, run els_route_7 (62.2 minutes, 10.9 GB)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 48 s
+   PASS  placement    4 of 4 items passed, 52 s
+   PASS  structure    6 of 6 items passed, 60 s
+   PASS  grid         7 of 7 items passed, 82 s
+   PASS  design       14 of 14 items passed, 123 s
+   PASS  crossings    5 of 5 items passed, 169 s
+   PASS  equiv        6 of 6 items passed, 412 s
+   PASS  lvs          7 of 7 items passed, 658 s
+   PASS  parasitics   3 of 3 items passed, 693 s
+   PASS  electrical   13 of 13 items passed, 693 s
+   PASS  slack        36 of 36 items passed, 696 s
+   PASS  corners      11 of 11 items passed, 696 s
+   PASS  routing      6 of 6 items passed, 870 s
+   OPEN  macros       10 of 11 items passed, 976 s
+           fail overlap: 10 overlaps: gen_link[0].u_queues.u_nodes.u_macro and u_pair0 at (1.296, 2.7), gen_link[1].u_queues.u_nodes.u_macro and u_pair0 at (1.296,
+   PASS  bench        19 of 19 items passed, 1090 s
+   PASS  rtl          6 of 6 items passed, 1423 s
+   PASS  coverage     3 of 3 items passed, 1572 s
+   PASS  power        7 of 7 items passed, 1600 s
+   PASS  ir           2 of 2 items passed, 1965 s
+   PASS  exceptions   3 of 3 items passed, 2209 s
+   PASS  clocks       10 of 10 items passed, 2210 s
+   PASS  constrained  19 of 19 items passed, 2210 s
+   PASS  sdc          26 of 26 items passed, 2215 s
+   PASS  gatesim      24 of 24 items passed, 2597 s
+   PASS  drc          3 of 3 items passed, 3533 s
+   PASS  mutants      2 of 2 items passed, 3645 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN els (not signed off): 28 passed; open: macros; not applicable: frozen, antenna, rebuilt, faults, record
+
+link_pair, signoff run --release (43.7 minutes, 4.3 GB)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 42 s
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  structure    6 of 6 items passed, 65 s
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  lvs          7 of 7 items passed, 262 s
+   PASS  grid         7 of 7 items passed, 275 s
+   PASS  equiv        5 of 5 items passed, 413 s
+   PASS  rtl          5 of 5 items passed, 683 s
+   PASS  routing      6 of 6 items passed, 832 s
+   PASS  electrical   13 of 13 items passed, 1007 s
+   PASS  parasitics   3 of 3 items passed, 1008 s
+   PASS  corners      11 of 11 items passed, 1008 s
+   PASS  slack        30 of 30 items passed, 1009 s
+   PASS  crossings    7 of 7 items passed, 1125 s
+   PASS  coverage     3 of 3 items passed, 1560 s
+   PASS  bench        16 of 16 items passed, 1782 s
+   PASS  power        4 of 4 items passed, 2147 s
+   PASS  exceptions   3 of 3 items passed, 2231 s
+   PASS  constrained  19 of 19 items passed, 2232 s
+   PASS  clocks       13 of 13 items passed, 2232 s
+   PASS  sdc          23 of 23 items passed, 2234 s
+   PASS  ir           2 of 2 items passed, 2300 s
+   PASS  drc          3 of 3 items passed, 2503 s
+   PASS  gatesim      24 of 24 items passed, 2506 s
+   PASS  mutants      2 of 2 items passed, 2617 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS link_pair: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+els, signoff run --release (85.2 minutes, 10.8 GB)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 75 s
+   PASS  size         2 of 2 items passed, 78 s
+   PASS  structure    6 of 6 items passed, 90 s
+   PASS  design       14 of 14 items passed, 100 s
+   PASS  grid         7 of 7 items passed, 111 s
+   PASS  crossings    5 of 5 items passed, 248 s
+   PASS  equiv        6 of 6 items passed, 271 s
+   PASS  parasitics   3 of 3 items passed, 947 s
+   PASS  electrical   13 of 13 items passed, 948 s
+   PASS  corners      11 of 11 items passed, 950 s
+   PASS  slack        36 of 36 items passed, 952 s
+   PASS  lvs          7 of 7 items passed, 1017 s
+   FAIL  macros       10 of 11 items passed, 1229 s
+           fail overlap: 10 overlaps: gen_link[0].u_queues.u_nodes.u_macro and u_pair0 at (1.296, 2.7), gen_link[1].u_queues.u_nodes.u_macro and u_pair0 at (1.296,
+   PASS  bench        19 of 19 items passed, 1230 s
+   PASS  rtl          6 of 6 items passed, 1236 s
+   PASS  routing      6 of 6 items passed, 1461 s
+   PASS  coverage     3 of 3 items passed, 1722 s
+   PASS  power        7 of 7 items passed, 2270 s
+   PASS  ir           2 of 2 items passed, 2882 s
+   PASS  exceptions   3 of 3 items passed, 3258 s
+   PASS  clocks       10 of 10 items passed, 3259 s
+   PASS  constrained  19 of 19 items passed, 3260 s
+   PASS  sdc          26 of 26 items passed, 3265 s
+   PASS  gatesim      24 of 24 items passed, 3556 s
+   PASS  drc          3 of 3 items passed, 5052 s
+   PASS  mutants      2 of 2 items passed, 5105 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL els (not signed off): 29 passed; failed: macros; not applicable: frozen, antenna, rebuilt, faults
 
 Release 1.1
 -----------
