@@ -4,7 +4,7 @@ Release notes
 Release 1.1.1
 -------------
 
-Tag ``v1.1.1``. A correction of release 1.1's flow on the
+Commit ``0aaff81``, tag ``v1.1.1``. A correction of release 1.1's flow on the
 same RTL and testbench: the partition's lagged hold pass now allows for
 the lag that a hold check from ``tx_clk`` into ``core_clk`` sees, which
 closes release 1.1's one target miss (flat hold in ``shift`` at FF, 0.5 ps

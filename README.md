@@ -18,7 +18,7 @@ records are under [runs/](runs/).
 
 ## Release 1.1.1
 
-Release 1.1.1 is the commit tagged `v1.1.1`; release 1.1 is commit
+Release 1.1.1 is commit `0aaff81`, tagged `v1.1.1`; release 1.1 is commit
 `0508eb4` (tag `v1.1`) and release 1.0 commit `9ebf16b` (tag `v1.0`), and
 both stay buildable from their tags. It keeps the RTL and
 testbench of release 1.0 and corrects release 1.1's flow in one place: the
