@@ -167,4 +167,5 @@ include flow/top_backend.mk
 include scripts/checks.mk
 include scripts/targets.mk
 include flow/handoff.mk
+include flow/eco.mk
 include scripts/abstract.mk
