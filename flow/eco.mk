@@ -89,3 +89,26 @@ signoff-els_eco: eco-els $(ECO_SOURCES)
 	$(TIME) -o $(TOP_OUT)/signoff_els_eco.time signoff run signoff/els_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  --out $(TOP_OUT)/signoff_els_eco > $(TOP_OUT)/signoff_els_eco.log 2>&1; \
 	  status=$$?; tail -40 $(TOP_OUT)/signoff_els_eco.log; exit $$status
+
+# The frozen design
+# Every stage's DEF at both levels must equal release 1.1.1's release run,
+# whose digests runs/release_1_1_1_layouts.sha256 keeps. RELEASE_RUN names
+# the root of that run's checkout, to write them again.
+LAYOUT_DIGESTS := $(PYTHON_EXE) scripts/layout_digests.py
+FROZEN_DEFS := $(foreach level,$(LEVELS),$(foreach stage,floorplan power scan place cts route final,build/$(level)/$(stage).def))
+
+.PHONY: frozen-layouts frozen-layouts-case frozen-layouts-reference
+
+frozen-layouts: $(FROZEN_DEFS)
+	$(LAYOUT_DIGESTS) check runs/release_1_1_1_layouts.sha256
+
+frozen-layouts-reference:
+	$(LAYOUT_DIGESTS) write runs/release_1_1_1_layouts.sha256 --root $(RELEASE_RUN) \
+	  --source "the release run of release 1.1.1 in $(RELEASE_RUN)" $(FROZEN_DEFS)
+
+# The check must fail, with 1 and not 2, on a wrong digest of the placed
+# partition.
+frozen-layouts-case: build/link_pair/place.def
+	@mkdir -p build/eco
+	$(LAYOUT_DIGESTS) check tests/cases/layout_digests_wrong.sha256 > build/eco/layout_digests_case.log; test $$? -eq 1
+	grep -q '^changed: build/link_pair/place.def$$' build/eco/layout_digests_case.log
