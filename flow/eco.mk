@@ -112,3 +112,23 @@ frozen-layouts-case: build/link_pair/place.def
 	@mkdir -p build/eco
 	$(LAYOUT_DIGESTS) check tests/cases/layout_digests_wrong.sha256 > build/eco/layout_digests_case.log; test $$? -eq 1
 	grep -q '^changed: build/link_pair/place.def$$' build/eco/layout_digests_case.log
+
+# Words idle before the first shift edge, on the ECO'd partition's netlist
+# and parasitics at SS and FF. The case must fail, with 1 and not 2.
+IDLE_WORD_TIMING = NETLIST=$(ECO_PAIR)/final.v SPEF=$(ECO_PAIR)/final.spef sta -no_splash -exit scripts/idle_word_timing.tcl
+
+.PHONY: idle-word-timing idle-word-timing-case
+
+idle-word-timing: $(ECO_PAIR)/final.v $(ECO_PAIR)/final.spef
+	@mkdir -p $(ECO_DIR)
+	CORNER=SS REPORT=$(ECO_DIR)/idle_word_timing_SS.rpt $(IDLE_WORD_TIMING) > $(ECO_DIR)/idle_word_timing_SS.log 2>&1 \
+	  || { cat $(ECO_DIR)/idle_word_timing_SS.log; exit 1; }
+	CORNER=FF REPORT=$(ECO_DIR)/idle_word_timing_FF.rpt $(IDLE_WORD_TIMING) > $(ECO_DIR)/idle_word_timing_FF.log 2>&1 \
+	  || { cat $(ECO_DIR)/idle_word_timing_FF.log; exit 1; }
+	@cat $(ECO_DIR)/idle_word_timing_SS.rpt $(ECO_DIR)/idle_word_timing_FF.rpt
+
+idle-word-timing-case: $(ECO_PAIR)/final.v $(ECO_PAIR)/final.spef
+	@mkdir -p $(ECO_DIR)
+	CORNER=SS REPORT=$(ECO_DIR)/idle_word_timing_case.rpt CASE=tests/cases/idle_word_slow_tree.tcl $(IDLE_WORD_TIMING) \
+	  > $(ECO_DIR)/idle_word_timing_case.log 2>&1; test $$? -eq 1
+	grep -q '^IDLE WORD TIMING FAIL' $(ECO_DIR)/idle_word_timing_case.log
