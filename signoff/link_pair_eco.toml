@@ -88,18 +88,17 @@ workload = "test=workload"
 name = "fakeram7_256x32"
 
 # ECO
-# The ECO adds an AND gate between each word's output inverter and its pin,
-# and a buffer tree for scan_en, on the routed layout of release 1.1.1.
-# Every start cell keeps its place and size. The new cells and nets are
-# named scan_idle_*, and the word pins' nets are the only start nets whose
-# connections and logic change, which is the ECO itself. The word pins'
-# shapes are also held by the abstract, which make compares with the frozen
-# one.
+# The ECO puts an OR gate with scan_en in front of each word's output
+# inverter, and a buffer tree for scan_en, on the routed layout of release
+# 1.1.1. Every start cell keeps its place and size. The new cells and nets
+# are named scan_idle_*, and the words' logic is the only start logic that
+# changes, which is the ECO itself. The word pins' shapes are also held by
+# the abstract, which make compares with the frozen one.
 [frozen]
 start = "build/link_pair/final.def"
 keep = ["ports", "netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 except = ["scan_idle_*", "tx_word*"]
-reason = "release 1.2 is a functional ECO on the routed partition of release 1.1.1: new cells are scan_idle_*, and the words' pins are now driven by them"
+reason = "release 1.2 is a functional ECO on the routed partition of release 1.1.1: its cells and nets are scan_idle_*, and it changes the words' logic"
 
 [[goal]]
 figure = "cells_moved"

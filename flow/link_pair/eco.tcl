@@ -67,33 +67,38 @@ proc reroute {net} {
 }
 
 # Word gates
-# Each word bit leaves through an inverter from its register's QN. An AND
-# gate goes between that inverter and the pin, next to the inverter, with
-# scan_en inverted on its other input.
-set gate_cell AND2x2_ASAP7_75t_L
+# Each word bit leaves through an inverter from its register's QN, and that
+# inverter stays the pin's driver, so the pin keeps its buffer. An OR gate
+# goes in front of it, next to it, with scan_en on its other input: the pin
+# is low while scan_en is high.
+set gate_cell OR2x2_ASAP7_75t_L
 set gates {word0 {} word1 {}}
 foreach word {word0 word1} {
   for {set bit 0} {$bit < 132} {incr bit} {
-    set pin [$block findBTerm tx_${word}\[$bit\]]
-    set port_net [$pin getNet]
-    set driver [net_driver $port_net]
-    lassign [[$driver getInst] getLocation] x y
+    set port_net [[$block findBTerm tx_${word}\[$bit\]] getNet]
+    set inverter [[net_driver $port_net] getInst]
+    if {![string match INV* [[$inverter getMaster] getName]]} {
+      error "tx_${word}\[$bit\] is driven by [$inverter getName], not an inverter"
+    }
+    set input [$inverter findITerm A]
+    set register_net [$input getNet]
     set inner [new_net scan_idle_${word}_$bit]
-    $driver disconnect
-    $driver connect $inner
+    $input disconnect
+    $input connect $inner
+    lassign [$inverter getLocation] x y
     set gate [new_cell $gate_cell scan_idle_gate_${word}_$bit $x $y]
-    [$gate findITerm A] connect $inner
-    [$gate findITerm Y] connect $port_net
-    reroute $port_net
+    [$gate findITerm A] connect $register_net
+    [$gate findITerm Y] connect $inner
+    reroute $register_net
     dict lappend gates $word [list $x $gate]
   }
 }
 
 # scan_en tree
-# A buffer next to the scan_en pin keeps the pin's load as it was, and the
-# inverter sits between the two words' halves of the south edge. Each half
-# has a buffer of its own, which drives clusters of twelve gates in x order,
-# one buffer each.
+# A buffer next to the scan_en pin keeps the pin's load as it was, and a
+# second one sits between the two words' halves of the south edge. Each
+# half has a buffer of its own, which drives clusters of twelve gates in x
+# order, one buffer each.
 set cluster_size 12
 set enable_pin [$block findBTerm scan_en]
 set enable_net [$enable_pin getNet]
@@ -106,10 +111,10 @@ set scan_net [new_net scan_idle_scan_en]
 
 set south_y [expr {14 * $row_height}]
 set clock_box [[$block findBTerm tx_clk] getBBox]
-set inverter [new_cell INVx3_ASAP7_75t_L scan_idle_inverter [$clock_box xMin] $south_y]
-[$inverter findITerm A] connect $scan_net
+set south_buffer [new_cell BUFx4_ASAP7_75t_L scan_idle_buffer_south [$clock_box xMin] $south_y]
+[$south_buffer findITerm A] connect $scan_net
 set idle_net [new_net scan_idle_enable]
-[$inverter findITerm Y] connect $idle_net
+[$south_buffer findITerm Y] connect $idle_net
 
 foreach word {word0 word1} {
   set members [lsort -integer -index 0 [dict get $gates $word]]
