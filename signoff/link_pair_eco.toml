@@ -91,14 +91,17 @@ name = "fakeram7_256x32"
 # The ECO puts an OR gate with scan_en in front of each word's output
 # inverter, and a buffer tree for scan_en, on the routed layout of release
 # 1.1.1. Every start cell keeps its place and size. The new cells and nets
-# are named scan_idle_*, and the words' logic is the only start logic that
-# changes, which is the ECO itself. The word pins' shapes are also held by
-# the abstract, which make compares with the frozen one.
+# are named scan_idle_*. The words' logic, named by their pins, is the only
+# start logic that changes, which is the ECO itself. The netlist is not
+# kept, since the ECO moves the input of each word's output inverter (264
+# start cells) from its register to the new gate, and logic holds the
+# rest. The word pins' shapes are also held by the abstract, which make
+# compares with the frozen one.
 [frozen]
 start = "build/link_pair/final.def"
-keep = ["ports", "netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["scan_idle_*", "tx_word*"]
-reason = "release 1.2 is a functional ECO on the routed partition of release 1.1.1: its cells and nets are scan_idle_*, and it changes the words' logic"
+keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["tx_word*"]
+reason = "release 1.2 is a functional ECO on the routed partition of release 1.1.1, which changes the words' logic alone"
 
 [[goal]]
 figure = "cells_moved"
