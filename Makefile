@@ -169,3 +169,4 @@ include scripts/targets.mk
 include flow/handoff.mk
 include flow/eco.mk
 include scripts/abstract.mk
+include scripts/eco_checks.mk

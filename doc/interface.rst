@@ -97,11 +97,12 @@ specification.
    * - ``tx_word0`` .. ``tx_word7`` ``[131:0]``
      - out
      - tx_clk of the pair
-     - word to the SerDes of link ``L``
+     - word to the SerDes of link ``L``, idle while ``scan_en`` is high
    * - ``scan_en``
      - in
      -
-     - scan shift enable, also the clock gates' test enable
+     - scan shift enable, also the clock gates' test enable and the gate
+       that idles the words
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - shift_clk
@@ -487,7 +488,8 @@ so each crossing costs two cycles. The partition's ports:
      - the access is done; read data
    * - ``tx_word0[131:0]``, ``tx_word1[131:0]``
      - out
-     - words of local links 0 and 1, on ``tx_clk``
+     - words of local links 0 and 1, on ``tx_clk``, idle while ``scan_en``
+       is high
    * - ``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``
      - in, out
      - scan; chains 0 and 1 on ``core_clk``, chain 2 on ``tx_clk``
@@ -545,3 +547,36 @@ Scan
 ``core_clk``, 2 on ``tx_clk<p>``). Chains 12 to 15 are the top's own, on
 ``core_clk``. Chains built from ASAP7 scan flops invert between stages, and
 the hand-off notes give each chain's length and inversion parity.
+
+While ``scan_en`` is high, all eight SerDes words carry the idle word, with
+all 132 bits zero. The gate sits behind each word register and is not
+clocked, so a word turns idle as soon as ``scan_en`` rises, whatever the
+phase of ``tx_clk``, and shows its register again as soon as ``scan_en``
+falls. The gate keeps scan data away from the SerDes. Without it, the 1,056
+word outputs would toggle at the 100 MHz shift rate. This is release 1.2
+behaviour, and in release 1.1.1 the words show their registers in shift too.
+
+.. list-table:: SerDes words in test
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``scan_en``
+     - ``tx_word0`` .. ``tx_word7``
+   * - low (functional)
+     - the word registers, as in `SerDes words`_
+   * - rises
+     - idle from the first ``tx_clk`` edge after the rise
+   * - high (shift)
+     - idle at every edge
+   * - falls
+     - the word registers from the first ``tx_clk`` edge after the fall
+   * - low between shifts (capture)
+     - the word registers, which hold scan data
+
+A capture cycle shows the word registers, and in test these hold scan data.
+The block has no static test-mode input that could idle the words there as
+well, since one would change the pin list, so the SerDes must ignore its
+words while the chip is in test. The block leaves test through
+``core_rst_n`` and every ``tx_rst_n<p>``, as at power-up. Each link then
+sends idle words, and its first word of any other kind is the abort word
+(`Resets`_).

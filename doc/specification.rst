@@ -1239,6 +1239,17 @@ ports have 3 ns of the 10 ns period. ASAP7 scan flops invert between stages,
 so each chain has an inversion parity. The chain numbering at the ports is
 also given in *Mbale-ELS interface*, "Scan".
 
+From release 1.2 the SerDes words are idle while ``scan_en`` is high, so that
+the SerDes never sees scan data. Without this, the 1,056 word outputs would
+toggle at the shift rate. Each word passes a gate behind its register that
+forces it to zero while ``scan_en`` is high. The gate is not clocked, so a
+word is idle from the cycle in which ``scan_en`` rises and follows its
+register again from the cycle in which it falls. A capture cycle shows the
+registers, which hold scan data then. Idling the words there too would need a
+static test-mode input, which the pin list does not have, so the SerDes must
+ignore the words during test. *Mbale-ELS interface*, "Scan", gives the words
+in each phase.
+
 Hand-off views
 --------------
 
@@ -1332,7 +1343,9 @@ reference model, and is written by someone other than the RTL's author. Where
 the interface leaves an order free (copies from different descriptor ports),
 the testbench accepts any order. In every run the SerDes clocks of pairs 0 to
 3 are at +100, -70, +40 and -100 ppm of 830.08 MHz, so both ends of the
-``tx_clk`` tolerance are covered by each run.
+``tx_clk`` tolerance are covered by each run. From release 1.2 every run also
+checks that each word is idle at every ``tx_clk`` edge at which ``scan_en``
+is high.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1373,7 +1386,11 @@ the testbench accepts any order. In every run the SerDes clocks of pairs 0 to
    * - ``test=core_reset``
      - a core reset alone during traffic, a one-cycle reset while reads are
        outstanding, receivers that hold their open cells through the reset,
-       and an access in the cycle right after the reset ends
+       and an access in the cycle right after the reset ends. From release
+       1.2 it ends with a scan phase: ``scan_en`` rises while every link is
+       backlogged and sending, stays high for 64 core cycles and falls, and
+       both domains are reset as at power-up. Every link must then send its
+       abort word and carry traffic again
    * - ``test=tx_reset``
      - a tx reset of each pair alone during traffic, while multicast cells
        are open on the reset pair and waiting on other pairs, a reset shorter

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench with Verilator and runs every run of designs/els.json.
-# Usage: scripts/run_bench.sh [-k] [-o FOLDER] [-a FILE] [-r FOLDER] [TEST ...] [+PLUSARG ...]
+# Usage: scripts/run_bench.sh [-k] [-d FILE] [-o FOLDER] [-a FILE] [-r FOLDER] [TEST ...] [+PLUSARG ...]
 #   TEST      run only the runs whose plusargs name +test=TEST
 #   +PLUSARG  added to every run (for example +seed=2)
 #   -k        keep the existing build
+#   -d FILE   take the sources and runs from design file FILE
 #   -o FOLDER build and log folder (default build/bench)
 #   -a FILE   also build FILE after the bench (a checker that binds into the
 #             RTL); its lines that start with CHECKER are not read as the verdict
@@ -30,22 +31,27 @@ while [ "$#" -gt 0 ]; do
       fi
       folder=$2
       shift ;;
-    -a|-r)
+    -a|-d|-r)
       if [ "$#" -lt 2 ]; then
         echo "run_bench: $1 needs an argument" >&2
         exit 2
       fi
-      if [ "$1" = -a ]; then
-        added+=("$2")
-      else
-        rtl_root=${2%/}
-      fi
+      case "$1" in
+        -a) added+=("$2") ;;
+        -d) design=$2 ;;
+        *) rtl_root=${2%/} ;;
+      esac
       shift ;;
     +*) extra+=("$1") ;;
     *) tests+=("$1") ;;
   esac
   shift
 done
+
+if [ ! -f "$design" ]; then
+  echo "run_bench: missing design file $design" >&2
+  exit 2
+fi
 
 # Files and runs from the design file
 read_design() {
