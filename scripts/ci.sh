@@ -19,7 +19,7 @@ check_threads=4
 steps=(signoff_els four_state four_state_fails latency latency_fails hold_report_fails
   place_link_pair place_els
   flow_link_pair floorplan_link_pair floorplan_check_fails scan_shift_link_pair scan_shift_fails
-  early_link_pair fifo_occupancy fifo_occupancy_fails eco_bench_fails
+  layout_digests_fails early_link_pair fifo_occupancy fifo_occupancy_fails eco_bench_fails
   eco_sources signoff_link_pair early_els signoff_link_pair_eco)
 
 step() {
@@ -87,10 +87,11 @@ partition_checks() {
     step floorplan_check_fails make check-case-link_pair THREADS=$check_threads
     step scan_shift_link_pair make scan-shift-link_pair SCAN_STAGE=place
     step scan_shift_fails make scan-shift-case
+    step layout_digests_fails make frozen-layouts-case
     step early_link_pair make early-link_pair THREADS=$check_threads
   else
     for name in flow_link_pair floorplan_link_pair floorplan_check_fails scan_shift_link_pair \
-        scan_shift_fails early_link_pair; do
+        scan_shift_fails layout_digests_fails early_link_pair; do
       not_run $name "place_link_pair failed"
     done
   fi
