@@ -2,6 +2,7 @@
 # Included by the Makefile.
 
 .PHONY: ci four-state four-state-case latency latency-case scan-shift-link_pair scan-shift-els scan-shift-case
+.PHONY: scan-shift-link_pair-eco scan-shift-els-eco scan-shift-words-case scan-shift-idle-case scan-shift-stand-in
 .PHONY: fifo-occupancy fifo-occupancy-case
 
 # Continuous integration: every step, then the pass and fail counts
@@ -54,13 +55,54 @@ scan-shift-link_pair: build/link_pair/$(SCAN_STAGE).odb
 scan-shift-els: build/els/$(SCAN_STAGE).odb build/link_pair/$(SCAN_STAGE).odb
 	$(SCAN_SHIFT) els build/els/$(SCAN_STAGE).def --link build/link_pair/$(SCAN_STAGE).def
 
-# The check must fail with 1, not 2, on chain 1 alone.
-scan-shift-case: build/link_pair/place.odb
+# Release 1.2's ECO'd netlists, where every word must be 0 while scan_en is
+# high and must show its register in the capture cycle
+scan-shift-link_pair-eco: build/link_pair_eco/final.odb
+	$(SCAN_SHIFT) link_pair_eco build/link_pair_eco/final.def --idle-words
+
+scan-shift-els-eco: build/els_eco/final.odb build/link_pair_eco/final.odb
+	$(SCAN_SHIFT) els_eco build/els_eco/final.def --link build/link_pair_eco/final.def --idle-words
+
+# The check must fail with 1, not 2, on chain 1 alone. The word check's
+# cases below run with it, so that CI, which has no ECO'd layout, sees them.
+scan-shift-case: build/link_pair/place.odb scan-shift-words-case scan-shift-idle-case scan-shift-stand-in
 	@mkdir -p build/scan_shift
 	$(SCAN_SHIFT) link_pair build/link_pair/place.def --edit tests/cases/scan_shift_enable_low.py \
 	  --out build/scan_shift/link_pair_case > build/scan_shift/case.log; test $$? -eq 1
 	grep -q '^chain 1: .*FAIL' build/scan_shift/case.log
 	test $$(grep -c '^chain [02]: .*PASS' build/scan_shift/case.log) -eq 2
+
+# Release 1.1.1 carries scan data on its words, so the word check must fail
+# with 1 on them while the chains and the capture cycle pass.
+SCAN_CASE_DIR := build/scan_shift/cases
+
+scan-shift-words-case: build/link_pair/place.odb
+	@mkdir -p $(SCAN_CASE_DIR)
+	$(SCAN_SHIFT) link_pair build/link_pair/place.def --idle-words --out $(SCAN_CASE_DIR)/words \
+	  > $(SCAN_CASE_DIR)/words.log; test $$? -eq 1
+	grep -q '^words in shift: .*FAIL, .* on 264 bits' $(SCAN_CASE_DIR)/words.log
+	grep -q '^words in capture: .*PASS' $(SCAN_CASE_DIR)/words.log
+	test $$(grep -c '^chain [012]: .*PASS' $(SCAN_CASE_DIR)/words.log) -eq 3
+
+# A stand-in for the ECO on the placed netlist must pass, and with three
+# faults fail on each: tx_word1[7] without a gate, tx_word0[3] gated from
+# tx_word0[4]'s register, and the 32 gates of tx_word0[100] to [131] a cycle
+# late, which only the samples as scan_en rises and in capture can see.
+scan-shift-stand-in: build/link_pair/place.odb
+	@mkdir -p $(SCAN_CASE_DIR)
+	$(SCAN_SHIFT) link_pair build/link_pair/place.def --idle-words --edit tests/cases/scan_shift_idle_gates.py \
+	  --out $(SCAN_CASE_DIR)/stand_in > $(SCAN_CASE_DIR)/stand_in.log
+	grep -q '^words: 264 bits .* 264 driven from their own registers, 264 with scan_en' $(SCAN_CASE_DIR)/stand_in.log
+
+scan-shift-idle-case: build/link_pair/place.odb
+	@mkdir -p $(SCAN_CASE_DIR)
+	$(SCAN_SHIFT) link_pair build/link_pair/place.def --idle-words --edit tests/cases/scan_shift_idle_faults.py \
+	  --out $(SCAN_CASE_DIR)/idle > $(SCAN_CASE_DIR)/idle.log; test $$? -eq 1
+	grep -q '^  FAIL tx_word0\[3\]: driven from g_link\[0\]\.u_fifo\.tx_word\[4\]' $(SCAN_CASE_DIR)/idle.log
+	grep -q '^words as scan_en rises: .*FAIL, .* on 33 bits' $(SCAN_CASE_DIR)/idle.log
+	grep -q '^words in shift: .*FAIL, .* on 1 bit (tx_word1\[7\])' $(SCAN_CASE_DIR)/idle.log
+	grep -q '^words in capture: .*FAIL, .* not as their registers' $(SCAN_CASE_DIR)/idle.log
+	test $$(grep -c '^chain [012]: .*PASS' $(SCAN_CASE_DIR)/idle.log) -eq 3
 
 # README pictures of the routed layouts, reduced to a small palette
 doc/images/%_routed.png: build/%/final.def scripts/layout_picture.tcl

@@ -21,13 +21,21 @@ SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)\w*_ASAP7_75t_")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(L|SL|R)$")
+
+# SerDes words and their registers by RTL name, inside the partition copy
+# whose pin the word leaves by
+WORD_PORT = re.compile(r"^tx_word(\d+)$")
+WORD_REGISTER = "g_link[{link}].u_fifo.tx_word[{bit}]"
+WORD_CONE_LIMIT = 64
 
 VT_NAMES = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 LIBERTY_GROUPS = [("AO", "211120", ".gz"), ("INVBUF", "220122", ".gz"), ("OA", "211120", ".gz"),
                   ("SIMPLE", "211120", ".gz"), ("SEQ", "220123", "")]
 
 SHIFT_PERIOD_NS = 10
+LEAD_CYCLES, TAIL_CYCLES = 2, 4
 PASS_EXIT, FAIL_EXIT, ERROR_EXIT = 0, 1, 2
 
 
@@ -392,6 +400,7 @@ class Design:
         self.ids = {}
         self.cells = []
         self.port_labels = {}
+        self.word_labels = {}
         self.directions = directions
         self.modules = modules
         self.top = modules[top]
@@ -443,6 +452,8 @@ class Design:
                         child_nets[inner_bit] = net(bit)
                         if pin in ("scan_in", "scan_out"):
                             self.port_labels.setdefault(net(bit), f"{path}.{inner_bit}")
+                        elif WORD_PORT.match(pin):
+                            self.word_labels.setdefault(net(bit), (path, inner_bit))
                 self.expand(child, path + "/", child_nets)
             else:
                 pins = {}
@@ -456,8 +467,10 @@ class Design:
 
     def index(self):
         self.drivers = defaultdict(int)
+        self.driver_pins = defaultdict(list)
         self.loads = defaultdict(list)
         self.output_ports = defaultdict(list)
+        self.input_ports = defaultdict(list)
         for cell, (path, master, pins) in enumerate(self.cells):
             kinds = self.directions.get(master, {})
             for pin, net in pins.items():
@@ -465,18 +478,21 @@ class Design:
                 kind = kinds.get(re.sub(r"\[\d+\]$", "", pin), "inout")
                 if kind in ("output", "inout"):
                     self.drivers[root] += 1
+                    self.driver_pins[root].append((cell, pin))
                 if kind in ("input", "inout"):
                     self.loads[root].append((cell, pin))
         for bit, (kind, net) in self.top_ports.items():
             root = self.find(net)
             if kind == "input":
                 self.drivers[root] += 1
+                self.input_ports[root].append(bit)
             else:
                 self.output_ports[root].append(bit)
         for key, net in self.ids.items():
             if key[1].startswith("1'b"):
                 self.drivers[self.find(net)] += 1
         self.port_labels = {self.find(net): label for net, label in self.port_labels.items()}
+        self.word_labels = {self.find(net): label for net, label in self.word_labels.items()}
 
     def port_net(self, bit):
         if bit not in self.top_ports:
@@ -515,6 +531,7 @@ def next_stages(design, net):
 def trace_chain(design, chain, scan_out_name):
     net = design.port_net(f"scan_in[{chain}]")
     flops = []
+    scan_parities = []
     inversions = 0
     labels = []
     on_chain = set()
@@ -536,11 +553,13 @@ def trace_chain(design, chain, scan_out_name):
                 return None, f"ends on {target}, not {expected}"
             if not flops:
                 return None, "no flop between the scan ports"
-            return {"flops": flops, "parity": inversions % 2, "labels": labels}, None
+            return {"flops": flops, "parity": inversions % 2, "labels": labels,
+                    "scan_parities": scan_parities}, None
         if target in on_chain:
             return None, f"loops back to {design.cells[target][0]}"
         on_chain.add(target)
         flops.append(target)
+        scan_parities.append(inversions % 2)
         # The scan flop stores its scan input and drives QN
         inversions += 1
         path, master, pins = design.cells[target]
@@ -549,18 +568,210 @@ def trace_chain(design, chain, scan_out_name):
         net = design.find(pins["QN"])
 
 
+# Word trace
+
+def count(items, noun):
+    return f"{len(items)} {noun}{'' if len(items) == 1 else 's'}"
+
+
+def some(names, shown=4):
+    text = ", ".join(names[:shown])
+    return text + (f" and {len(names) - shown} more" if len(names) > shown else "")
+
+
+def word_bits(design):
+    """Bits of the top's word ports, port by port and LSB first."""
+    ports = []
+    for port in design.top.ports:
+        match = WORD_PORT.match(port)
+        if match and design.top.direction(port) == "output":
+            ports.append((int(match.group(1)), port))
+    bits = [bit for _, port in sorted(ports) for bit in reversed(design.top.bits(port))]
+    return [port for _, port in sorted(ports)], bits
+
+
+def word_register(design, bit, labels):
+    """RTL name of a word bit's register, from the deepest partition pin it passes."""
+    if labels:
+        path, pin_bit = max(labels, key=lambda label: label[0].count("/"))
+        prefix = path + "/"
+    else:
+        prefix, pin_bit = "", bit
+    match = re.match(r"^tx_word(\d+)\[(\d+)\]$", pin_bit)
+    if not match:
+        raise CheckError(f"word bit {pin_bit} not understood")
+    return prefix + WORD_REGISTER.format(link=int(match.group(1)) % 2, bit=int(match.group(2)))
+
+
+def trace_word(design, bit):
+    """The fan-in cone of a word port bit, back to registers and input ports."""
+    pending = [design.port_net(bit)]
+    seen = set()
+    cone = {"flops": [], "others": [], "cells": [], "inputs": set()}
+    labels = []
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in design.word_labels:
+            labels.append(design.word_labels[net])
+        cone["inputs"].update(design.input_ports.get(net, []))
+        for cell, pin in design.driver_pins.get(net, []):
+            path, master, pins = design.cells[cell]
+            if SCAN_FLOP.match(master):
+                cone["flops"].append(cell)
+                continue
+            if SEQUENTIAL.match(master) or not STANDARD_CELL.search(master):
+                cone["others"].append(cell)
+                continue
+            cone["cells"].append(cell)
+            if len(cone["cells"]) > WORD_CONE_LIMIT:
+                return cone
+            for input_pin, kind in design.directions.get(master, {}).items():
+                if kind == "input" and input_pin in pins:
+                    pending.append(design.find(pins[input_pin]))
+    cone["register"] = word_register(design, bit, labels)
+    return cone
+
+
+def trace_words(design):
+    """Each word bit's register cell, found by name, or None, with a line per problem found."""
+    ports, bits = word_bits(design)
+    if not bits:
+        raise CheckError(f"{design.top.name} has no tx_word output ports")
+    by_name = {path.split("$")[0]: cell for cell, (path, master, _) in enumerate(design.cells)
+               if SCAN_FLOP.match(master)}
+    registers = {}
+    problems = []
+    extra = []
+    gated = 0
+    for bit in bits:
+        cone = trace_word(design, bit)
+        gated += "scan_en" in cone["inputs"]
+        sources = cone["flops"] + cone["others"]
+        names = [design.cells[cell][0] for cell in sources]
+        register = by_name.get(cone.get("register"))
+        registers[bit] = register
+        if len(cone["cells"]) > WORD_CONE_LIMIT:
+            problems.append(f"{bit}: more than {WORD_CONE_LIMIT} cells in its fan-in")
+        elif register is None:
+            problems.append(f"{bit}: no scan flop named {cone['register']}")
+        elif register not in sources:
+            problems.append(f"{bit}: driven from {some(names, 2) or 'no register'}, not from {cone['register']}")
+        elif len(sources) > 1:
+            extra.append(f"{bit} ({some([name for name in names if name.split('$')[0] != cone['register']], 2)})")
+        if bit == bits[0]:
+            masters = ", ".join(sorted({design.cells[cell][1] for cell in cone["cells"]}))
+            sample = (f"words: {bit} has {count(cone['cells'], 'cell')} in its fan-in ({masters}), "
+                      f"inputs {', '.join(sorted(cone['inputs'])) or 'none'}, registers {', '.join(names) or 'none'}")
+    print(f"words: {len(bits)} bits on {', '.join(ports)}, {len(bits) - len(problems)} driven from their own "
+          f"registers, {gated} with scan_en in their fan-in")
+    print(sample)
+    if extra:
+        print(f"words: {len(extra)} bits with other registers in their fan-in: {some(extra, 2)}")
+    for problem in problems[:8]:
+        print(f"  FAIL {problem}")
+    if len(problems) > 8:
+        print(f"  and {len(problems) - 8} more")
+    return ports, bits, registers, problems
+
+
 # Testbench
 
-def write_testbench(work, design, level, chains, cycles, seed):
+IDLE_WORDS_TESTBENCH = """\
+// Generated by scripts/scan_shift.py
+`timescale 1ns/1ps
+module idle_words_tb;
+
+  `include "scan_shift_config.svh"
+
+  logic shift_clk = 1'b0;
+  logic scan_en = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire  [CHAINS-1:0] scan_out;
+  wire  [WORD_BITS-1:0] words;
+  logic [CHAINS-1:0] pattern [CYCLES];
+  int samples;
+  int word_samples;
+
+  scan_shift_dut dut (
+    .shift_clk(shift_clk),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .words(words)
+  );
+
+  always #(HALF_PERIOD) shift_clk = ~shift_clk;
+
+  // Functional cycles first, so that scan_en rises as it does on a tester.
+  // The words are sampled SETTLE after each change of scan_en and after
+  // every shift edge.
+  initial begin
+    $readmemb("pattern.mem", pattern);
+    samples = $fopen("scan_out.txt", "w");
+    word_samples = $fopen("words.txt", "w");
+    repeat (LEAD_CYCLES) begin
+      @(posedge shift_clk);
+      @(negedge shift_clk);
+    end
+
+    // Shift
+    scan_en = 1'b1;
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      scan_in = pattern[cycle];
+      if (cycle == 0) begin
+        #(SETTLE);
+        $fdisplay(word_samples, "rise %b", words);
+      end
+      @(posedge shift_clk);
+      @(negedge shift_clk);
+      $fdisplay(samples, "%b", scan_out);
+      $fdisplay(word_samples, "shift %b", words);
+    end
+
+    // Capture, then shift again
+    scan_en = 1'b0;
+    scan_in = '0;
+    #(SETTLE);
+    $fdisplay(word_samples, "capture %b", words);
+    @(posedge shift_clk);
+    @(negedge shift_clk);
+    scan_en = 1'b1;
+    #(SETTLE);
+    $fdisplay(word_samples, "rise %b", words);
+    repeat (TAIL_CYCLES) begin
+      @(posedge shift_clk);
+      @(negedge shift_clk);
+      $fdisplay(word_samples, "shift %b", words);
+    end
+
+    $fclose(samples);
+    $fclose(word_samples);
+    $display("SCAN SHIFT DONE %0d", CYCLES);
+    $finish;
+  end
+
+endmodule
+"""
+
+
+def write_testbench(work, design, level, chains, cycles, seed, word_ports=()):
     config = json.loads((ROOT / "designs" / f"{level}.json").read_text())
     clocks = [clock["port"] for clock in config["clocks"]]
     resets = [config["reset"]] + config.get("more_resets", [])
     fixed = {port: "shift_clk" for port in clocks}
     for reset in resets:
         fixed[reset["port"]] = "1'b1" if reset["active"] == "low" else "1'b0"
-    fixed["scan_en"] = "1'b1"
+    fixed["scan_en"] = "scan_en" if word_ports else "1'b1"
     fixed["scan_in"] = "scan_in"
     fixed["scan_out"] = "scan_out"
+    word_bits = 0
+    for port in word_ports:
+        width = len(design.top.bits(port))
+        fixed[port] = f"words[{word_bits + width - 1}:{word_bits}]"
+        word_bits += width
 
     top = design.top
     for port in fixed:
@@ -578,20 +789,30 @@ def write_testbench(work, design, level, chains, cycles, seed):
         connections.append(f"    .{port}({value})")
 
     header = "// Generated by scripts/scan_shift.py\n"
+    word_lines = ""
+    if word_ports:
+        word_lines = f"  input wire scan_en,\n  output wire [{word_bits - 1}:0] words,\n"
     (work / "scan_shift_dut.sv").write_text(
         header
         + "module scan_shift_dut (\n"
         + "  input wire shift_clk,\n"
+        + word_lines
         + f"  input wire [{chains - 1}:0] scan_in,\n"
         + f"  output wire [{chains - 1}:0] scan_out\n"
         + ");\n"
         + f"  {top.name} dut (\n" + ",\n".join(connections) + "\n  );\n"
         + "endmodule\n")
-    (work / "scan_shift_config.svh").write_text(
-        header
-        + f"localparam int CHAINS = {chains};\n"
-        + f"localparam int CYCLES = {cycles};\n"
-        + f"localparam realtime HALF_PERIOD = {SHIFT_PERIOD_NS / 2}ns;\n")
+    settings = (header
+                + f"localparam int CHAINS = {chains};\n"
+                + f"localparam int CYCLES = {cycles};\n"
+                + f"localparam realtime HALF_PERIOD = {SHIFT_PERIOD_NS / 2}ns;\n")
+    if word_ports:
+        settings += (f"localparam int WORD_BITS = {word_bits};\n"
+                     + f"localparam int LEAD_CYCLES = {LEAD_CYCLES};\n"
+                     + f"localparam int TAIL_CYCLES = {TAIL_CYCLES};\n"
+                     + "localparam realtime SETTLE = 1ns;\n")
+        (work / "idle_words_tb.sv").write_text(IDLE_WORDS_TESTBENCH)
+    (work / "scan_shift_config.svh").write_text(settings)
 
     generator = random.Random(seed)
     pattern = [[generator.getrandbits(1) for _ in range(chains)] for _ in range(cycles)]
@@ -636,6 +857,57 @@ def judge(chain, trace, pattern, samples):
     return compared, errors, first
 
 
+def read_word_samples(work, width):
+    path = work / "words.txt"
+    if not path.exists():
+        raise CheckError(f"the testbench wrote no {path.name}")
+    samples = []
+    for number, line in enumerate(path.read_text().splitlines()):
+        fields = line.split()
+        if not fields:
+            continue
+        if (len(fields) != 2 or fields[0] not in ("rise", "shift", "capture") or len(fields[1]) != width
+                or not re.fullmatch(r"[01xXzZ]+", fields[1])):
+            raise CheckError(f"unparsed line {number + 1} of {path.name}: {line[:40]}")
+        samples.append((fields[0], fields[1][::-1]))
+    counts = {tag: sum(sample[0] == tag for sample in samples) for tag in ("rise", "shift", "capture")}
+    if counts != {"rise": 2, "shift": len(samples) - 3, "capture": 1}:
+        raise CheckError(f"{path.name} holds {counts['rise']} rise, {counts['capture']} capture samples, not 2 and 1")
+    return samples
+
+
+def judge_words(bits, expected, samples):
+    """Idle words with scan_en high, and each word as its register in capture. True when all pass."""
+    passed = True
+    for tag, title in (("rise", "words as scan_en rises"), ("shift", "words in shift")):
+        taken = [value for sample_tag, value in samples if sample_tag == tag]
+        wrong = [number for number, value in enumerate(taken) if value.strip("0")]
+        if not wrong:
+            print(f"{title}: {len(taken)} samples, PASS")
+            continue
+        passed = False
+        names = [bits[index] for index in range(len(bits)) if any(taken[n][index] != "0" for n in wrong)]
+        first = taken[wrong[0]]
+        index = next(index for index, value in enumerate(first) if value != "0")
+        print(f"{title}: {len(taken)} samples, FAIL, {len(wrong)} with a bit not 0, on {count(names, 'bit')} "
+              f"({some(names)}), first {bits[index]} = {first[index]} in sample {wrong[0] + 1}")
+
+    captured = next(value for tag, value in samples if tag == "capture")
+    unknown = [bit for bit in bits if expected[bit] is None]
+    differ = [f"{bit} = {captured[index]} for {expected[bit]}" for index, bit in enumerate(bits)
+              if expected[bit] is not None and captured[index] != str(expected[bit])]
+    if not unknown and not differ:
+        print(f"words in capture: {len(bits)} bits against their registers, PASS")
+        return passed
+    faults = []
+    if differ:
+        faults.append(f"{count(differ, 'bit')} not as their registers ({some(differ)})")
+    if unknown:
+        faults.append(f"{count(unknown, 'bit')} without a register on a traced chain ({some(unknown)})")
+    print(f"words in capture: {len(bits)} bits against their registers, FAIL, {', '.join(faults)}")
+    return False
+
+
 # Main
 
 def main():
@@ -649,6 +921,9 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800, help="limit of each tool run in seconds")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--idle-words", action="store_true",
+                        help="also check that every tx_word bit is 0 while scan_en is high and follows "
+                             "its register in the capture cycle")
     args = parser.parse_args()
 
     work = Path(args.out) if args.out else ROOT / "build" / "scan_shift" / args.level
@@ -723,17 +998,23 @@ def check(args, work):
     if on_chains != scan_flops and len(traces) == chain_count:
         print(f"FAIL: {scan_flops - on_chains} scan flops are on no chain")
         failed = True
+    word_ports = ()
+    if args.idle_words:
+        word_ports, bits, registers, problems = trace_words(design)
+        failed |= bool(problems)
     if not traces:
         return FAIL_EXIT
 
     # Simulation
     longest = max(len(trace["flops"]) for trace in traces.values())
     cycles = 2 * longest + 64
-    pattern = write_testbench(work, design, args.level, chain_count, cycles, args.seed)
-    files = [ROOT / "tb" / "scan_shift_tb.sv", work / "scan_shift_dut.sv", work / "cells.v"] + netlists
+    pattern = write_testbench(work, design, args.level, chain_count, cycles, args.seed, word_ports)
+    bench = "idle_words_tb" if word_ports else "scan_shift_tb"
+    bench_file = work / f"{bench}.sv" if word_ports else ROOT / "tb" / f"{bench}.sv"
+    files = [bench_file, work / "scan_shift_dut.sv", work / "cells.v"] + netlists
     (work / "files.f").write_text(f"+incdir+{work}\n" + "".join(f"{path}\n" for path in files))
     simulation_start = time.time()
-    status = subprocess.run([str(ROOT / "tools" / "scan_shift.sh"), str(work), "files.f", "scan_shift_tb",
+    status = subprocess.run([str(ROOT / "tools" / "scan_shift.sh"), str(work), "files.f", bench,
                              str(args.threads), str(args.timeout)]).returncode
     log = work / "sim.log"
     print(f"simulation {time.time() - simulation_start:.0f} s, {cycles} cycles at "
@@ -753,6 +1034,15 @@ def check(args, work):
         print(f"chain {chain}{where}: length {len(trace['flops'])}, parity {trace['parity']}, "
               f"{compared} bits, {verdict}")
         failed |= errors > 0
+
+    # A register holds the bit shifted into it CYCLES - 1 - index edges ago
+    if word_ports:
+        held = {}
+        for chain, trace in traces.items():
+            for index, (cell, parity) in enumerate(zip(trace["flops"], trace["scan_parities"])):
+                held[cell] = pattern[cycles - 1 - index][chain] ^ parity
+        expected = {bit: held.get(cell) for bit, cell in registers.items()}
+        failed |= not judge_words(bits, expected, read_word_samples(work, len(bits)))
     return FAIL_EXIT if failed else PASS_EXIT
 
 
