@@ -4,7 +4,8 @@
 # PAIR_SPEF_FF, REPORTS, SUMMARY and CASE. Exit 1
 # on a missed target, 2 when the run could not finish. Run by openroad with
 # ESTIMATE_DEF and ESTIMATE_OUT, it writes an unrouted top's netlist and
-# estimated parasitics instead.
+# estimated parasitics instead. With WORDS=1 it gives the SerDes words' output
+# slack in func alone, flat or with SCOPE=partition on the partition by itself.
 
 source flow/lib/kit.tcl
 
@@ -266,8 +267,16 @@ proc open_flat_session {mode} {
     }
   }
 
-  # A netlist that the parasitics do not match leaves nets unannotated.
-  # Unused SRAM outputs and tie cells account for a few.
+  check_annotation
+  if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+    say "case $::env(CASE)"
+    uplevel #0 [list source $::env(CASE)]
+  }
+}
+
+# A netlist that the parasitics do not match leaves nets unannotated.
+# Unused SRAM outputs and tie cells account for a few.
+proc check_annotation {} {
   with_output_to_variable text {report_parasitic_annotation}
   if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
     error "parasitic annotation report not understood"
@@ -277,10 +286,75 @@ proc open_flat_session {mode} {
   if {$unannotated > 0.01 * $leaves} {
     error "$unannotated drivers have no parasitics: the netlists and parasitics do not match"
   }
+}
 
-  if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
-    say "case $::env(CASE)"
-    uplevel #0 [list source $::env(CASE)]
+# Partition session
+# The partition alone with its own constraints, as its sign-off times it
+proc open_partition_session {mode} {
+  global corners partition_design copies vts
+  set pair_netlist [input_file PAIR_NETLIST]
+  set sdc constraints/${partition_design}_$mode.sdc
+  say "inputs"
+  say "  partition  [file_age $pair_netlist]: $pair_netlist"
+  foreach corner $corners {
+    say "             $corner parasitics: [input_file PAIR_SPEF_$corner]"
+  }
+  say "  sdc        $sdc"
+
+  set vts [used_vts [list $pair_netlist]]
+  foreach corner $corners {
+    foreach lib [kit_liberty $corner $vts] {
+      read_liberty $lib
+    }
+  }
+  read_verilog $pair_netlist
+  link_design $partition_design
+  set copies {}
+
+  set names {}
+  foreach corner $corners {
+    set file [input_file PAIR_SPEF_$corner]
+    if {![dict exists $names $file]} {
+      dict set names $file $corner
+      read_spef -name $corner $file
+    }
+  }
+  set_mode $mode
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty [kit_liberty $corner $vts] \
+      -spef [dict get $names [input_file PAIR_SPEF_$corner]]
+  }
+  set ::clock_tree_built 1
+  read_sdc -mode $mode $sdc
+  set_propagated_clock [all_clocks]
+  check_annotation
+}
+
+# Worst setup and hold slack to each SerDes word in func, over its bits
+proc say_word_slack {scope} {
+  global corners
+  set words [lsort -dictionary -unique [lmap port [get_ports tx_word*] {
+    regsub {\[\d+\]$} [get_full_name $port] ""
+  }]]
+  if {[llength $words] == 0} {
+    error "no tx_word ports"
+  }
+  say "SerDes words' output slack in func, worst bit of each word"
+  say [format "  %-10s %-9s %-6s %9s %9s  %s" scope word corner setup hold "worst ends"]
+  foreach corner $corners {
+    foreach word $words {
+      set figures {}
+      foreach side {max min} {
+        set end [lindex [find_timing_paths -path_delay $side -to [get_ports ${word}*] -scenes func_$corner \
+          -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$end eq ""} {
+          error "no $side path to $word in func_$corner"
+        }
+        lappend figures [ps [$end slack]] [get_full_name [get_property $end endpoint]]
+      }
+      lassign $figures setup setup_end hold hold_end
+      say [format "  %-10s %-9s %-6s %9.1f %9.1f  %s, %s" $scope $word $corner $setup $hold $setup_end $hold_end]
+    }
   }
 }
 
@@ -353,6 +427,27 @@ proc partition_boundary {} {
 
 if {[info exists flat_session_only]} {
   return
+}
+
+if {[info exists ::env(WORDS)] && $::env(WORDS) eq "1"} {
+  if {[catch {
+    set scope flat
+    if {[info exists ::env(SCOPE)]} {
+      set scope $::env(SCOPE)
+    }
+    if {$scope eq "partition"} {
+      open_partition_session func
+    } elseif {$scope eq "flat"} {
+      open_flat_session func
+    } else {
+      error "SCOPE is $scope, not flat or partition"
+    }
+    say_word_slack $scope
+  } message]} {
+    say "ERROR word slack could not run: $message"
+    exit 2
+  }
+  exit 0
 }
 
 set failures 0

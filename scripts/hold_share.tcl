@@ -1,5 +1,6 @@
 # Hold-repair cells as a share of one level's standard-cell area
-# Environment: LEVEL, DEF, STAGE, SUMMARY, CASE and CELLS (a file for each
+# Environment: LEVEL, CONFIG (the configuration's name in the results;
+# default LEVEL), DEF, STAGE, SUMMARY, CASE, PAIR_LEF and CELLS (a file for each
 # hold cell's master and area, read by scripts/hold_repair.py). Exit 1 on a
 # missed target, 2 when the check could not run or the layout is not the
 # final one.
@@ -128,13 +129,18 @@ proc consumer {inst} {
 
 if {[catch {
   set level $::env(LEVEL)
+  set config $level
+  if {[info exists ::env(CONFIG)] && $::env(CONFIG) ne ""} {
+    set config $::env(CONFIG)
+  }
   set def $::env(DEF)
   set stage $::env(STAGE)
   if {![file readable $def]} {
     error "the layout $def is missing"
   }
   source flow/$level/setup.tcl
-  say "level $level, $stage stage, [clock format [file mtime $def] -format {%Y-%m-%d %H:%M}]: $def"
+  say "level $level[expr {$config ne $level ? " ($config)" : ""}], $stage stage,\
+    [clock format [file mtime $def] -format {%Y-%m-%d %H:%M}]: $def"
 
   read_lef $kit_tech_lef
   foreach lef [concat [kit_cell_lefs {L SL R}] [kit_macro_files $macros lef]] {
@@ -209,9 +215,9 @@ if {[catch {
 }
 
 set verdict [expr {$share <= $share_limit ? "PASS" : "FAIL"}]
-say [format "%s hold-repair share %s: %.2f%%, limit %.0f%%" $verdict $level $share $share_limit]
+say [format "%s hold-repair share %s: %.2f%%, limit %.0f%%" $verdict $config $share $share_limit]
 if {$stage ni {signoff final}} {
-  say "ERROR hold share: $level is at stage $stage, and the target is taken from the final layout"
+  say "ERROR hold share: $config is at stage $stage, and the target is taken from the final layout"
   exit 2
 }
 exit [expr {$verdict eq "FAIL" ? 1 : 0}]

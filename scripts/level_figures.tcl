@@ -1,6 +1,8 @@
 # Utilization, SLVT share and channel widths of one level's layout
-# Environment: LEVEL, DEF, STAGE, SUMMARY, CASE and PENDING (default
-# signoff/pending). Utilization is judged on the floorplan, the SLVT share on
+# Environment: LEVEL, CONFIG (the configuration, such as link_pair_eco, whose
+# name keys the pending rows; default LEVEL), DEF, STAGE, SUMMARY, CASE,
+# PAIR_LEF and PENDING (default signoff/pending). Utilization is judged on the
+# floorplan, the SLVT share on
 # the final layout and the channels on both. A miss whose key stands in the
 # pending list is printed PENDING. Exit 0 when every miss is listed, 1 on an
 # unlisted miss or a listed item that passes, 2 when the check could not run
@@ -253,13 +255,18 @@ if {[info exists ::env(PENDING)]} {
 if {[catch {
   set pending [read_pending $pending_file]
   set level $::env(LEVEL)
+  set config $level
+  if {[info exists ::env(CONFIG)] && $::env(CONFIG) ne ""} {
+    set config $::env(CONFIG)
+  }
   set def $::env(DEF)
   set stage $::env(STAGE)
   if {![file readable $def]} {
     error "the layout $def is missing"
   }
   source flow/$level/setup.tcl
-  say "level $level, $stage stage, [clock format [file mtime $def] -format {%Y-%m-%d %H:%M}]: $def"
+  say "level $level[expr {$config ne $level ? " ($config)" : ""}], $stage stage,\
+    [clock format [file mtime $def] -format {%Y-%m-%d %H:%M}]: $def"
   read_lef $kit_tech_lef
   foreach lef [concat [kit_cell_lefs {L SL R}] [kit_macro_files $macros lef]] {
     read_lef $lef
@@ -284,7 +291,7 @@ if {[catch {
   set text [format "%.1f%% (%.1f um2 of cells at scan size and %.1f um2 of SRAMs in %.1f um2)" \
     $percent $cells $srams $free]
   if {$floorplan} {
-    judge "utilization $level" ${level}_starting_utilization [expr {abs($percent - $target) <= $rounding}] \
+    judge "utilization $config" ${config}_starting_utilization [expr {abs($percent - $target) <= $rounding}] \
       [format "%s, target %.0f%% within %.2f points" $text $target $rounding]
   } else {
     say "  utilization at this stage: $text"
@@ -310,7 +317,7 @@ if {[catch {
   if {$floorplan} {
     say "  SLVT share at this stage: $text"
   } else {
-    judge "SLVT share $level" ${level}_slvt_share [expr {$percent <= $slvt_limit}] $text
+    judge "SLVT share $config" ${config}_slvt_share [expr {$percent <= $slvt_limit}] $text
   }
 
   if {[llength $partitions] > 0} {
@@ -320,7 +327,7 @@ if {[catch {
     }
     foreach gap $gaps {
       lassign $gap west east width
-      judge "channel $west to $east" ${level}_channel_${west}_$east [expr {$width >= 0 && $width <= $channel_limit}] \
+      judge "channel $west to $east" ${config}_channel_${west}_$east [expr {$width >= 0 && $width <= $channel_limit}] \
         [format "%.3f um, limit %.0f um" $width $channel_limit]
     }
   }
@@ -330,7 +337,7 @@ if {[catch {
 }
 
 if {!$floorplan && $stage ni {signoff final}} {
-  say "ERROR level figures: $level is at stage $stage, and the SLVT share is taken from the final layout"
+  say "ERROR level figures: $config is at stage $stage, and the SLVT share is taken from the final layout"
   exit 2
 }
 if {[llength $listed] > 0} {

@@ -3,9 +3,21 @@
 # Included by the Makefile.
 
 .PHONY: flat-timing flat-timing-case clock-targets clock-targets-case \
-  hold-share hold-share-case level-figures level-figures-case handoff-hold handoff-hold-case
+  hold-share hold-share-case level-figures level-figures-case handoff-hold handoff-hold-case \
+  targets-eco word-slack word-slack-table
 
-TARGETS_DIR := build/targets
+# Configuration
+# TARGETS_ECO=1 points every target here at release 1.2's ECO layouts and
+# their sign-off runs, and writes the results to build/targets_eco. The
+# configuration names key the pending rows and name the results.
+TARGETS_ECO ?=
+config_suffix := $(if $(filter 1,$(TARGETS_ECO)),_eco)
+PAIR_CONFIG := link_pair$(config_suffix)
+TOP_CONFIG := els$(config_suffix)
+PAIR_BUILD := build/$(PAIR_CONFIG)
+TOP_BUILD := build/$(TOP_CONFIG)
+
+TARGETS_DIR := build/targets$(config_suffix)
 TARGET_THREADS := 4
 TARGET_TIMEOUT := timeout 3600
 TARGET_STA = $(TARGET_TIMEOUT) sta -threads $(TARGET_THREADS) -no_splash -exit
@@ -15,26 +27,29 @@ TARGET_LAYOUT = $(TARGET_TIMEOUT) $(OPENROAD) -threads $(TARGET_THREADS) -no_spl
 # Each level comes from its own sign-off run where one has finished, since
 # that run extracts the parasitics at each corner, and else from the flow's
 # latest stage. A top without extracted parasitics gets wires estimated
-# from the placement of that stage.
-PAIR_SIGNOFF ?= build/backend/signoff_link_pair
-TOP_SIGNOFF ?= build/top_backend/signoff_els
+# from the placement of that stage. A run counts once its report is written,
+# its last file, so that a target never reads a run still in progress.
+PAIR_SIGNOFF ?= build/backend/signoff_$(PAIR_CONFIG)
+TOP_SIGNOFF ?= build/top_backend/signoff_$(TOP_CONFIG)
+finished_run = $(and $(wildcard $(1)/report.json),$(wildcard $(1)/$(2)))
 
-PAIR_STAGE ?= $(if $(wildcard $(PAIR_SIGNOFF)/parasitics/FF.spef),signoff,final)
+PAIR_STAGE ?= $(if $(call finished_run,$(PAIR_SIGNOFF),parasitics/FF.spef),signoff,final)
 ifeq ($(PAIR_STAGE),signoff)
 PAIR_NETLIST ?= $(PAIR_SIGNOFF)/layout/final.v
 PAIR_SPEF_SS ?= $(PAIR_SIGNOFF)/parasitics/SS.spef
 PAIR_SPEF_FF ?= $(PAIR_SIGNOFF)/parasitics/FF.spef
 PAIR_DEF ?= $(PAIR_SIGNOFF)/layout/final.def
 else
-PAIR_NETLIST ?= build/link_pair/final.v
-PAIR_SPEF_SS ?= build/link_pair/final.spef
-PAIR_SPEF_FF ?= build/link_pair/final.spef
-PAIR_DEF ?= build/link_pair/final.def
+PAIR_NETLIST ?= $(PAIR_BUILD)/final.v
+PAIR_SPEF_SS ?= $(PAIR_BUILD)/final.spef
+PAIR_SPEF_FF ?= $(PAIR_BUILD)/final.spef
+PAIR_DEF ?= $(PAIR_BUILD)/final.def
 endif
+PAIR_LEF ?= $(PAIR_BUILD)/link_pair.lef
 
 top_stages := final route cts place
-TOP_STAGE ?= $(if $(wildcard $(TOP_SIGNOFF)/layout/final.def),signoff,$(firstword \
-  $(foreach stage,$(top_stages),$(if $(wildcard build/els/$(stage).def),$(stage))) place))
+TOP_STAGE ?= $(if $(call finished_run,$(TOP_SIGNOFF),layout/final.def),signoff,$(firstword \
+  $(foreach stage,$(top_stages),$(if $(wildcard $(TOP_BUILD)/$(stage).def),$(stage))) place))
 ifeq ($(TOP_STAGE),signoff)
 TOP_DEF ?= $(TOP_SIGNOFF)/layout/final.def
 TOP_EXTRACTED := $(wildcard $(TOP_SIGNOFF)/parasitics/FF.spef)
@@ -42,14 +57,16 @@ TOP_NETLIST ?= $(if $(TOP_EXTRACTED),$(TOP_SIGNOFF)/layout/final.v,$(TARGETS_DIR
 TOP_SPEF_SS ?= $(if $(TOP_EXTRACTED),$(TOP_SIGNOFF)/parasitics/SS.spef,$(TARGETS_DIR)/els_signoff.spef)
 TOP_SPEF_FF ?= $(if $(TOP_EXTRACTED),$(TOP_SIGNOFF)/parasitics/FF.spef,$(TARGETS_DIR)/els_signoff.spef)
 else
-TOP_DEF ?= build/els/$(TOP_STAGE).def
-TOP_EXTRACTED := $(if $(filter final,$(TOP_STAGE)),$(wildcard build/els/final.spef))
-TOP_NETLIST ?= $(if $(TOP_EXTRACTED),build/els/final.v,$(TARGETS_DIR)/els_$(TOP_STAGE).v)
-TOP_SPEF_SS ?= $(if $(TOP_EXTRACTED),build/els/final.spef,$(TARGETS_DIR)/els_$(TOP_STAGE).spef)
+TOP_DEF ?= $(TOP_BUILD)/$(TOP_STAGE).def
+TOP_EXTRACTED := $(if $(filter final,$(TOP_STAGE)),$(wildcard $(TOP_BUILD)/final.spef))
+TOP_NETLIST ?= $(if $(TOP_EXTRACTED),$(TOP_BUILD)/final.v,$(TARGETS_DIR)/els_$(TOP_STAGE).v)
+TOP_SPEF_SS ?= $(if $(TOP_EXTRACTED),$(TOP_BUILD)/final.spef,$(TARGETS_DIR)/els_$(TOP_STAGE).spef)
 TOP_SPEF_FF ?= $(TOP_SPEF_SS)
 endif
 TOP_PARASITICS ?= $(if $(TOP_EXTRACTED),extracted,estimated)
 
+# The ECO keeps release 1.1.1's floorplans, whose figures make level-figures
+# gives on that release.
 PAIR_FLOORPLAN_DEF ?= build/link_pair/floorplan.def
 TOP_FLOORPLAN_DEF ?= build/els/floorplan.def
 
@@ -64,7 +81,8 @@ define estimate_top
 	@if [ $(TOP_PARASITICS) = estimated ] && ! { [ $(TOP_NETLIST) -nt $(TOP_DEF) ] && \
 	    [ $(TOP_SPEF_SS) -nt $(TOP_DEF) ] && [ $(TOP_NETLIST) -nt scripts/flat_timing.tcl ]; }; then \
 	  mkdir -p $(TARGETS_DIR); \
-	  ESTIMATE_DEF=$(TOP_DEF) ESTIMATE_OUT=$(basename $(TOP_NETLIST)) $(TARGET_LAYOUT) scripts/flat_timing.tcl \
+	  ESTIMATE_DEF=$(TOP_DEF) ESTIMATE_OUT=$(basename $(TOP_NETLIST)) PAIR_LEF=$(PAIR_LEF) \
+	    $(TARGET_LAYOUT) scripts/flat_timing.tcl \
 	    > $(TARGETS_DIR)/estimate.log 2>&1 || { tail -20 $(TARGETS_DIR)/estimate.log; exit 2; }; \
 	fi
 endef
@@ -100,9 +118,12 @@ clock-targets:
 	$(call worst_status,clock_targets)
 
 # Hold-repair share and the levels' figures, from each level's layout
+LAYOUT_INPUTS_link_pair = LEVEL=link_pair CONFIG=$(PAIR_CONFIG) DEF=$(PAIR_DEF) STAGE=$(PAIR_STAGE)
+LAYOUT_INPUTS_els = LEVEL=els CONFIG=$(TOP_CONFIG) DEF=$(TOP_DEF) STAGE=$(TOP_STAGE) PAIR_LEF=$(PAIR_LEF)
+
 hold-share:
-	$(call run_target,hold_link_pair,LEVEL=link_pair DEF=$(PAIR_DEF) STAGE=$(PAIR_STAGE),$(TARGET_LAYOUT),scripts/hold_share.tcl)
-	$(call run_target,hold_els,LEVEL=els DEF=$(TOP_DEF) STAGE=$(TOP_STAGE),$(TARGET_LAYOUT),scripts/hold_share.tcl)
+	$(call run_target,hold_link_pair,$(LAYOUT_INPUTS_link_pair),$(TARGET_LAYOUT),scripts/hold_share.tcl)
+	$(call run_target,hold_els,$(LAYOUT_INPUTS_els),$(TARGET_LAYOUT),scripts/hold_share.tcl)
 	$(call worst_status,hold_link_pair hold_els)
 
 # Hold-repair report by consumer, into each level's hand-off folder (the
@@ -111,13 +132,15 @@ hold-share:
 # the partition's shift mode again with the top's clock lag that its hold
 # repair takes. The partition's stage layouts and logs tell which cells the
 # lagged repair added. Sessions are targets of their own, so make -j can
-# overlap them.
-HOLD_HANDOFF ?= build/handoff
+# overlap them. The ECO's reports stay under build/targets_eco, and its
+# partition's hold cells are those of release 1.1.1's stages, which the ECO
+# leaves in place.
+HOLD_HANDOFF ?= $(if $(config_suffix),$(TARGETS_DIR)/handoff,build/handoff)
 HOLD_DIR := $(TARGETS_DIR)/hold_repair
 PAIR_STAGE_DIR ?= build/link_pair
 last_route_run = $(shell awk -F, '$$2 == "$(1)" && $$3 == "route" { run = $$1 } END { print run }' runs/runs.csv)
-PAIR_RUN ?= $(call last_route_run,link_pair)
-TOP_RUN ?= $(call last_route_run,els)
+PAIR_RUN ?= $(or $(call last_route_run,$(PAIR_CONFIG)),unrecorded)
+TOP_RUN ?= $(or $(call last_route_run,$(TOP_CONFIG)),unrecorded)
 hold_sessions_link_pair := func_SS func_FF shift_SS shift_FF shift_lag_SS shift_lag_FF
 hold_sessions_els := func_SS func_FF shift_SS shift_FF
 hold_def_link_pair = $(PAIR_DEF)
@@ -127,6 +150,8 @@ hold_stage_els = $(TOP_STAGE)
 hold_run_link_pair = $(PAIR_RUN)
 hold_run_els = $(TOP_RUN)
 hold_provenance_link_pair = --stage-dir $(PAIR_STAGE_DIR)
+hold_config_link_pair = $(PAIR_CONFIG)
+hold_config_els = $(TOP_CONFIG)
 
 define hold_session
 hold-paths-$(1)-$(2):$(if $(filter els,$(1)), hold-estimate)
@@ -149,13 +174,13 @@ define hold_cells
 hold-cells-$(1):
 	@mkdir -p $(HOLD_DIR)
 	@rm -f $(HOLD_DIR)/$(1)_cells.tsv
-	@LEVEL=$(1) DEF=$(hold_def_$(1)) STAGE=$(hold_stage_$(1)) CELLS=$(HOLD_DIR)/$(1)_cells.tsv \
+	@$(LAYOUT_INPUTS_$(1)) CELLS=$(HOLD_DIR)/$(1)_cells.tsv \
 	  $(TARGET_LAYOUT) scripts/hold_share.tcl > $(HOLD_DIR)/$(1)_cells.log 2>&1; \
 	  test -s $(HOLD_DIR)/$(1)_cells.tsv || { tail -5 $(HOLD_DIR)/$(1)_cells.log; exit 2; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call hold_cells,$(level))))
 
-hold_report = $(PYTHON_EXE) scripts/hold_repair.py --level $(1) --run $(hold_run_$(1)) --layout $(hold_def_$(1)) \
+hold_report = $(PYTHON_EXE) scripts/hold_repair.py --level $(hold_config_$(1)) --run $(hold_run_$(1)) --layout $(hold_def_$(1)) \
   --cells $(HOLD_DIR)/$(1)_cells.tsv $(foreach session,$(hold_sessions_$(1)),--session $(session)=$(HOLD_DIR)/$(1)_$(session).tsv) \
   $(hold_provenance_$(1)) --out $(HOLD_HANDOFF)/$(1)/hold_repair.rpt
 
@@ -189,12 +214,16 @@ handoff-hold-case:
 	  --stage-dir $(HOLD_DIR)/case_unread --out $(HOLD_DIR)/case_unread.rpt > $(HOLD_DIR)/case_unread.log 2>&1; test $$? -eq 2
 	grep -q 'route.log shows no hold repair after a context latency line' $(HOLD_DIR)/case_unread.log
 
+floorplan_figures := $(if $(config_suffix),,figures_link_pair_floorplan figures_els_floorplan)
+
 level-figures:
+ifeq ($(config_suffix),)
 	$(call run_target,figures_link_pair_floorplan,LEVEL=link_pair DEF=$(PAIR_FLOORPLAN_DEF) STAGE=floorplan,$(TARGET_LAYOUT),scripts/level_figures.tcl)
 	$(call run_target,figures_els_floorplan,LEVEL=els DEF=$(TOP_FLOORPLAN_DEF) STAGE=floorplan,$(TARGET_LAYOUT),scripts/level_figures.tcl)
-	$(call run_target,figures_link_pair,LEVEL=link_pair DEF=$(PAIR_DEF) STAGE=$(PAIR_STAGE),$(TARGET_LAYOUT),scripts/level_figures.tcl)
-	$(call run_target,figures_els,LEVEL=els DEF=$(TOP_DEF) STAGE=$(TOP_STAGE),$(TARGET_LAYOUT),scripts/level_figures.tcl)
-	$(call worst_status,figures_link_pair_floorplan figures_els_floorplan figures_link_pair figures_els)
+endif
+	$(call run_target,figures_link_pair,$(LAYOUT_INPUTS_link_pair),$(TARGET_LAYOUT),scripts/level_figures.tcl)
+	$(call run_target,figures_els,$(LAYOUT_INPUTS_els),$(TARGET_LAYOUT),scripts/level_figures.tcl)
+	$(call worst_status,$(floorplan_figures) figures_link_pair figures_els)
 
 # Each script must fail with 1, not 2, on its case of known faults.
 CASE_DIR := $(TARGETS_DIR)/case
@@ -219,20 +248,23 @@ clock-targets-case:
 	  $(TARGETS_DIR)/clock_case.txt
 
 hold-share-case:
-	$(call run_target,hold_case,LEVEL=link_pair DEF=$(PAIR_DEF) STAGE=$(PAIR_STAGE) CASE=tests/cases/hold_share_faults.tcl,$(TARGET_LAYOUT),scripts/hold_share.tcl)
+	$(call run_target,hold_case,$(LAYOUT_INPUTS_link_pair) CASE=tests/cases/hold_share_faults.tcl,$(TARGET_LAYOUT),scripts/hold_share.tcl)
 	test $$(cat $(TARGETS_DIR)/hold_case.status) -eq 1
-	grep -q '^FAIL hold-repair share link_pair' $(TARGETS_DIR)/hold_case.txt
+	grep -q '^FAIL hold-repair share $(PAIR_CONFIG):' $(TARGETS_DIR)/hold_case.txt
 	grep -Eq '^  scan paths +[0-9]{4} cells' $(TARGETS_DIR)/hold_case.txt
 
+# The case's pending rows are keyed by the top's configuration name.
 level-figures-case:
-	$(call run_target,figures_case_link_pair,LEVEL=link_pair DEF=$(PAIR_DEF) STAGE=$(PAIR_STAGE) CASE=tests/cases/level_figures_faults.tcl,$(TARGET_LAYOUT),scripts/level_figures.tcl)
+	$(call run_target,figures_case_link_pair,$(LAYOUT_INPUTS_link_pair) CASE=tests/cases/level_figures_faults.tcl,$(TARGET_LAYOUT),scripts/level_figures.tcl)
 	test $$(cat $(TARGETS_DIR)/figures_case_link_pair.status) -eq 1
-	grep -q '^FAIL SLVT share link_pair' $(TARGETS_DIR)/figures_case_link_pair.txt
-	$(call run_target,figures_case_els,LEVEL=els DEF=$(TOP_FLOORPLAN_DEF) STAGE=floorplan CASE=tests/cases/level_figures_faults.tcl PENDING=tests/cases/level_figures_pending,$(TARGET_LAYOUT),scripts/level_figures.tcl)
+	grep -q '^FAIL SLVT share $(PAIR_CONFIG):' $(TARGETS_DIR)/figures_case_link_pair.txt
+	@mkdir -p $(CASE_DIR)
+	sed 's/^els_/$(TOP_CONFIG)_/' tests/cases/level_figures_pending > $(CASE_DIR)/level_figures_pending
+	$(call run_target,figures_case_els,LEVEL=els CONFIG=$(TOP_CONFIG) DEF=$(TOP_FLOORPLAN_DEF) STAGE=floorplan PAIR_LEF=$(PAIR_LEF) CASE=tests/cases/level_figures_faults.tcl PENDING=$(CASE_DIR)/level_figures_pending,$(TARGET_LAYOUT),scripts/level_figures.tcl)
 	test $$(cat $(TARGETS_DIR)/figures_case_els.status) -eq 1
 	grep -q '^FAIL channel u_pair1 to u_pair2' $(TARGETS_DIR)/figures_case_els.txt
 	grep -q '^PASS channel u_pair0 to u_pair1' $(TARGETS_DIR)/figures_case_els.txt
-	grep -q '^PENDING utilization els' $(TARGETS_DIR)/figures_case_els.txt
+	grep -q '^PENDING utilization $(TOP_CONFIG):' $(TARGETS_DIR)/figures_case_els.txt
 	grep -q '^FAIL channel u_pair2 to u_pair3: .* still listed' $(TARGETS_DIR)/figures_case_els.txt
 
 # Cells and flops of each unit of the top, from its synthesized netlist.
@@ -258,12 +290,69 @@ unit-sizes-case:
 	grep -q '^FAIL unit sizes: .* 10,984 flops against 10,983' $(UNIT_SIZES_DIR)/case.log
 
 # The SerDes words' hold in shift against the top's tx_clk delay, per pair
-# and corner: figures only, which the run record on the tx_clk delay reads
-.PHONY: tx-word-hold
+# and corner: figures only, which the run record on the tx_clk delay reads.
+# On the ECO's layout the words have no path in shift, and the tx scan
+# outputs are reported instead.
+.PHONY: tx-word-hold tx-word-hold-case
+WORD_GATES := $(if $(config_suffix),1,0)
+
 tx-word-hold:
 	$(estimate_top)
-	$(call run_target,tx_word_hold,$(FLAT_INPUTS),$(TARGET_STA),scripts/tx_word_hold.tcl)
+	$(call run_target,tx_word_hold,$(FLAT_INPUTS) WORD_GATES=$(WORD_GATES),$(TARGET_STA),scripts/tx_word_hold.tcl)
 	$(call worst_status,tx_word_hold)
+
+# Release 1.1.1's layout with its words cut out of timing must stop with 2,
+# and the ECO's with its gates held open must fail with 1.
+ifeq ($(config_suffix),)
+tx_word_case := tests/cases/tx_word_hold_cut_words.tcl
+tx_word_case_status := 2
+tx_word_case_line := ^ERROR .*the words of tx_clk0 have no path in shift_SS, yet the layout has no scan_idle cells
+else
+tx_word_case := tests/cases/tx_word_hold_open_gates.tcl
+tx_word_case_status := 1
+tx_word_case_line := ^FAIL words tx_clk0 SS: a path to tx_word[01]\[
+endif
+
+tx-word-hold-case:
+	$(estimate_top)
+	$(call run_target,tx_word_hold_case,$(FLAT_INPUTS) WORD_GATES=$(WORD_GATES) REPORTS=$(CASE_DIR) CASE=$(tx_word_case),$(TARGET_STA),scripts/tx_word_hold.tcl)
+	test $$(cat $(TARGETS_DIR)/tx_word_hold_case.status) -eq $(tx_word_case_status)
+	grep -q '$(tx_word_case_line)' $(TARGETS_DIR)/tx_word_hold_case.txt
+
+# The SerDes words' output slack in func at SS and FF, on the partition alone
+# and flat: figures only. word-slack-table sets release 1.1.1's against the
+# ECO's, from the results of make word-slack with and without TARGETS_ECO=1.
+word-slack:
+	$(estimate_top)
+	$(call run_target,word_slack_partition,$(FLAT_INPUTS) WORDS=1 SCOPE=partition,$(TARGET_STA),scripts/flat_timing.tcl)
+	$(call run_target,word_slack_flat,$(FLAT_INPUTS) WORDS=1,$(TARGET_STA),scripts/flat_timing.tcl)
+	$(call worst_status,word_slack_partition word_slack_flat)
+
+WORD_SLACK_BEFORE ?= build/targets
+WORD_SLACK_AFTER ?= build/targets_eco
+
+word-slack-table:
+	@for dir in $(WORD_SLACK_BEFORE) $(WORD_SLACK_AFTER); do for scope in partition flat; do \
+	  test "$$(cat $$dir/word_slack_$$scope.status 2>/dev/null)" = 0 || \
+	    { echo "word-slack-table: no finished run in $$dir/word_slack_$$scope.txt"; exit 2; }; done; done
+	@echo "SerDes words' output slack in func (ps), release 1.1.1 ($(WORD_SLACK_BEFORE)) against the ECO ($(WORD_SLACK_AFTER))"
+	@printf '  %-10s %-9s %-6s %9s %9s %7s %9s %9s %7s\n' scope word corner "setup" "ECO" change "hold" "ECO" change
+	@for scope in partition flat; do \
+	  awk 'FNR == NR && $$1 == "'$$scope'" && $$3 ~ /^(SS|FF)$$/ { before[$$2 " " $$3] = $$4 " " $$5; next } \
+	    $$1 == "'$$scope'" && $$3 ~ /^(SS|FF)$$/ { split(before[$$2 " " $$3], old, " "); \
+	      if (!(($$2 " " $$3) in before)) { print "no release 1.1.1 figure for " $$2 " " $$3; exit 2 } \
+	      printf "  %-10s %-9s %-6s %9.1f %9.1f %+7.1f %9.1f %9.1f %+7.1f\n", $$1, $$2, $$3, \
+	        old[1], $$4, $$4 - old[1], old[2], $$5, $$5 - old[2] }' \
+	    $(WORD_SLACK_BEFORE)/word_slack_$$scope.txt $(WORD_SLACK_AFTER)/word_slack_$$scope.txt || exit 2; \
+	done
+
+# Every target script on the ECO's layouts, into build/targets_eco
+targets_eco := flat-timing clock-targets hold-share level-figures tx-word-hold word-slack handoff-hold
+
+targets-eco:
+	@status=0; for target in $(targets_eco); do \
+	  $(MAKE) --no-print-directory TARGETS_ECO=1 $$target || { echo "targets-eco: $$target failed"; status=1; }; \
+	done; exit $$status
 
 # The flow's timing against sign-off's on the same top, netlist, parasitics,
 # Liberty and constraints, at SS and FF in shift: the layout tool as it
@@ -272,7 +361,7 @@ tx-word-hold:
 # stage table is the one that sta's budgets count from.
 CORRELATION_DIR := $(TARGETS_DIR)/timer_correlation
 CORRELATION_MODE ?= shift
-CORRELATION_PAIR_DIR ?= build/link_pair
+CORRELATION_PAIR_DIR ?= $(PAIR_BUILD)
 correlation_inputs = CORNER=$(1) MODE=$(CORRELATION_MODE) TOP_DEF=$(TOP_DEF) TOP_NETLIST=$(TOP_NETLIST) \
   TOP_SPEF=$(TOP_SPEF_$(1)) PAIR_LEF=$(CORRELATION_PAIR_DIR)/link_pair.lef \
   PAIR_LIBERTY=$(CORRELATION_PAIR_DIR)/link_pair_$(shell echo $(1) | tr A-Z a-z).lib

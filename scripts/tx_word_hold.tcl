@@ -1,7 +1,10 @@
 # SerDes words' hold in shift against the top's tx_clk delay, SS and FF
-# Environment as for scripts/flat_timing.tcl (the flat inputs), with REPORTS
-# and SUMMARY. Exit 2 when the run could not finish; the figures judge
-# nothing, since flat timing and the clock targets hold the limits.
+# Environment as for scripts/flat_timing.tcl (the flat inputs), with REPORTS,
+# SUMMARY, CASE and WORD_GATES (1 for release 1.2's ECO'd partition, 0 for
+# release 1.1.1's; unset, the scan_idle cells tell). Exit 1 when the words of
+# an ECO'd layout still have a path in shift, 2 when the run could not finish
+# or the layout is neither. The figures judge nothing, since flat timing and
+# the clock targets hold the limits.
 
 set flat_session_only 1
 source scripts/flat_timing.tcl
@@ -23,12 +26,48 @@ proc worst_end {ports scene side} {
   error "no $side path to [get_full_name [lindex $ports 0]] in $scene"
 }
 
+proc path_count {ports scene} {
+  return [llength [find_timing_paths -path_delay min_max -to $ports -scenes $scene -group_path_count 1]]
+}
+
 # The top's delay buffers on each tx_clk, by the name the flow gives them
 proc delay_buffers {pair} {
   return [get_cells -quiet tx_clk${pair}_delay_buffer*]
 }
 
+proc chain_delay {pair scene} {
+  set buffers [delay_buffers $pair]
+  if {[llength $buffers] == 0} {
+    return {0 0.0 0.0}
+  }
+  set chain_in 1e9
+  set chain_out -1e9
+  foreach buffer $buffers {
+    set name [get_full_name $buffer]
+    set chain_in [expr {min($chain_in, [rise_arrival [get_pins $name/A] $scene])}]
+    set chain_out [expr {max($chain_out, [rise_arrival [get_pins $name/Y] $scene])}]
+  }
+  return [list [llength $buffers] $chain_out [expr {$chain_out - $chain_in}]]
+}
+
+# The top port that a copy's tx scan output reaches, through the top's buffers
+proc tx_scan_port {copy scene} {
+  set pin [get_pins $copy/scan_out\[2\]]
+  set ports {}
+  foreach end [find_timing_paths -through $pin -path_delay min -scenes $scene -group_path_count 8 -endpoint_path_count 1] {
+    set port [get_full_name [get_property $end endpoint]]
+    if {[llength [get_ports -quiet $port]] == 1 && $port ni $ports} {
+      lappend ports $port
+    }
+  }
+  if {[llength $ports] != 1} {
+    error "$copy/scan_out\[2\] reaches [llength $ports] top ports in $scene ([join $ports {, }])"
+  }
+  return [get_ports $ports]
+}
+
 set hold_uncertainty 10.0
+set failures 0
 
 if {[catch {
   set reports build/targets
@@ -38,35 +77,71 @@ if {[catch {
   file mkdir $reports
   open_flat_session shift
 
-  say "tx_clk delay against the SerDes words' hold in shift (hold slack includes the $hold_uncertainty ps uncertainty)"
-  say [format "  %-7s %-6s %8s %10s %10s %10s %10s %10s" pair corner buffers "chain out" "delay" "hold" "needed" "launch"]
+  # Layout
+  # Release 1.2's ECO puts a gate named scan_idle_* behind every word of
+  # each partition, which holds the words at 0 while scan_en is high.
+  set counts [lmap copy $copies {llength [get_cells -quiet $copy/scan_idle_*]}]
+  set gated [llength [lsearch -all -not $counts 0]]
+  if {$gated > 0 && $gated < [llength $copies]} {
+    error "scan_idle cells in the partition copies $copies: [join $counts {, }]"
+  }
+  set eco [expr {$gated > 0}]
+  if {$eco} {
+    say "layout: release 1.2 ECO, scan_idle cells in $copies: [join $counts {, }]"
+  } else {
+    say "layout: release 1.1.1, no scan_idle cells"
+  }
+  if {[info exists ::env(WORD_GATES)] && $::env(WORD_GATES) ne "" && $::env(WORD_GATES) != $eco} {
+    error "WORD_GATES is $::env(WORD_GATES), but the layout [expr {$eco ? "has" : "has no"}] scan_idle cells"
+  }
+
+  if {$eco} {
+    say "tx_clk delay against the tx scan outputs' hold in shift, since the words have no path there\
+      (hold slack includes the $hold_uncertainty ps uncertainty)"
+  } else {
+    say "tx_clk delay against the SerDes words' hold in shift (hold slack includes the $hold_uncertainty ps uncertainty)"
+  }
+  set columns "  %-7s %-6s %8s %10s %10s %10s %10s %10s"
+  set row "  %-7s %-6s %8d %10.1f %10.1f %10.1f %10.1f %10.1f"
+  if {$eco} {
+    append columns "  %s"
+    append row "  %s"
+  }
+  say [format $columns pair corner buffers "chain out" "delay" "hold" "needed" "launch" output]
   foreach corner $corners {
     set scene shift_$corner
     for {set pair 0} {$pair < 4} {incr pair} {
-      set words [get_ports [list tx_word[expr {2 * $pair}]* tx_word[expr {2 * $pair + 1}]*]]
-      set buffers [delay_buffers $pair]
-      set delay 0.0
-      if {[llength $buffers] > 0} {
-        set chain_in 1e9
-        set chain_out -1e9
-        foreach buffer $buffers {
-          set name [get_full_name $buffer]
-          set chain_in [expr {min($chain_in, [rise_arrival [get_pins $name/A] $scene])}]
-          set chain_out [expr {max($chain_out, [rise_arrival [get_pins $name/Y] $scene])}]
-        }
-        set delay [expr {$chain_out - $chain_in}]
+      set copy u_pair$pair
+      if {$copy ni $copies} {
+        error "no partition copy $copy for tx_clk$pair"
       }
-      set pin [expr {[llength $buffers] > 0 ? $chain_out : 0.0}]
-      set end [worst_end $words $scene min]
+      set words [get_ports [list tx_word[expr {2 * $pair}]* tx_word[expr {2 * $pair + 1}]*]]
+      set word_paths [path_count $words $scene]
+      if {!$eco && $word_paths == 0} {
+        error "the words of tx_clk$pair have no path in $scene, yet the layout has no scan_idle cells"
+      }
+      if {$eco && $word_paths > 0} {
+        set end [worst_end $words $scene min]
+        say [format "FAIL words tx_clk%d %s: a path to %s in shift on an ECO'd layout, hold slack %.1f ps" \
+          $pair $corner [get_full_name [get_property $end endpoint]] [ps [$end slack]]]
+        incr failures
+        continue
+      }
+      set ends $words
+      if {$eco} {
+        set ends [tx_scan_port $copy $scene]
+      }
+      lassign [chain_delay $pair $scene] buffers pin delay
+      set end [worst_end $ends $scene min]
       set hold [ps [$end slack]]
       set launch [rise_arrival [get_property $end startpoint] $scene]
       set needed [expr {$delay - $hold}]
-      say [format "  %-7s %-6s %8d %10.1f %10.1f %10.1f %10.1f %10.1f" tx_clk$pair $corner [llength $buffers] \
-        $pin $delay $hold $needed $launch]
+      say [format $row tx_clk$pair $corner $buffers $pin $delay $hold $needed $launch \
+        [get_full_name [get_property $end endpoint]]]
     }
   }
 } message]} {
   say "ERROR tx word hold could not run: $message"
   exit 2
 }
-exit 0
+exit [expr {$failures > 0 ? 1 : 0}]
