@@ -1,6 +1,7 @@
 # Hand-off views of both levels, included by the Makefile after
-# scripts/targets.mk, whose PAIR_SIGNOFF and TOP_SIGNOFF name the sign-off
-# runs that give the parasitics of each corner
+# scripts/targets.mk, whose PAIR_BUILD and TOP_BUILD name the layouts and
+# PAIR_SIGNOFF and TOP_SIGNOFF the sign-off runs that give the parasitics of
+# each corner (release 1.2's ECO layouts and runs with TARGETS_ECO=1)
 
 HANDOFF := build/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
@@ -24,6 +25,8 @@ handoff-abstract:
 source_of = $(abspath $(1))
 signoff_run_link_pair = $(PAIR_SIGNOFF)
 signoff_run_els = $(TOP_SIGNOFF)
+layout_link_pair = $(PAIR_BUILD)
+layout_els = $(TOP_BUILD)
 corner_tag = $(subst f,F,$(subst s,S,$(subst t,T,$(1))))
 
 # The sign-off run of each level in use, rewritten only when it changes, so
@@ -59,18 +62,18 @@ handoff_sdc_views_els = $(HANDOFF)/link_pair/link_pair_ss.lib
 # The routed netlist already leaves out taps and fillers, and no decap cell
 # is placed, so it is the logical netlist as it stands.
 define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: $(call source_of,build/$(1)/final.gds)
+$(HANDOFF)/$(1)/$(1).gds: $(call source_of,$(layout_$(1))/final.gds)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(call source_of,build/$(1)/final.v)
+$(HANDOFF)/$(1)/$(1).v: $(call source_of,$(layout_$(1))/final.v)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_physical.v &: $(call source_of,build/$(1)/final.odb) \
+$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_physical.v &: $(call source_of,$(layout_$(1))/final.odb) \
     flow/$(1)/handoff.tcl flow/lib/abstract.tcl
 	$$(handoff_folders)
-	$$(call handoff_session,$(1)_handoff,,flow/$(1)/handoff.tcl)
+	$$(call handoff_session,$(1)_handoff,HANDOFF_LAYOUT=$(layout_$(1)),flow/$(1)/handoff.tcl)
 
 $(HANDOFF)/$(1)/$(1)_%.spef: $(call source_of,$(signoff_run_$(1)))/parasitics/%.spef $(HANDOFF_LOGS)/$(1)_signoff_run
 	@mkdir -p $$(@D)
@@ -88,7 +91,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
 # Timing views
 # The partition's are those that the top reads, from its routed layout.
-$(HANDOFF)/link_pair/link_pair_%.lib: $(call source_of,build/link_pair/link_pair_%.lib)
+$(HANDOFF)/link_pair/link_pair_%.lib: $(call source_of,$(PAIR_BUILD)/link_pair_%.lib)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -98,11 +101,11 @@ $(HANDOFF)/link_pair/link_pair_%.lib: $(call source_of,build/link_pair/link_pair
 top_spef = $(call source_of,$(TOP_SIGNOFF)/parasitics/$(if $(wildcard \
   $(TOP_SIGNOFF)/parasitics/$(1).spef),$(1),SS).spef)
 
-$(HANDOFF)/els/els_%.lib: $(call source_of,build/els/final.odb) $(call source_of,build/link_pair/link_pair_%.lib) \
+$(HANDOFF)/els/els_%.lib: $(call source_of,$(TOP_BUILD)/final.odb) $(call source_of,$(PAIR_BUILD)/link_pair_%.lib) \
     $$(call top_spef,$$(call corner_tag,$$*)) $(HANDOFF_LOGS)/els_signoff_run flow/els/views.tcl $(SDC_els)
 	$(handoff_folders)
-	$(call handoff_session,els_views_$*,VIEW_CORNER=$(call corner_tag,$*) \
-	  VIEW_SPEF=$(call top_spef,$(call corner_tag,$*)) FLOW_SDC=$(SDC_els),flow/els/views.tcl)
+	$(call handoff_session,els_views_$*,VIEW_CORNER=$(call corner_tag,$*) HANDOFF_LAYOUT=$(TOP_BUILD) \
+	  PARTITION_VIEWS=$(PAIR_BUILD) VIEW_SPEF=$(call top_spef,$(call corner_tag,$*)) FLOW_SDC=$(SDC_els),flow/els/views.tcl)
 
 # Manifest, last
 # The reports are prerequisites once they exist. Missing, they stop the

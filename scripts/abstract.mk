@@ -5,8 +5,8 @@
 
 ABSTRACT_DIR := $(TARGETS_DIR)/abstract
 ABSTRACT_HANDOFF ?= build/handoff
-PAIR_LIBERTY_SS ?= build/link_pair/link_pair_ss.lib
-PAIR_LIBERTY_FF ?= build/link_pair/link_pair_ff.lib
+PAIR_LIBERTY_SS ?= $(PAIR_BUILD)/link_pair_ss.lib
+PAIR_LIBERTY_FF ?= $(PAIR_BUILD)/link_pair_ff.lib
 TOP_LIBERTY_SS ?= $(ABSTRACT_HANDOFF)/els/els_ss.lib
 TOP_LIBERTY_FF ?= $(ABSTRACT_HANDOFF)/els/els_ff.lib
 

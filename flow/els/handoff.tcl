@@ -3,6 +3,11 @@
 source flow/els/setup.tcl
 source flow/lib/abstract.tcl
 
+# The layout handed off: the level's own, or an ECO's (HANDOFF_LAYOUT)
+if {[info exists ::env(HANDOFF_LAYOUT)]} {
+  set build_dir $::env(HANDOFF_LAYOUT)
+}
+
 set handoff_dir build/handoff/$design
 set work_dir build/handoff/logs
 file mkdir $handoff_dir $work_dir

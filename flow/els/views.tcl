@@ -2,6 +2,11 @@
 source flow/els/setup.tcl
 source flow/lib/stage.tcl
 
+# The layout handed off: the level's own, or an ECO's (HANDOFF_LAYOUT)
+if {[info exists ::env(HANDOFF_LAYOUT)]} {
+  set build_dir $::env(HANDOFF_LAYOUT)
+}
+
 set handoff_dir build/handoff/$design
 set work_dir build/handoff/logs
 file mkdir $handoff_dir $work_dir
@@ -16,7 +21,11 @@ foreach lib [concat [kit_liberty $corner $vts] [kit_macro_files $macros lib]] {
   read_liberty $lib
 }
 foreach partition $partitions {
-  read_liberty build/$partition/${partition}_[string tolower $corner].lib
+  set views build/$partition
+  if {[info exists ::env(PARTITION_VIEWS)]} {
+    set views $::env(PARTITION_VIEWS)
+  }
+  read_liberty $views/${partition}_[string tolower $corner].lib
 }
 read_db $build_dir/final.odb
 source $kit_rc
