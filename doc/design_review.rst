@@ -2,7 +2,9 @@ Design review
 =============
 
 Rows R1 to R11 are faults found in the architecture before design work began.
-Rows S1 to S6 come from a second review after the architecture changed. For
+Rows S1 to S6 come from a second review after the architecture changed, and
+rows E1 to E3 from a review of release 1.2's ECO plan (the words held idle
+in scan shift). For
 each we give the case that fails, how bad it is, what the design now does
 about it (or why it does nothing) and the test or run that exercises it.
 Sections named in the fixes are those of *Mbale-ELS specification* and
@@ -201,3 +203,47 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
        dropped. A word that arrives with no read outstanding is always
        dropped.
      - ``test=core_reset`` (a one-cycle reset while reads are outstanding)
+   * - E1
+     - The new test raises ``scan_en`` while link 0 has a backlog. At the top,
+       sign-off simulates the hardened partition as its RTL, and a design
+       file that still lists the frozen ``link_pair.v`` sends non-idle words
+       in shift, so the top's bench fails, or, with idle links, passes on
+       both versions and tests nothing.
+     - high
+     - The ECO configurations' design files name the patched copies of
+       ``link_pair.v`` and of the testbench that make writes under
+       ``build/eco``. The scan phase starts with a backlog on every link.
+     - ``signoff/els_eco.toml`` and ``signoff/link_pair_eco.toml`` (bench
+       and gatesim, ``test=core_reset``); ``make eco-bench-case``, where the
+       patched testbench fails on release 1.1.1's RTL (CI); the scan shift
+       simulation of both ECO'd netlists with the word check
+   * - E2
+     - ``signoff/pending`` lists ``macros:overlap`` under ``els``, so under
+       ``els_eco`` the 10 SRAM overlaps fail unlisted and the top gives
+       SIGNOFF FAIL. With the top unchanged, a ``[frozen]`` start that is
+       the final file itself leaves the check nothing to compare.
+     - high
+     - The tool row is listed again under ``els_eco`` with the same reason.
+       The top's ECO stage writes its own database from release 1.1.1's
+       (``build/els_eco``), so ``[frozen]`` compares two files and guards
+       against a top that was built differently. Sign-off also refuses a
+       start whose content equals the final file, so the ECO's DEF opens
+       with a comment line that names the ECO, and equals release 1.1.1's
+       in all else.
+     - the ``els_eco`` sign-off run of the release run (``frozen`` with
+       nothing added, removed, resized, moved or rerouted)
+   * - E3
+     - Flat, the words have no timing path in ``shift`` after the ECO, since
+       ``scan_en`` is held at 1 there, so the words' hold script finds no
+       path and fails the targets step. The partition's views, written from
+       the ``func`` constraints, keep the ``tx_clk`` arcs to the words, so the
+       top still times them in shift.
+     - low
+     - The words' hold script expects no path to the words on the ECO'd
+       layout and reports each partition's tx scan output instead, and
+       still fails when it can't run. The top's ECO stage times the words'
+       hold in shift through the new views, as release 1.1.1 did. Trimming
+       the ``tx_clk`` delay is later work that needs shift views or flat
+       timing.
+     - ``make tx-word-hold`` in the targets step of the release run; the
+       top's ECO stage (tx outputs' hold in shift)
