@@ -163,7 +163,7 @@ signoff:
 	  idle-word-timing idle-word-timing-case check-link_pair check-els > $(STEP_DIR)/simulations.log 2>&1; \
 	  simulations=$$?; wait $$!; top=$$?; \
 	  cat $(STEP_DIR)/simulations.log; test $$top -eq 0 && test $$simulations -eq 0
-	$(call step_time,targets) $(MAKE) -k -j 3 TARGETS_ECO=1 flat-timing clock-targets hold-share level-figures tx-word-hold; \
+	$(call step_time,targets) $(MAKE) -k -j 3 TARGETS_ECO=1 flat-timing clock-targets hold-share level-figures tx-word-hold word-slack; \
 	  status=$$?; $(call step_time,handoff) $(MAKE) handoff TARGETS_ECO=1 HOLD_HANDOFF=build/handoff && exit $$status
 
 # Back ends, project checks and CI

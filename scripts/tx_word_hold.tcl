@@ -132,12 +132,15 @@ if {[catch {
         set ends [tx_scan_port $copy $scene]
       }
       lassign [chain_delay $pair $scene] buffers pin delay
+      # A report of arrivals frees the path ends found before it, so the end
+      # is read out first.
       set end [worst_end $ends $scene min]
       set hold [ps [$end slack]]
-      set launch [rise_arrival [get_property $end startpoint] $scene]
+      set start [get_property $end startpoint]
+      set output [get_full_name [get_property $end endpoint]]
+      set launch [rise_arrival $start $scene]
       set needed [expr {$delay - $hold}]
-      say [format $row tx_clk$pair $corner $buffers $pin $delay $hold $needed $launch \
-        [get_full_name [get_property $end endpoint]]]
+      say [format $row tx_clk$pair $corner $buffers $pin $delay $hold $needed $launch $output]
     }
   }
 } message]} {
