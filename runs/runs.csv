@@ -54,3 +54,7 @@ els_route_7,els,route,101.7,0.0,7.0,0,0,8232.5,clean-checkout run of make signof
 link_pair_release_3,link_pair,route,59.0,0.0,8.4,0,0,4240.1,signoff run --release on the build of link_pair_route_10: SIGNOFF PASS with 28 checks (lock and record included); 43.7 min and 4.3 GB with -j 4 beside the target scripts and hand-off views
 els_release_3,els,route,101.7,0.0,7.0,0,0,8232.5,signoff run --release on the build of els_route_7: SIGNOFF FAIL with 29 checks passed and only macros failed (the tool row; a release allows nothing open); 85.2 min and 10.8 GB with -j 4 beside the hand-off views
 els_v11_rebuild,els,final,120.6,0.0,7.2,,,,release 1.1 built again from tag v1.1 to the top's final stage (flow's final report; no sign-off) to compare hold repair: 3195 hold cells at the top as in its release; tree stage 2604 and route stage 589
+link_pair_eco_dev_1,link_pair_eco,eco,64.9,0.0,8.9,0,0,4265.1,release 1.2 ECO development build (flow's final report): an AND2 behind each word's output inverter and a scan_en tree; 290 cells added in 37 s; frozen PASS; sign-off layout checks failed electrical (port_buffers: 264 word pins driven by logic); replaced
+link_pair_eco_dev_2,link_pair_eco,eco,64.1,0.0,8.4,0,0,4265.2,release 1.2 ECO development build (flow's final report): an OR2 of QN and scan_en in front of each word's output inverter; 290 cells added and none moved or resized; sign-off layout checks 20 passed; frozen with the netlist kept failed on the 264 inverters' inputs and passes 8 of 8 with logic kept
+link_pair_eco_dev_3,link_pair_eco,eco,58.4,0.0,8.0,0,0,4265.2,whole sign-off run on link_pair_eco_dev_2 in the development build: 28 checks passed and record failed (no recorded row yet); bench and gatesim with the patched testbench; mutants 2 of 2
+els_eco_dev_1,els_eco,eco,100.7,0.0,7.0,0,0,,sign-off of the top's ECO in the development build with design bench gatesim slack electrical frozen alone: the first five passed and frozen could not run (start equal to the final file); the ECO stage's DEF now opens with a comment line naming the ECO and frozen passes 21 of 21 with no change
