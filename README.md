@@ -16,6 +16,28 @@ review table [doc/design_review.rst](doc/design_review.rst), the notes for
 the chip team [doc/integration.rst](doc/integration.rst), and the run
 records are under [runs/](runs/).
 
+## Release 1.2, in progress
+
+Release 1.2 holds every SerDes word idle (all 132 bits zero) while
+`scan_en` is high, so that the SerDes never sees scan data; with `scan_en`
+low the block is release 1.1.1. It is an ECO on release 1.1.1: the frozen
+RTL, testbench, constraints and flow are unchanged, and `make` still builds
+release 1.1.1's databases exactly (`make frozen-layouts` holds every
+stage's DEF at both levels to the digests of release 1.1.1's release run:
+14 of 14 equal). The RTL and testbench changes are patches in `eco/`,
+which make applies to copies under build/eco. `flow/link_pair/eco.tcl`
+puts an OR gate of the register's QN and `scan_en` in front of each word's
+output inverter and a buffer tree for `scan_en` on the routed partition
+(290 cells, no start cell moved or resized), and `flow/els/eco.tcl` writes
+the routed top again with the new partition's views. Sign-off judges them
+with `signoff/link_pair_eco.toml` and `signoff/els_eco.toml`, each with a
+`[frozen]` table against release 1.1.1's routed database. The development
+runs are in runs/release_1_2_development.rst: the partition's whole
+sign-off run passed 28 checks and failed only `record`, which a first run
+without `--record` can't pass. The release's clean-checkout run of commit
+`1e6e74a` had not finished when this was written, so every figure below is
+still release 1.1.1's.
+
 ## Release 1.1.1
 
 Release 1.1.1 is commit `0aaff81`, tagged `v1.1.1`; release 1.1 is commit
