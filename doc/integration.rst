@@ -398,6 +398,37 @@ for that. The chip must therefore bring the shift clock to the five pins with
 matched arrival. Skew between them is not budgeted, and the hold margin left
 in ``shift`` is small (table above).
 
+From release 1.2 the eight SerDes words are idle while ``scan_en`` is high,
+so the SerDes sees no scan data while the chains shift. The words go idle a
+gate delay and a buffer tree after ``scan_en`` changes at a partition's pin,
+and come back the same way, well before the first shift edge that the
+``scan_en`` setup to the scan flops allows. A capture cycle, with
+``scan_en`` low, shows the word registers, which hold scan data then, so the
+SerDes must still ignore the words while the chip is in test. After test,
+the chip resets both domains as at power-up, and each link's first word
+other than idle is the abort word.
+
+.. list-table:: Words idle in ``shift`` (``make idle-word-timing`` on the
+   ECO'd partition, ps from ``scan_en`` at the partition's pin)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - SS
+     - FF
+   * - ``scan_en`` setup lead before the first shift edge
+     - 1,170.6
+     - 639.8
+   * - words idle, latest
+     - 304.6
+     - 160.2
+   * - words follow their registers again, earliest
+     - 217.4
+     - 114.5
+   * - words idle before the first shift edge by
+     - 866.0
+     - 479.6
+
 .. list-table:: Chains (``make scan-shift-els`` on the routed netlists of
    commit ``1be4c3e``, every chain passed)
    :header-rows: 1
