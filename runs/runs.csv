@@ -58,3 +58,7 @@ link_pair_eco_dev_1,link_pair_eco,eco,64.9,0.0,8.9,0,0,4265.1,release 1.2 ECO de
 link_pair_eco_dev_2,link_pair_eco,eco,64.1,0.0,8.4,0,0,4265.2,release 1.2 ECO development build (flow's final report): an OR2 of QN and scan_en in front of each word's output inverter; 290 cells added and none moved or resized; sign-off layout checks 20 passed; frozen with the netlist kept failed on the 264 inverters' inputs and passes 8 of 8 with logic kept
 link_pair_eco_dev_3,link_pair_eco,eco,58.4,0.0,8.0,0,0,4265.2,whole sign-off run on link_pair_eco_dev_2 in the development build: 28 checks passed and record failed (no recorded row yet); bench and gatesim with the patched testbench; mutants 2 of 2
 els_eco_dev_1,els_eco,eco,100.7,0.0,7.0,0,0,,sign-off of the top's ECO in the development build with design bench gatesim slack electrical frozen alone: the first five passed and frozen could not run (start equal to the final file); the ECO stage's DEF now opens with a comment line naming the ECO and frozen passes 21 of 21 with no change
+link_pair_eco_stopped,link_pair_eco,eco,,,,,,,first clean-checkout run of make signoff at commit 4bf8d3f (release 1.2): stopped during the partition's sign-off after a probe crashed the words' hold script of that commit; 24 checks had passed; no figure counts
+link_pair_eco_1,link_pair_eco,eco,58.4,0.0,8.0,0,0,4265.2,clean-checkout run of make signoff at commit 1e6e74a (release 1.2); sign-off PASS with 28 checks (lock and frozen judged; 290 cells added and none removed resized or moved; 559 nets rerouted); --record; 34.2 min and 4.3 GB with -j 4 beside the top's layout
+els_eco_1,els_eco,eco,100.7,0.0,7.0,0,0,8232.5,clean-checkout run of make signoff at commit 1e6e74a (release 1.2); sign-off OPEN with 29 checks passed and only macros open (tool row listed again under els_eco; 10 overlaps); frozen 21 of 21 with no change; --record; 70.6 min and 11.7 GB with -j 4 beside the simulations and a CI run
+link_pair_eco_release_1,link_pair_eco,eco,58.4,0.0,8.0,0,0,4265.2,signoff run --release on the build of link_pair_eco_1: SIGNOFF PASS with 29 checks (lock frozen and record included); 30.8 min and 4.3 GB with -j 4 beside the target scripts and hand-off views

@@ -19,6 +19,26 @@ els,setup_slack_ns,0.101651
 els,synth_cells,39878
 els,timed_endpoints,50357
 els,wire_length_um,417352
+els_eco,bench_all_handles_rate_permille,1000
+els_eco,bench_line_rate_permille,1000
+els_eco,bench_multicast8_rate_permille,452
+els_eco,bench_multicast_rate_permille,756
+els_eco,bench_one_link_rate_permille,1000
+els_eco,bench_paused_queue_other_links_permille,655
+els_eco,bench_unicast1_rate_permille,511
+els_eco,cell_area_um2,8232.49
+els_eco,core_area_um2,46935.9
+els_eco,die_area_um2,48112.6
+els_eco,excepted_endpoints,10
+els_eco,exceptions,7
+els_eco,hold_slack_ns,0.006994
+els_eco,max_delays_ns,1.176
+els_eco,period_ns,1.176
+els_eco,power_mw,89.5592
+els_eco,setup_slack_ns,0.100697
+els_eco,synth_cells,39878
+els_eco,timed_endpoints,50357
+els_eco,wire_length_um,417352
 link_pair,bench_all_handles_rate_permille,1000
 link_pair,bench_line_rate_permille,1000
 link_pair,bench_multicast8_rate_permille,452
@@ -39,3 +59,23 @@ link_pair,setup_slack_ns,0.05895
 link_pair,synth_cells,18017
 link_pair,timed_endpoints,33064
 link_pair,wire_length_um,134044
+link_pair_eco,bench_all_handles_rate_permille,1000
+link_pair_eco,bench_line_rate_permille,1000
+link_pair_eco,bench_multicast8_rate_permille,452
+link_pair_eco,bench_multicast_rate_permille,756
+link_pair_eco,bench_one_link_rate_permille,1000
+link_pair_eco,bench_paused_queue_other_links_permille,655
+link_pair_eco,bench_unicast1_rate_permille,511
+link_pair_eco,cell_area_um2,4265.17
+link_pair_eco,core_area_um2,6982.89
+link_pair_eco,die_area_um2,7167.06
+link_pair_eco,excepted_endpoints,568
+link_pair_eco,exceptions,9
+link_pair_eco,hold_slack_ns,0.007974
+link_pair_eco,max_delays_ns,1.176
+link_pair_eco,period_ns,1.176
+link_pair_eco,power_mw,7.19627
+link_pair_eco,setup_slack_ns,0.058437
+link_pair_eco,synth_cells,17978
+link_pair_eco,timed_endpoints,32800
+link_pair_eco,wire_length_um,134928

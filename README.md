@@ -8,7 +8,7 @@ built in ASAP7 for an 850 MHz core clock at the slow corner (SS, 0.63 V,
 100 C), as a top level `els` with ten SRAMs and four copies of a hardened
 partition `link_pair`, each serving two links.
 
-![Routed top of release 1.1.1 (run els_route_7), 436.8 x 110.2 um: four link_pair partitions with the SRAMs in their notches](doc/images/els_routed.png)
+![Routed top of release 1.1.1 (run els_route_7), which release 1.2 keeps unchanged, 436.8 x 110.2 um: four link_pair partitions with the SRAMs in their notches](doc/images/els_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 port and register contract [doc/interface.rst](doc/interface.rst), the
@@ -16,98 +16,134 @@ review table [doc/design_review.rst](doc/design_review.rst), the notes for
 the chip team [doc/integration.rst](doc/integration.rst), and the run
 records are under [runs/](runs/).
 
-## Release 1.2, in progress
+## Release 1.2
 
 Release 1.2 holds every SerDes word idle (all 132 bits zero) while
 `scan_en` is high, so that the SerDes never sees scan data; with `scan_en`
-low the block is release 1.1.1. It is an ECO on release 1.1.1: the frozen
-RTL, testbench, constraints and flow are unchanged, and `make` still builds
-release 1.1.1's databases exactly (`make frozen-layouts` holds every
-stage's DEF at both levels to the digests of release 1.1.1's release run:
-14 of 14 equal). The RTL and testbench changes are patches in `eco/`,
-which make applies to copies under build/eco. `flow/link_pair/eco.tcl`
-puts an OR gate of the register's QN and `scan_en` in front of each word's
-output inverter and a buffer tree for `scan_en` on the routed partition
-(290 cells, no start cell moved or resized), and `flow/els/eco.tcl` writes
-the routed top again with the new partition's views. Sign-off judges them
-with `signoff/link_pair_eco.toml` and `signoff/els_eco.toml`, each with a
-`[frozen]` table against release 1.1.1's routed database. The development
-runs are in runs/release_1_2_development.rst: the partition's whole
-sign-off run passed 28 checks and failed only `record`, which a first run
-without `--record` can't pass. The release's clean-checkout run of commit
-`1e6e74a` had not finished when this was written, so every figure below is
-still release 1.1.1's.
+low the block is release 1.1.1. It is an ECO on release 1.1.1, whose RTL,
+testbench, constraints and flow stay as they are, so `make` still builds
+release 1.1.1's databases exactly: `make frozen-layouts` holds every stage's
+DEF at both levels to the digests of release 1.1.1's release run, and in
+this release's run all 14 were equal. The changes are:
 
-## Release 1.1.1
+* `eco/link_pair.patch` and `eco/els_tb.patch`, which make applies to copies
+  under build/eco. The RTL gates each word with `scan_en`. The testbench
+  checks in every run that the words are idle at every `tx_clk` edge with
+  `scan_en` high, and `test=core_reset` ends with a scan phase under a
+  backlog on every link, a reset, the abort word and traffic again.
+* `flow/link_pair/eco.tcl`, a stage on release 1.1.1's routed partition. It
+  puts an OR gate of the word register's QN and `scan_en` in front of each
+  of the 264 output inverters, which stay the pins' drivers, and a buffer
+  tree for `scan_en` from a buffer beside its pin (290 cells). Every start
+  cell is locked, fill goes only where a new cell stands, and the touched
+  nets are routed again. The pins, outline and abstract are unchanged (make
+  compares the abstract byte for byte). `flow/els/eco.tcl` writes the routed
+  top again with the new partition's views.
+* `signoff/link_pair_eco.toml` and `signoff/els_eco.toml`, on the same
+  locked limits, each with a `[frozen]` table against release 1.1.1's
+  routed database of its level and goals of its own (no start cell moved,
+  resized or removed in the partition, nothing changed at the top).
 
-Release 1.1.1 is commit `0aaff81`, tagged `v1.1.1`; release 1.1 is commit
-`0508eb4` (tag `v1.1`) and release 1.0 commit `9ebf16b` (tag `v1.0`), and
-both stay buildable from their tags. It keeps the RTL and
-testbench of release 1.0 and corrects release 1.1's flow in one place: the
-partition's lagged hold pass now allows for the lag that a hold check from
-`tx_clk` into `core_clk` sees (55 ps), which closes release 1.1's one
-target miss, flat hold in `shift` at FF (release notes:
-[doc/release_notes.rst](doc/release_notes.rst), with the table against
-release 1.1). Every layout, sign-off and target figure below comes from one
-clean-checkout run of `make signoff SIGNOFF_ARGS=--record`: a fresh clone
-of commit `1be4c3e`, with build/ linked to a new, empty folder, the locked
-files beside the clone, and the thread count pinned at 8 (4 for sign-off).
-Both levels were built from the committed files to GDS, the sign-off
-command ran whole on `link_pair` and then on `els`, followed by every
-target script and `make handoff`; then `signoff run --release` ran on each
-level, one after the other. The commits between `1be4c3e` and the release
-change the hold-repair report's log reader, its fault cases and a CI step
-(`84ce9de`, `1de508c`: the run's hand-off step failed on that reader and
-was run again at `1de508c` in the same clone), documents, run records and
-the wording of one pending row (among them runs/signoff.csv, as that run's
-`--record` wrote it); no flow, constraint, RTL or testbench file. The
-run's record is runs/clean_checkout_run_1_1_1.rst, and its sign-off
-verdicts are in runs/signoff_excerpts.rst.
+The specification (Scan) and the interface (Scan, with a table of the
+words in each test phase) give the behaviour, and doc/design_review.rst
+rows E1 to E3 the review of the ECO plan. Release notes:
+[doc/release_notes.rst](doc/release_notes.rst).
+
+Every figure in this section and under Targets comes from one
+clean-checkout run of `make signoff SIGNOFF_ARGS=--record` of commit
+`1e6e74a`: a fresh clone, build/ linked to a new, empty folder, the locked
+files beside the clone, threads pinned at 8 (4 for sign-off). It built
+release 1.1.1 at both levels to GDS, then the ECO, ran the sign-off command
+whole on `link_pair_eco` and then on `els_eco`, the project's simulations
+and target scripts on the ECO'd layouts and `make handoff` from the ECO'd
+databases; then `signoff run --release` ran on each ECO configuration, one
+after the other. The frozen design's own sign-off was not run again: its
+DEFs equal those of release 1.1.1's release run, whose verdicts stand
+(`make signoff-link_pair signoff-els` runs it). The commits after
+`1e6e74a` change documents and run records only. The run's record is
+runs/clean_checkout_run_1_2.rst, the development runs are in
+runs/release_1_2_development.rst, and the verdicts in
+runs/signoff_excerpts.rst.
 
 ### What is signed off
 
-* `link_pair` is signed off: SIGNOFF PASS in the whole sign-off run (27
-  checks, the lock among them), and SIGNOFF PASS again with `signoff run
-  --release` (28 checks, the lock and the recorded figures among them).
-* `els` is not signed off by the command. Its whole run gives SIGNOFF OPEN:
-  28 checks pass, among them the lock, routing, DRC, LVS, setup and hold
-  in both modes at SS, TT and FF, slew, port buffers, IR drop, the
-  gate-level runs and equivalence. The one open item is `macros:overlap`, a `tool:` row in signoff/pending: the check reads
-  `link_pair` as its rectangular LEF outline and counts each SRAM standing
-  in a partition's notch as an overlap, and the kit's technology LEF
-  defines no OVERLAP layer, so the partition's LEF can't describe the
-  notch. It was tried again with sign-off 1.6d on the layouts of
-  releases 1.0 and 1.1 and again in this run, with the same 10 overlaps. The floorplan check (`make check-els`) stands in
-  and passes. `signoff run --release` prints `SIGNOFF FAIL els (not signed off): 29 passed; failed: macros; not applicable: frozen, antenna, rebuilt, faults`, since a
-  release allows nothing open.
-* Both outline goals of the limits (`die_area_um2`) pass: 7,167.1 um2
-  against 7,168 for the partition and 48,112.6 um2 against 48,113 for the
-  top.
-* The project's target scripts pass on the release layouts, release 1.1's
-  own targets and flat timing in both modes at SS and FF among them, with
-  two listed misses: the starting utilization of both levels (below).
+* `link_pair_eco` is signed off: SIGNOFF PASS in the whole run (28 checks,
+  `frozen` and the lock among them), and SIGNOFF PASS again with `signoff
+  run --release` (29 checks, the recorded figures among them).
+* `els_eco` is not signed off by the command. Its whole run gives SIGNOFF
+  OPEN: 29 checks pass, `frozen` among them, and the one open item is
+  `macros:overlap`, the `tool:` row of release 1.1.1 listed again under
+  `els_eco` (signoff/pending): the check reads `link_pair` as its
+  rectangular LEF outline and counts each SRAM standing in a partition's
+  notch as an overlap, and the kit's technology LEF defines no OVERLAP
+  layer, so the partition's LEF can't describe the notch. The floorplan
+  check (`make check-els`) stands in and passes. `signoff run --release` on
+  `els_eco` was still running when this was written.
+* `frozen` passes at both levels: the partition's ECO added 290 cells and
+  removed, resized and moved none (559 nets rerouted, the 264 word
+  registers' QN nets and `scan_en`'s among them, and the new ones); the top
+  has nothing added, removed, resized, moved or rerouted.
+* Both outline goals (`die_area_um2`) pass: 7,167.1 um2 against 7,168 and
+  48,112.6 um2 against 48,113.
+* Every project target script passes on the ECO'd layouts, with the two
+  listed misses of release 1.1.1 (starting utilization, below).
 
-### Release 1.1.1 against releases 1.1 and 1.0
+### Release 1.2 against release 1.1.1
 
-Release 1.0 from the clean-checkout run of commit `97fe773`, release 1.1
-from that of `9b58a7d`, release 1.1.1 from that of `1be4c3e`.
+Release 1.1.1 from its clean-checkout run of commit `1be4c3e`; release 1.2
+from the run above (sign-off runs `link_pair_eco_1` and `els_eco_1` in
+runs/runs.csv). The words' slacks come from `make
+word-slack` on each run's sign-off parasitics.
 
-| figure | release 1.0 | release 1.1 | release 1.1.1 | measured by |
-|---|---|---|---|---|
-| setup at SS, partition / top | +53.1 / +56.7 ps | +59.0 / +120.4 ps | +59.0 / +101.7 ps | sign-off `slack` |
-| hold at FF, partition / top | +6.4 / +7.5 ps | +6.5 / +7.3 ps | +8.4 / +7.0 ps | sign-off `slack` |
-| flat hold in `shift` at FF | +6.4 ps | -0.5 ps (miss) | +7.0 ps | `make flat-timing` |
-| `tx_clk` insertion at SS (target 300 ps) | 340.0 ps | 290.4 ps | 289.8 ps | `make clock-targets` |
-| `tx_clk` insertion at SS with OCV (limit 350 ps) | 362.0 ps | 309.5 ps | 308.9 ps | `make clock-targets` |
-| `tx_clk` insertion at FF | 200.6 ps | 171.5 ps | 170.7 ps | `make clock-targets` |
-| lag setting of the partition's lagged hold pass | 60 ps (`tx_clk`) | 15 ps (`core_clk`) | 55 ps (`core_clk`) | flow/link_pair/setup.tcl |
-| cells of the partition's lagged hold pass | 739 | 7 | 18 | hold-repair report |
-| hold-repair share, partition / top | 2.75% / 5.11% | 1.31% / 3.06% | 1.30% / 3.94% | hold-repair report |
-| hold cells, partition / top | 1,512 / 6,036 | 730 / 3,195 | 712 / 4,463 | hold-repair report |
-| largest median slack of a hold-cell group (target 60 ps), partition / top | 180.3 / 98 ps (that report left the gated registers untimed in `shift`) | 27.1 / 45.9 ps | 25.8 / 35.5 ps | hold-repair report |
-| placed cells, partition / top's own | 21,315 / 58,832 | 20,300 / 56,337 | 20,282 / 56,315 | sign-off `placement` |
-| placed cells in all | 144,092 | 137,537 | 137,443 | partitions times four plus the top |
-| power (TT, `test=workload`), partition / top | 7.24 / 90.53 mW | 7.14 / 89.05 mW | 7.13 / 89.31 mW | sign-off `power` |
+| figure | release 1.1.1 | release 1.2 | measured by |
+|---|---|---|---|
+| verdict, partition / top | PASS / OPEN on `macros` | PASS / OPEN on `macros` | sign-off |
+| `frozen`: cells added, removed, resized, moved, partition | | 290, 0, 0, 0 | sign-off `frozen` |
+| `frozen`: nets rerouted, partition | | 559 | sign-off `frozen` |
+| `frozen`: cells added, removed, resized, moved, nets rerouted, top | | 0, 0, 0, 0, 0 | sign-off `frozen` |
+| setup at SS, partition / top | +59.0 / +101.7 ps | +58.4 / +100.7 ps | sign-off `slack` |
+| hold at FF, partition / top | +8.4 / +7.0 ps | +8.0 / +7.0 ps | sign-off `slack` |
+| words' output setup in `func` at SS, partition / flat | +601.8 / +250.9 ps | +583.9 / +232.3 ps | `make word-slack` |
+| words' output hold in `func` at FF, partition / flat | +34.0 / +199.5 ps | +44.4 / +210.7 ps | `make word-slack` |
+| words in `shift`, flat | hold +33.3 ps at FF on the `tx_clk` delay | no timing path (`scan_en` at 1) | `make tx-word-hold` |
+| tx scan outputs' hold in `shift` at FF, flat | | +64.0 to +96.6 ps | `make tx-word-hold` |
+| words idle before the first shift edge, SS / FF | | 866.0 / 479.6 ps | `make idle-word-timing` |
+| flat timing: setup SS, hold FF `func`, hold SS and FF `shift` | +101.1, +7.0, +18.7, +7.0 ps | +100.5, +7.0, +18.8, +7.0 ps | `make flat-timing` |
+| `tx_clk` insertion at SS / with OCV / at FF | 289.8 / 308.9 / 170.7 ps | 289.9 / 309.0 / 170.7 ps | `make clock-targets` |
+| `core_clk` insertion at SS, skew | 307.7 ps, 74.9 ps | 307.7 ps, 74.9 ps | `make clock-targets` |
+| hold-repair share, partition / top | 1.30% / 3.94% | 1.29% / 3.94% | `make hold-share` |
+| largest median slack of a hold-cell group, partition / top | 25.8 / 35.5 ps | 25.8 / 35.4 ps | hold-repair report |
+| placed cells, partition / top's own / in all | 20,282 / 56,315 / 137,443 | 20,572 / 56,315 / 138,603 | sign-off `placement` |
+| standard-cell area, partition | 4,240.1 um2 | 4,265.2 um2 | sign-off `placement` |
+| power (TT, `test=workload`), partition / top | 7.13 / 89.31 mW | 7.20 / 89.56 mW | sign-off `power` |
+| static IR drop, partition / top | 0.38% / 0.90% | 0.38% / 0.90% | sign-off `ir` |
+| mutants caught, partition / top | 28 of 30, 20 of 20 / 29 of 30, 19 of 20 | the same | sign-off `mutants` |
+| line rate (`bench_line_rate_permille`) | 1000 | 1000 | testbench `test=workload` |
+
+### The blocking at gate level
+
+Sign-off's equivalence and RTL checks hold `scan_en` at 0 (under
+`[[inserted]]`), so they prove the ECO'd netlists equal to the patched RTL
+in mission mode but can't see the gates. Three checks see them:
+
+* The testbench in sign-off's gate-level runs (`gatesim`, every run from
+  four starts): at the partition the ECO'd netlist stands for `u_pair0`,
+  at the top the top's netlist runs with the patched partitions' RTL. Every
+  run checks the words idle at each `tx_clk` edge with `scan_en` high, in
+  `test=core_reset` under a backlog on every link. The bench does not
+  prove the exact cycle of the fall: a gate released a few cycles late
+  would pass it (open items).
+* The scan shift simulation of the routed netlists (`make
+  scan-shift-link_pair-eco`, `make scan-shift-els-eco`): every word bit is
+  0 as `scan_en` rises and after every shift edge (7,840 samples), and in
+  the capture cycle each of the 264 (partition) or 1,056 (top) bits equals
+  its register, which the check traces back to the register of its name.
+  Every chain passes as before. It fails on release 1.1.1's netlist.
+* `make idle-word-timing`, the delays on the ECO'd netlist and its
+  parasitics with `scan_en` switching: the words are idle 304.6 ps (SS)
+  after `scan_en` at the partition's pin, 866.0 ps (SS) and 479.6 ps (FF)
+  before the earliest first shift edge that `scan_en`'s setup at the scan
+  flops allows.
 
 ### Hand-off views
 
@@ -117,18 +153,46 @@ SS, TT and FF (`func`, one corner a session), the netlist with and without
 physical-only cells, the SPEF of each corner that sign-off extracts, the
 `func` and `shift` SDCs with every budget's reference pin named, the
 hold-repair report and the abstract check, into build/handoff/LEVEL/ with a
-manifest (size, SHA-256, make target and commit of each file). None of it
-is committed. In the release run (its hand-off step run again after the
-fix above) the abstract check passed both levels at SS and FF, and the
-hold-repair report gave 1.30% and 3.94% of the cell area against the 8%
-limit, with no group's median slack above 35.5 ps. The integration notes
-say how to use the views.
+manifest (size, SHA-256, make target and commit of each file). `make
+signoff` hands off the ECO'd databases (`TARGETS_ECO=1`); the partition's
+abstract is release 1.1.1's. None of it is committed. In the release run the abstract check passed both
+levels at SS and FF, the partition's hand-off LEF equals release 1.1.1's,
+and the hold-repair report gave 1.29% and 3.94% of the cell area against
+the 8% limit, with no group's median slack above 35.4 ps. The manifests
+name the commit as `1e6e74a...-dirty`, since the run's `--record` had
+rewritten runs/signoff.csv in the clone. The integration notes say how to
+use the views.
 
 ### Open items and known weaknesses
 
 Each is written up where it is measured.
 
-* `els:macros:overlap`, the sign-off command's `tool:` row above.
+* `els_eco:macros:overlap` (and `els:macros:overlap` for the frozen
+  configuration), the sign-off command's `tool:` row above.
+* The testbench does not prove the exact cycle in which the words follow
+  their registers again after `scan_en` falls: it checks, after a reset,
+  the abort word and traffic, so a gate released a few cycles late would
+  pass it. The scan shift simulation checks the capture cycle on the routed
+  netlists, and the RTL gate is combinational. The bench drives `scan_en`
+  under the functional clocks and not at the 100 MHz shift clock, and does
+  not raise it exactly on a `tx_clk` edge.
+* A capture cycle shows the word registers, which hold scan data, since
+  the block has no static test-mode input; the specification states it, and
+  the SerDes must ignore the words in test.
+* The partition's `[frozen]` table keeps logic, placement, clock tree,
+  ports, pins, pin order and outline, but not the netlist: the ECO moves the
+  input of each of the 264 output inverters from its register to the new
+  gate, which the netlist item counts as 264 changes. The words' pins are
+  excepted from logic, since their logic is the change.
+* The top's ECO database differs from release 1.1.1's by the comment line
+  that opens its DEF, which names the ECO: sign-off's `frozen` check
+  refuses a start whose content equals the final file.
+* Four of the new gates stand 4.8 um from their inverters, since the rows
+  above the tx band are full there.
+* The `tx_clk` delay of release 1.1.1 stays (the top is frozen). The words
+  no longer need it in `shift`, and the tx scan outputs need at most 6.4 ps
+  of its 70.4 ps at FF; trimming it needs `shift` views or flat timing,
+  and is later work.
 * Starting utilization, listed in signoff/pending under
   `link_pair_starting_utilization` and `els_starting_utilization`: 61.3%
   against 60% in the partition and 51.1% against 54% at the top, each
@@ -138,14 +202,14 @@ Each is written up where it is measured.
   then deepened. The top's outline is fixed by the upright SRAMs' height
   and the 4:1 shape, and its routing band and south rows hold no logic.
   The outline is frozen with the RTL.
-* The `tx_clk` delay is five buffers a pair, one more than the routed
-  layout needs with the same 10 ps margin. The top's tree stage sizes it
-  in the flow's reading before routing, which puts the top's clock tree 20
-  to 27 ps (FF) later than extraction does; on the routed layout the SerDes
-  words keep 33.3 ps of hold at FF and need about 37 ps of the chain's 71
-  ps (`make tx-word-hold`). `tx_clk` insertion is 289.8 ps at SS, inside
-  the 300 ps target by 10.2 ps. Sizing the delay on the routed layout was
-  not tried (runs/tx_clk_delay.rst).
+* The `tx_clk` delay is five buffers a pair, one more than release
+  1.1.1's routed layout needed with the same 10 ps margin. The top's tree
+  stage sizes it in the flow's reading before routing, which puts the top's
+  clock tree 20 to 27 ps (FF) later than extraction does; on release
+  1.1.1's routed layout the SerDes words kept 33.3 ps of hold at FF and
+  needed about 37 ps of the chain's 71 ps (`make tx-word-hold`). `tx_clk`
+  insertion is 289.9 ps at SS, inside the 300 ps target by 10.1 ps
+  (runs/tx_clk_delay.rst).
 * The top's route stage leaves the words' and tx scan outputs' `shift`
   hold to that delay and repairs none of it; the final stage only checks
   it on the flow's extraction and stops the build if it misses. A layout
@@ -154,9 +218,9 @@ Each is written up where it is measured.
 * The partition's lagged hold pass takes one lag for both corners, 55 ps:
   the largest hold lag (`core_clk`'s late arrival at the partition's pins
   less `tx_clk`'s early one) seen over the development builds, 49.8 ps,
-  rounded up, and 5 ps more. The release's top gives 15.0 to 20.5 ps at FF
-  and 16.1 to 22.6 ps at SS, so the pass pads for about 32 ps more lag
-  than this build has; it added 18 cells on 9 ends
+  rounded up, and 5 ps more. Release 1.1.1's top, which release 1.2 keeps,
+  gives 15.0 to 20.5 ps at FF and 16.1 to 22.6 ps at SS, so the pass pads
+  for about 32 ps more lag than this build has; it added 18 cells on 9 ends
   (runs/release_1_1_1_development.rst).
 * The top's tree builder buffers the trunk's root net again, with one or
   two buffers chosen afresh in each build, so the trunk is not the fixed
@@ -165,7 +229,7 @@ Each is written up where it is measured.
   the tree builder off the trunk's nets was not tried; the 55 ps setting
   allows for the change seen, and the top's lag lines say whether a build
   stays within it.
-* The top's hold-repair share rose from 3.06% in release 1.1 to 3.94%, on
+* The top's hold-repair share (release 1.1.1's layout, kept in 1.2) rose from 3.06% in release 1.1 to 3.94%, on
   the same top flow: 3,777 cells serve input ports (2,581 in release 1.1),
   with a median slack of 35.5 ps at FF (21.0 ps), binding in `shift`. The
   growth is at the top's route stage: its first hold repair, on the flow's
@@ -180,15 +244,9 @@ Each is written up where it is measured.
   limit and below release 1.0's 5.11%, and no group's median exceeds the
   60 ps target.
 * The hold-repair report's `run` line names the last route row of
-  runs/runs.csv at the time it runs, not the sign-off run it reads: in the
-  release run it named the development builds `link_pair_dev111_B` and
-  `els_dev111_B`, whose layouts that run reproduces; its figures are the
-  release run's (`link_pair_route_10`, `els_route_7`).
-* The release run's hand-off step stopped once: the hold-repair report did
-  not read a lagged pass that found no end missing hold (the partition's
-  route stage). The reader was fixed (commit `1de508c`, which changes that
-  script, its cases and CI only) and `make handoff` ran again in the same
-  clone at that commit (runs/clean_checkout_run_1_1_1.rst).
+  runs/runs.csv for its configuration. The ECO configurations have none,
+  so in the release run it printed `unrecorded`; its figures are those of
+  the sign-off runs `link_pair_eco_1` and `els_eco_1`.
 * The flow eases its output budgets by the smallest late-less-early
   spread over the loaded corners, so at SS it still reads outputs about 18
   ps tighter than sign-off. With two corners loaded it may also take a
@@ -235,9 +293,10 @@ Each is written up where it is measured.
   The sign-off command's proof ran out of time on the last three, which it
   would otherwise replace. No simulation compares them with the design.
 * The top synthesizes to 39,878 cells and 10,984 flops against the 16,000
-  cells planned, and a partition to 18,017 against 27,000. Placed, the
-  design has 137,537 cells against the planned 124,000 (144,092 in
-  release 1.0). The specification
+  cells planned, and a partition to 18,017 against 27,000 (17,978 from
+  release 1.2's patched RTL, the equivalence reference). Placed, the
+  design has 138,603 cells against the planned 124,000 (137,443 in release
+  1.1.1, 144,092 in release 1.0). The specification
   (Size of the top) gives each unit's share and lists five later
   area-recovery items. Nothing was added or cut to move these.
 * All-multicast traffic runs below line rate, because an update holds its
@@ -251,30 +310,31 @@ Each is written up where it is measured.
 
 ## Targets
 
-Figures from the clean-checkout run of commit `1be4c3e` (release 1.1.1;
-sign-off runs `link_pair_route_10` and `els_route_7` in runs/runs.csv, and
-the target scripts on those layouts). Figures marked "inside" come from the
-partition flow's final report on its extracted wires (SS).
+Figures from the clean-checkout run of commit `1e6e74a` (release 1.2;
+sign-off runs `link_pair_eco_1` and `els_eco_1` in runs/runs.csv, and the
+target scripts on the ECO'd layouts). Figures marked "inside" come from the
+partition ECO stage's final report on its extracted wires (SS).
 
 | target | limit | link_pair | els (top) | measured by |
 |---|---|---|---|---|
-| setup at SS, 850 MHz | slack >= 0 | +59.0 ps | +101.7 ps | sign-off `slack` |
-| hold at SS and FF, func and shift | slack >= 0 | +8.4 ps (FF) | +7.0 ps (FF) | sign-off `slack` |
-| flat setup and hold across the levels | slack >= 0 | | setup +101.1 ps (func SS); hold +7.0 ps (func FF), +18.7 ps (shift SS), +7.0 ps (shift FF) | `make flat-timing` |
+| setup at SS, 850 MHz | slack >= 0 | +58.4 ps | +100.7 ps | sign-off `slack` |
+| hold at SS and FF, func and shift | slack >= 0 | +8.0 ps (FF) | +7.0 ps (FF) | sign-off `slack` |
+| flat setup and hold across the levels | slack >= 0 | | setup +100.5 ps (func SS); hold +7.0 ps (func FF), +18.8 ps (shift SS), +7.0 ps (shift FF) | `make flat-timing` |
 | core_clk insertion, port to any register or SRAM pin | <= 590 ps | 171.5 ps inside | 307.7 ps (SS), 189.4 ps (FF) | `make clock-targets` |
 | core_clk skew, block-wide | <= 100 ps | 10.9 ps inside | 74.9 ps (SS), 50.5 ps (FF) | `make clock-targets` |
-| tx_clk insertion, each partition | <= 350 ps; release target 300 ps at SS | 168.5 ps inside | 289.8 ps (SS), 308.9 ps with OCV, 170.7 ps (FF) | `make clock-targets` |
-| tx_clk skew, each partition | <= 80 ps | 2.9 ps inside | 2.3 ps (SS), 2.5 ps (FF) | `make clock-targets` |
-| hold-repair cells | <= 8% of cell area | 1.30% | 3.94% | `make hold-share`, hold-repair report |
-| hold-cell groups' median slack | release target <= 60 ps | 25.8 ps | 35.5 ps | hold-repair report |
+| tx_clk insertion, each partition | <= 350 ps; release target 300 ps at SS | 168.5 ps inside | 289.9 ps (SS), 309.0 ps with OCV, 170.7 ps (FF) | `make clock-targets` |
+| tx_clk skew, each partition | <= 80 ps | 2.9 ps inside | 2.4 ps (SS), 2.6 ps (FF) | `make clock-targets` |
+| hold-repair cells | <= 8% of cell area | 1.29% | 3.94% | `make hold-share`, hold-repair report |
+| hold-cell groups' median slack | release target <= 60 ps | 25.8 ps | 35.4 ps | hold-repair report |
 | SLVT cells | <= 25% | 0% | 0% | `make level-figures` |
 | static IR drop | 1.0% (partition), 1.5% (top) | 0.38% | 0.90% | sign-off `ir` |
-| starting utilization | 60%, 54% | 61.3% (listed miss) | 51.1% (listed miss) | `make level-figures` |
+| starting utilization | 60%, 54% | 61.3% (listed miss; release 1.1.1's floorplan) | 51.1% (listed miss) | `make level-figures` on release 1.1.1 |
 | channels between partitions | <= 12 um | | 11.664 um | `make level-figures` |
 | outline | about 4:1; 7,168 and 48,113 um2 | 99.792 x 71.82 um with a 34.992 x 12.96 um notch | 436.752 x 110.16 um (3.96:1) | sign-off `goals` |
 | pick to first word in staging | <= 13 core cycles | 9 | | `make latency` |
 | throughput (`line_rate_permille`) | 1000 | 1000 | | testbench `test=workload` |
-| placed cells | about 124,000 | 20,282 each | 56,315 of its own (137,443 in all) | sign-off `placement` |
+| placed cells | about 124,000 | 20,572 each | 56,315 of its own (138,603 in all) | sign-off `placement` |
+| words idle in `shift` (release 1.2) | idle from the first cycle with `scan_en` high | 866.0 ps (SS), 479.6 ps (FF) before the first shift edge | every word 0 in 7,840 shift samples | `make idle-word-timing`, `make scan-shift-els-eco` |
 
 ## Building and testing
 
@@ -283,18 +343,17 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command on the sources, the testbench, coverage and
-the mutants of both levels, the flow of both levels through placement with
+the mutants of both levels and of the release 1.2 partition with its
+patched RTL and testbench, the flow of both levels through placement with
 the partition's equivalence proof, the floorplan and flow checks and their
 fault cases, the four-state, latency, FIFO occupancy and scan shift
-simulations with their fault cases, the hold-repair report's fault cases,
-and the early sign-off of both levels,
-in parallel lanes of at most 15 threads, and ends with the pass and fail
-counts. In a fresh clone of commit `1de508c` with an empty HOME it passed
-18 of 18 steps in 761 s (13 minutes) on an otherwise idle machine; at
-`1be4c3e`, before the
-hold-repair report's CI step was added, it passed 17 of 17 in 664 s beside
-the release run's partition sign-off. The commits after `1de508c` change
-documents and run records only.
+simulations with their fault cases (the scan shift's word check among
+them), the hold-repair report's and the layout digests' fault cases, the
+patched testbench's fault cases on release 1.1.1's RTL, and the early
+sign-off of both levels, in parallel lanes of at most 15 threads, and ends
+with the pass and fail counts. In a fresh clone of commit `40bf424` (the
+same code as `1e6e74a`) with an empty HOME it passed 22 of 22 steps in
+1,068 s (18 minutes) beside the release run's top sign-off.
 
 Other targets:
 
@@ -305,7 +364,11 @@ Other targets:
 | `make place-link_pair`, `make place-els` | synthesis to placement of a level |
 | `make finish-link_pair gds-link_pair views-link_pair`, `make signoff-link_pair` | the partition's back end, GDS and views, and its whole sign-off run |
 | `make final-els`, `make signoff-els` | the top's back end and its whole sign-off run (`SIGNOFF_ARGS=--record` writes runs/signoff.csv) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, the target scripts and `make handoff`, with each step's time and memory in build/signoff_steps |
+| `make signoff` | release 1.1.1 at every level from a clean checkout to GDS, the ECO on it, `make frozen-layouts`, the sign-off command on each ECO configuration, the simulations, the target scripts on the ECO'd layouts and `make handoff`, with each step's time and memory in build/signoff_steps |
+| `make eco-link_pair`, `make eco-els`, `make signoff-link_pair_eco`, `make signoff-els_eco` | release 1.2's ECO stages on the routed databases of release 1.1.1 (build/link_pair_eco, build/els_eco), with GDS and views, and their whole sign-off runs |
+| `make frozen-layouts` | every stage's DEF at both levels against release 1.1.1's release run (runs/release_1_1_1_layouts.sha256) |
+| `make scan-shift-link_pair-eco`, `make scan-shift-els-eco`, `make idle-word-timing`, `make eco-bench` | the words in test on the ECO'd netlists and the patched testbench on the patched RTL (each with `-case` targets) |
+| `TARGETS_ECO=1` | points the target scripts and `make handoff` at the ECO'd layouts and their sign-off runs (`make word-slack`, `make word-slack-table` compare the words' slacks) |
 | `make flat-timing`, `make clock-targets`, `make hold-share`, `make level-figures`, `make tx-word-hold` | the targets that the sign-off command does not measure (each `-case` target must fail on its fault case) |
 | `make fifo-occupancy`, `make four-state`, `make latency`, `make scan-shift-link_pair`, `make scan-shift-els` | the project's own simulations (each with a `-case` target) |
 | `make handoff` | the hand-off views of both levels in build/handoff/LEVEL/, with `make handoff-hold` (hold-repair report) and `make abstract-check` (each level's Liberty against flat timing at its ports); `PAIR_SIGNOFF` and `TOP_SIGNOFF` name the sign-off runs |
