@@ -11,7 +11,12 @@ pair of lanes with its own ``tx_clk`` and ``tx_rst_n`` between its two words.
 These notes describe the design as built, from the layouts of release 1.1.1,
 built and signed off in the clean-checkout run of commit ``1be4c3e`` (runs
 ``link_pair_route_10``, partition, SIGNOFF PASS, and ``els_route_7``, top,
-SIGNOFF OPEN on one tool row, see `Open items`_). The
+SIGNOFF OPEN on one tool row, see `Open items`_). Release 1.2 keeps those
+layouts and adds, in each partition, the gates that hold the SerDes words
+idle in scan shift (`Scan`_); its clean-checkout run of commit ``1e6e74a``
+gave SIGNOFF PASS for the partition (``link_pair_eco_1``) and SIGNOFF OPEN
+on the same tool row for the top (``els_eco_1``), and the figures in these
+notes still hold for it unless a table says otherwise. The
 ports, registers and behaviour are specified in *Mbale-ELS interface*, and
 the constraints are derived in *Timing constraints*. Figures that will move
 with a new layout are kept in tables, each with the run that gave it.

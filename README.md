@@ -60,7 +60,9 @@ databases; then `signoff run --release` ran on each ECO configuration, one
 after the other. The frozen design's own sign-off was not run again: its
 DEFs equal those of release 1.1.1's release run, whose verdicts stand
 (`make signoff-link_pair signoff-els` runs it). The commits after
-`1e6e74a` change documents and run records only. The run's record is
+`1e6e74a` change documents, run records (runs/signoff.csv as the run's
+`--record` wrote it among them) and the wording of the `els_eco` pending
+row, which names this run's try. The run's record is
 runs/clean_checkout_run_1_2.rst, the development runs are in
 runs/release_1_2_development.rst, and the verdicts in
 runs/signoff_excerpts.rst.
