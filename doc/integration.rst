@@ -15,8 +15,8 @@ SIGNOFF OPEN on one tool row, see `Open items`_). Release 1.2 keeps those
 layouts and adds, in each partition, the gates that hold the SerDes words
 idle in scan shift (`Scan`_); its clean-checkout run of commit ``1e6e74a``
 gave SIGNOFF PASS for the partition (``link_pair_eco_1``) and SIGNOFF OPEN
-on the same tool row for the top (``els_eco_1``), and the figures in these
-notes still hold for it unless a table says otherwise. The
+on the same tool row for the top (``els_eco_1``). Tables name the layouts
+that their figures come from. The
 ports, registers and behaviour are specified in *Mbale-ELS interface*, and
 the constraints are derived in *Timing constraints*. Figures that will move
 with a new layout are kept in tables, each with the run that gave it.
@@ -247,7 +247,9 @@ of the partners' inputs.
 Each ``tx_clk<p>`` enters the south edge between the two words of pair ``p``
 and reaches only the band of ``tx_clk`` registers along the partition's south
 edge. The top delays each ``tx_clk`` with buffers next to the pin, so that
-the words meet hold in ``shift``, and the partition's own tree adds the rest.
+the words met hold in ``shift`` in release 1.1.1 (from release 1.2 they are
+idle there, and the delay serves the tx scan outputs), and the partition's
+own tree adds the rest.
 A word therefore changes no earlier than the ``tx_clk`` insertion after the
 edge at the pin, and the SerDes must capture it on the next edge, with the
 420 ps budget.
@@ -305,7 +307,7 @@ edge at the pin, and the SerDes must capture it on the next edge, with the
 lies inside a partition (*Timing constraints*, "Crossings and asynchronous
 inputs").
 
-.. list-table:: Timing (layouts of commit ``1be4c3e``)
+.. list-table:: Timing (release 1.2, layouts of commit ``1e6e74a``)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -314,16 +316,16 @@ inputs").
      - ``els``
      - run
    * - worst setup slack, ``func``, SS
-     - +59.0 ps
-     - +101.7 ps
+     - +58.4 ps
+     - +100.7 ps
      - sign-off runs
    * - worst hold slack, both modes, FF
-     - +8.4 ps
+     - +8.0 ps
      - +7.0 ps
      - sign-off runs
    * - flat setup slack, ``func``, SS
      -
-     - +101.1 ps
+     - +100.5 ps
      - ``make flat-timing``
    * - flat hold slack, ``func`` and ``shift``, FF
      -
@@ -331,8 +333,8 @@ inputs").
      - ``make flat-timing``
    * - worst setup slack on a ``tx_word`` pin, SS
      -
-     - +250.9 ps
-     - ``make flat-timing``
+     - +232.3 ps
+     - ``make word-slack``
 
 The sign-off runs are ``link_pair_route_10`` and ``els_route_7``, and the
 target scripts ran on the layouts of ``els_route_7``. The sign-off command
@@ -636,10 +638,12 @@ and each is measured in its run record:
 * A link queues one copy every other cycle, against a demand of 0.25 at line
   rate.
 * The top delays each ``tx_clk`` by five buffers for the words' hold in
-  ``shift``, one more than the routed layout needs with a 10 ps margin,
-  since the flow sizes the delay before routing, where it reads the top's
-  clock tree later than extraction does (``tx_clk`` insertion 289.8 ps at
-  SS against the 350 ps limit).
+  ``shift`` of release 1.1.1, one more than that layout needed with a 10 ps
+  margin, since the flow sizes the delay before routing, where it reads the
+  top's clock tree later than extraction does (``tx_clk`` insertion 289.9 ps
+  at SS against the 350 ps limit). From release 1.2 the words are idle in
+  ``shift``, and the tx scan outputs need at most 6.4 ps of the delay's 70.4
+  ps at FF; trimming it is later work.
 * The partition's hold repair assumes, at both corners, a hold lag of 55 ps
   in ``shift``: ``core_clk``'s late arrival at its pins less ``tx_clk``'s
   early one. The top as built gives 16.1 to 22.6 ps (SS) and 15.0 to 20.5
