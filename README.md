@@ -49,6 +49,11 @@ words in each test phase) give the behaviour, and doc/design_review.rst
 rows E1 to E3 the review of the ECO plan. Release notes:
 [doc/release_notes.rst](doc/release_notes.rst).
 
+Release 1.2 is commit `1e6e74a`, tagged `v1.2`. Release 1.1.1 is commit
+`0aaff81` (tag `v1.1.1`), release 1.1 `0508eb4` (`v1.1`) and release 1.0
+`9ebf16b` (`v1.0`); each builds from its tag, and this commit still builds
+release 1.1.1's databases. Release 1.0 was not rebuilt for this release.
+
 Every figure in this section and under Targets comes from one
 clean-checkout run of `make signoff SIGNOFF_ARGS=--record` of commit
 `1e6e74a`: a fresh clone, build/ linked to a new, empty folder, the locked
