@@ -51,8 +51,8 @@ rows E1 to E3 the review of the ECO plan. Release notes:
 
 Release 1.2 is commit `1e6e74a`, tagged `v1.2`. Release 1.1.1 is commit
 `0aaff81` (tag `v1.1.1`), release 1.1 `0508eb4` (`v1.1`) and release 1.0
-`9ebf16b` (`v1.0`); each builds from its tag, and this commit still builds
-release 1.1.1's databases. Release 1.0 was not rebuilt for this release.
+`9ebf16b` (`v1.0`). This commit still builds release 1.1.1's databases
+exactly (above); the earlier tags were not built again for this release.
 
 Every figure in this section and under Targets comes from one
 clean-checkout run of `make signoff SIGNOFF_ARGS=--record` of commit
