@@ -75,7 +75,7 @@ run's sign-off parasitics.
      - unchanged
    * - top verdict, whole run / ``--release``
      - OPEN / FAIL, on ``macros`` alone
-     - OPEN / not yet finished when this was written
+     - OPEN / FAIL, on ``macros`` alone
      - the tool row, listed again under ``els_eco``
    * - ``frozen``, partition: cells added, removed, resized, moved; nets
        rerouted

@@ -27,10 +27,11 @@ Verdicts
    SIGNOFF PASS link_pair_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
    SIGNOFF OPEN els_eco (not signed off): 29 passed; open: macros; not applicable: antenna, rebuilt, faults, record
    SIGNOFF PASS link_pair_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL els_eco (not signed off): 30 passed; failed: macros; not applicable: antenna, rebuilt, faults
 
-The first two lines come from the whole runs with ``--record``, the third
-from ``signoff run --release``; the top's ``--release`` run had not
-finished when this was written. The top's one open item is the
+The first two lines come from the whole runs with ``--record``, the last
+two from ``signoff run --release``, which fails the top on the same item,
+since a release allows nothing open. The top's one open item is the
 ``macros:overlap`` tool row, listed again under ``els_eco``, with the same
 10 overlaps as on every earlier layout. ``lock`` and ``frozen`` were judged
 at both levels and passed. Both outline goals (``die_area_um2``) pass, as
@@ -181,6 +182,9 @@ passed in 1,068 s) shared the machine during the top's sign-off.
    * - ``--release``, partition
      - 30.8 min
      - 4.3 GB
+   * - ``--release``, top
+     - 67.6 min
+     - 11.3 GB
 
 What was not run
 ----------------

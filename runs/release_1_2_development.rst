@@ -116,3 +116,28 @@ then::
 
 At FF the margin is 479.6 ps. With the ``scan_en`` tree slowed by 2 ns
 (``make idle-word-timing-case``) the check fails, as it must.
+
+How the blocking is shown at gate level
+---------------------------------------
+
+Equivalence holds ``scan_en`` at 0, so three other checks cover the gates
+on the routed netlists, each run again in the release run
+(runs/clean_checkout_run_1_2.rst):
+
+* sign-off's gate-level runs of the patched testbench, with the ECO'd
+  partition netlist as ``u_pair0`` and with the top's netlist over the
+  patched partitions' RTL, from four starts each: every word idle at each
+  ``tx_clk`` edge with ``scan_en`` high, and the scan phase of
+  ``test=core_reset`` under a backlog on every link (24 of 24 at each
+  level);
+* the scan shift simulation with the word check on both ECO'd netlists:
+  every word bit 0 as ``scan_en`` rises and after each of the 7,840 shift
+  edges, and equal to its register in the capture cycle, which is traced
+  back to the register of its name; it fails on release 1.1.1's netlist;
+* the idle-word timing above, on the extracted partition, which is where
+  the delays matter: the gates act 866.0 ps (SS) before the first shift
+  edge can come.
+
+The testbench does not pin the exact cycle of the fall, since after a scan
+phase the registers hold scan data that the ports can't predict; the scan
+shift simulation's capture check covers that cycle on the netlists.

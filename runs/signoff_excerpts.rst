@@ -1,15 +1,185 @@
 Sign-off excerpts
 =================
 
-The verdict lines of the whole sign-off runs of release 1.1.1 and, below
-them, of releases 1.1 and 1.0, as the command printed them (``signoff``
-1.6d, ``-j 4``). In each release the first two come from the
+The verdict lines of the whole sign-off runs of release 1.2 and, below
+them, of releases 1.1.1, 1.1 and 1.0, as the command printed them
+(``signoff`` 1.6d, ``-j 4``). In each release the first two come from the
 clean-checkout run of ``make signoff`` with ``--record`` (commit
-``1be4c3e`` for release 1.1.1, ``9b58a7d`` for release 1.1, ``97fe773``
-for release 1.0), the last two from ``signoff run --release`` on the same
-build. Long item lines are cut at 160 characters, and reasons
-marked as cut are cut. The full reports stay with the runs under
-``build/``.
+``1e6e74a`` for release 1.2, on the ECO configurations ``link_pair_eco``
+and ``els_eco``; ``1be4c3e`` for release 1.1.1, ``9b58a7d`` for release
+1.1, ``97fe773`` for release 1.0), the last two from ``signoff run
+--release`` on the same build. Long item lines are cut at 160 characters,
+and reasons marked as cut are cut. The full reports stay with the runs
+under ``build/``.
+
+Release 1.2
+-----------
+
+link_pair_eco, run link_pair_eco_1 (34.2 minutes, 4.3 GB)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  structure    6 of 6 items passed, 62 s
+   PASS  design       14 of 14 items passed, 99 s
+   PASS  frozen       8 of 8 items passed, 156 s
+   PASS  crossings    7 of 7 items passed, 208 s
+   PASS  lvs          7 of 7 items passed, 217 s
+   PASS  grid         7 of 7 items passed, 402 s
+   PASS  routing      6 of 6 items passed, 462 s
+   PASS  equiv        5 of 5 items passed, 464 s
+   PASS  placement    4 of 4 items passed, 600 s
+   PASS  coverage     3 of 3 items passed, 852 s
+   PASS  bench        16 of 16 items passed, 886 s
+   PASS  electrical   13 of 13 items passed, 906 s
+   PASS  parasitics   3 of 3 items passed, 907 s
+   PASS  corners      11 of 11 items passed, 907 s
+   PASS  slack        30 of 30 items passed, 908 s
+   PASS  rtl          5 of 5 items passed, 925 s
+   PASS  constrained  19 of 19 items passed, 1472 s
+   PASS  exceptions   3 of 3 items passed, 1472 s
+   PASS  clocks       13 of 13 items passed, 1473 s
+   PASS  sdc          23 of 23 items passed, 1473 s
+   PASS  power        4 of 4 items passed, 1729 s
+   PASS  ir           2 of 2 items passed, 1835 s
+   PASS  gatesim      24 of 24 items passed, 1940 s
+   PASS  drc          3 of 3 items passed, 1945 s
+   PASS  mutants      2 of 2 items passed, 2040 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS link_pair_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+els_eco, run els_eco_1 (70.6 minutes, 11.7 GB)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 88 s
+   PASS  size         2 of 2 items passed, 88 s
+   PASS  structure    6 of 6 items passed, 99 s
+   PASS  grid         7 of 7 items passed, 128 s
+   PASS  design       14 of 14 items passed, 183 s
+   PASS  equiv        6 of 6 items passed, 361 s
+   PASS  frozen       21 of 21 items passed, 386 s
+   PASS  crossings    5 of 5 items passed, 770 s
+   PASS  routing      6 of 6 items passed, 777 s
+   PASS  lvs          7 of 7 items passed, 927 s
+   PASS  parasitics   3 of 3 items passed, 1190 s
+   PASS  electrical   13 of 13 items passed, 1190 s
+   PASS  corners      11 of 11 items passed, 1193 s
+   PASS  coverage     3 of 3 items passed, 1194 s
+   PASS  slack        36 of 36 items passed, 1194 s
+   PASS  bench        19 of 19 items passed, 1199 s
+   PASS  rtl          6 of 6 items passed, 1206 s
+   PASS  power        7 of 7 items passed, 1335 s
+   OPEN  macros       10 of 11 items passed, 1408 s
+           fail overlap: 10 overlaps: gen_link[0].u_queues.u_nodes.u_macro and u_pair0 at (1.296, 2.7), gen_link[1].u_queues.u_nodes.u_macro and u_pair0 at (1.296,
+   PASS  ir           2 of 2 items passed, 1650 s
+   PASS  exceptions   3 of 3 items passed, 2691 s
+   PASS  clocks       10 of 10 items passed, 2692 s
+   PASS  constrained  19 of 19 items passed, 2693 s
+   PASS  sdc          26 of 26 items passed, 2698 s
+   PASS  gatesim      24 of 24 items passed, 3003 s
+   PASS  drc          3 of 3 items passed, 4113 s
+   PASS  mutants      2 of 2 items passed, 4219 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN els_eco (not signed off): 29 passed; open: macros; not applicable: antenna, rebuilt, faults, record
+
+link_pair_eco --release, run link_pair_eco_release_1 (30.8 minutes, 4.3 GB)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 32 s
+   PASS  size         2 of 2 items passed, 47 s
+   PASS  structure    6 of 6 items passed, 50 s
+   PASS  design       14 of 14 items passed, 94 s
+   PASS  frozen       8 of 8 items passed, 136 s
+   PASS  grid         7 of 7 items passed, 157 s
+   PASS  equiv        5 of 5 items passed, 160 s
+   PASS  lvs          7 of 7 items passed, 227 s
+   PASS  crossings    7 of 7 items passed, 266 s
+   PASS  rtl          5 of 5 items passed, 340 s
+   PASS  parasitics   3 of 3 items passed, 704 s
+   PASS  electrical   13 of 13 items passed, 704 s
+   PASS  corners      11 of 11 items passed, 704 s
+   PASS  slack        30 of 30 items passed, 705 s
+   PASS  routing      6 of 6 items passed, 770 s
+   PASS  power        4 of 4 items passed, 1050 s
+   PASS  ir           2 of 2 items passed, 1266 s
+   PASS  coverage     3 of 3 items passed, 1314 s
+   PASS  exceptions   3 of 3 items passed, 1339 s
+   PASS  constrained  19 of 19 items passed, 1339 s
+   PASS  clocks       13 of 13 items passed, 1340 s
+   PASS  sdc          23 of 23 items passed, 1340 s
+   PASS  bench        16 of 16 items passed, 1422 s
+   PASS  gatesim      24 of 24 items passed, 1726 s
+   PASS  drc          3 of 3 items passed, 1764 s
+   PASS  mutants      2 of 2 items passed, 1843 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS link_pair_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+els_eco --release, run els_eco_release_1 (67.6 minutes, 11.3 GB)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  placement    4 of 4 items passed, 77 s
+   PASS  structure    6 of 6 items passed, 80 s
+   PASS  design       14 of 14 items passed, 156 s
+   PASS  grid         7 of 7 items passed, 273 s
+   PASS  frozen       21 of 21 items passed, 315 s
+   PASS  lvs          7 of 7 items passed, 804 s
+   PASS  crossings    5 of 5 items passed, 902 s
+   PASS  equiv        6 of 6 items passed, 911 s
+   PASS  parasitics   3 of 3 items passed, 980 s
+   PASS  electrical   13 of 13 items passed, 980 s
+   PASS  slack        36 of 36 items passed, 982 s
+   PASS  corners      11 of 11 items passed, 982 s
+   PASS  routing      6 of 6 items passed, 1008 s
+   PASS  coverage     3 of 3 items passed, 1159 s
+   PASS  power        7 of 7 items passed, 1205 s
+   PASS  rtl          6 of 6 items passed, 1399 s
+   FAIL  macros       10 of 11 items passed, 1404 s
+           fail overlap: 10 overlaps: gen_link[0].u_queues.u_nodes.u_macro and u_pair0 at (1.296, 2.7), gen_link[1].u_queues.u_nodes.u_macro and u_pair0 at (1.296,
+   PASS  bench        19 of 19 items passed, 1405 s
+   PASS  ir           2 of 2 items passed, 1631 s
+   PASS  exceptions   3 of 3 items passed, 2564 s
+   PASS  clocks       10 of 10 items passed, 2565 s
+   PASS  constrained  19 of 19 items passed, 2565 s
+   PASS  sdc          26 of 26 items passed, 2569 s
+   PASS  gatesim      24 of 24 items passed, 2896 s
+   PASS  drc          3 of 3 items passed, 3890 s
+   PASS  mutants      2 of 2 items passed, 4040 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL els_eco (not signed off): 30 passed; failed: macros; not applicable: antenna, rebuilt, faults
 
 Release 1.1.1
 -------------

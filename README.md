@@ -84,8 +84,10 @@ runs/signoff_excerpts.rst.
   rectangular LEF outline and counts each SRAM standing in a partition's
   notch as an overlap, and the kit's technology LEF defines no OVERLAP
   layer, so the partition's LEF can't describe the notch. The floorplan
-  check (`make check-els`) stands in and passes. `signoff run --release` on
-  `els_eco` was still running when this was written.
+  check (`make check-els`) stands in and passes. `signoff run --release`
+  prints `SIGNOFF FAIL els_eco (not signed off): 30 passed; failed: macros;
+  not applicable: antenna, rebuilt, faults`, since a release allows
+  nothing open.
 * `frozen` passes at both levels: the partition's ECO added 290 cells and
   removed, resized and moved none (559 nets rerouted, the 264 word
   registers' QN nets and `scan_en`'s among them, and the new ones); the top
