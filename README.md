@@ -196,8 +196,18 @@ Each is written up where it is measured.
 * The top's ECO database differs from release 1.1.1's by the comment line
   that opens its DEF, which names the ECO: sign-off's `frozen` check
   refuses a start whose content equals the final file.
-* Four of the new gates stand 4.8 um from their inverters, since the rows
-  above the tx band are full there.
+* Four of the new gates stand up to 4.8 um from their inverters, since the
+  rows above the tx band are full there.
+* Weaknesses of the release 1.2 checks: the scan shift's word check finds
+  each word's register by the name pattern of the RTL (a renamed register
+  fails its structure check), and its second sample as `scan_en` rises
+  adds little, since the registers then hold the captured values; the
+  testbench counts descriptors offered while it ignores the ports in the
+  scan phase as lost to a core reset in its summary line; the fault case
+  with words held idle patches the ECO copy with the default fuzz, so a
+  change of the gate's lines in the ECO patch stops that case with an
+  error; and the ECO's level figures take the starting utilization from
+  release 1.1.1's floorplans, which the ECO keeps.
 * The `tx_clk` delay of release 1.1.1 stays (the top is frozen). The words
   no longer need it in `shift`, and the tx scan outputs need at most 6.4 ps
   of its 70.4 ps at FF; trimming it needs `shift` views or flat timing,
