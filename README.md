@@ -372,7 +372,9 @@ patched testbench's fault cases on release 1.1.1's RTL, and the early
 sign-off of both levels, in parallel lanes of at most 15 threads, and ends
 with the pass and fail counts. In a fresh clone of commit `40bf424` (the
 same code as `1e6e74a`) with an empty HOME it passed 22 of 22 steps in
-1,068 s (18 minutes) beside the release run's top sign-off.
+1,068 s (18 minutes) beside the release run's top sign-off, and in one of
+`3ab45d7`, after the release's records, 22 of 22 in 883 s (15 minutes) on
+an otherwise idle machine.
 
 Other targets:
 
