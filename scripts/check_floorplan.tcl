@@ -1,5 +1,6 @@
 # Floorplan and scan check of a placed level against its flow settings
-# Environment: LEVEL, DEF, and CASE (a script that edits the design first).
+# Environment: LEVEL, DEF, CASE (a script that edits the design first) and
+# CHECKS (the checks to run, all by default).
 # Exit 0: every item holds. Exit 1: an item fails. Exit 2: the check could
 # not run, which never counts as a pass.
 
@@ -420,8 +421,8 @@ proc net_loads {net pin} {
 }
 
 # Next stop of a chain from a net: the SI pin of the next flop or the chain's
-# scan output port, found through the buffers and inverters that repair puts
-# on chain nets. Returns {flop ITERM}, {port NAME}, {none} or {fork}.
+# scan output port, found through the buffers, inverters and hold cells that
+# repair puts on chain nets. Returns {flop ITERM}, {port NAME}, {none} or {fork}.
 proc chain_step {net port} {
   set found {}
   set nets [list $net]
@@ -441,7 +442,7 @@ proc chain_step {net port} {
       }
       foreach load [net_loads $current A] {
         set cell [$load getInst]
-        if {[regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
           set output [[$cell findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend next_nets $output
@@ -458,6 +459,16 @@ proc chain_step {net port} {
     return [list fork]
   }
   return [lindex $found 0]
+}
+
+proc is_sync_first_stage_name {name} {
+  global sync_first_stages
+  foreach pattern $sync_first_stages {
+    if {[string match $pattern [string map [list "\\" ""] $name]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Chains: each from scan_in[k] to scan_out[k], every flop a scan flop on
@@ -527,10 +538,8 @@ proc check_chains {} {
       if {$clock_list ne [list $clock]} {
         fail chains "chain $chain runs on [join $clock_list {, }], planned $clock"
       }
-      foreach pattern $sync_first_stages {
-        if {$last ne "" && [string match $pattern [string map [list "\\" ""] [$last getName]]]} {
-          fail chains "chain $chain ends on the synchronizer stage [$last getName]"
-        }
+      if {$last ne "" && [is_sync_first_stage_name [$last getName]]} {
+        fail chains "chain $chain ends on the synchronizer stage [$last getName]"
       }
       puts "     chain $chain: $length flops on [join $clock_list {, }]"
     }
@@ -588,15 +597,16 @@ if {[catch {
     source $::env(CASE)
   }
   puts "level $level, [file tail $::env(DEF)]"
-  check_placed
-  check_utilization
-  check_keepouts
-  check_channels
-  check_pins
-  check_orientation
-  check_supplies
-  check_chains
-  check_routing_layers
+  set checks {placed utilization keepouts channels pins orientation supplies chains routing_layers}
+  if {[info exists ::env(CHECKS)]} {
+    set checks $::env(CHECKS)
+  }
+  foreach check $checks {
+    if {[info procs check_$check] eq ""} {
+      error "no check named $check"
+    }
+    check_$check
+  }
 } message]} {
   puts "ERROR the check could not run: $message"
   exit 2

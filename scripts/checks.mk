@@ -43,6 +43,23 @@ fifo-occupancy-case:
 	grep '^  test=.*g_link\[1\]\.u_fifo at .*: write side counts' $(FIFO_OCCUPANCY_DIR)_case/case.log
 	! grep -q 'g_link\[0\]\.u_fifo at ' $(FIFO_OCCUPANCY_DIR)_case/case.log
 
+# Scan chains of a level's final layout: each on one clock, and none ending
+# on a synchronizer's first stage. The case moves such a stage to the end of
+# its chain and must fail with 1. CI runs both on the placed layout with
+# CHAIN_STAGE=place.
+CHAIN_STAGE ?= final
+CHAIN_CHECK = LEVEL=$(1) DEF=build/$(1)/$(CHAIN_STAGE).def CHECKS=chains $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+chains-link_pair: build/link_pair/$(CHAIN_STAGE).odb
+	$(call CHAIN_CHECK,link_pair)
+
+chains-els: build/els/$(CHAIN_STAGE).odb build/link_pair/link_pair.lef
+	$(call CHAIN_CHECK,els)
+
+chains-case-%: build/%/$(CHAIN_STAGE).odb build/link_pair/link_pair.lef
+	CASE=tests/cases/chain_end_sync.tcl $(call CHAIN_CHECK,$*) > build/$*/chains_case.log; test $$? -eq 1
+	grep -q '^FAIL chains: chain [0-9]* ends on the synchronizer stage .*stage1' build/$*/chains_case.log
+
 # Scan shift through every chain of the routed netlists. CI, which builds
 # the partition only through placement, runs it on the placed one with
 # SCAN_STAGE=place.

@@ -127,7 +127,7 @@ set supply_pin_layer M7
 # The partitions hold chains 0 to 11; the top's own flops make chains 12 to 15.
 set scan_enable scan_en
 set scan_chains {core_clk {12 13 14 15}}
-set sync_first_stages {*.stage1\[*}
+set sync_first_stages {*.stage1*}
 set scan_band 1.08
 
 # Placement
