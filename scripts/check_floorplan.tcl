@@ -461,10 +461,11 @@ proc chain_step {net port} {
   return [lindex $found 0]
 }
 
+# Synchronizer first stages, matched as the flow's stitching matches them
 proc is_sync_first_stage_name {name} {
   global sync_first_stages
   foreach pattern $sync_first_stages {
-    if {[string match $pattern [string map [list "\\" ""] $name]]} {
+    if {[name_matches $pattern $name]} {
       return 1
     }
   }
@@ -544,6 +545,12 @@ proc check_chains {} {
       puts "     chain $chain: $length flops on [join $clock_list {, }]"
     }
   }
+  set stages [llength [lmap name [dict keys $flops] {expr {[is_sync_first_stage_name $name] ? 1 : [continue]}}]]
+  if {$stages == 0} {
+    fail chains "no scan flop matches the synchronizer first-stage patterns $sync_first_stages"
+  } else {
+    puts "     $stages synchronizer first stages"
+  }
   set loose [llength [lsearch -all -exact [dict values $flops] -1]]
   if {$loose > 0} {
     fail chains "$loose scan flops are on no chain"
@@ -587,6 +594,7 @@ if {[catch {
   set level $::env(LEVEL)
   source flow/$level/setup.tcl
   source flow/lib/pins.tcl
+  source flow/lib/stage.tcl
   read_lef $kit_tech_lef
   foreach lef [concat [kit_cell_lefs $vts] [kit_macro_files $macros lef] [lmap partition $partitions {string cat build/$partition/$partition.lef}]] {
     read_lef $lef
