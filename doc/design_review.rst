@@ -202,7 +202,8 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
      - For 16 core cycles after a core reset no link picks and read data is
        dropped. A word that arrives with no read outstanding is always
        dropped.
-     - ``test=core_reset`` (a one-cycle reset while reads are outstanding)
+     - ``test=core_reset`` (a one-cycle reset while reads are outstanding),
+       ``test=stray_words`` (a word one to four cycles before a request)
    * - E1
      - The new test raises ``scan_en`` while link 0 has a backlog. At the top,
        sign-off simulates the hardened partition as its RTL, and a design

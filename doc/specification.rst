@@ -104,7 +104,11 @@ its local link ``L mod 2``.
      - per class, the open cell with its handle and its next and last
        fragment
    * - ``request_port``
-     - the pair's read request register, one request a cycle at most
+     - the pair's read request register, one request a cycle at most, and
+       the framing of the words that come back. A read counts for its words
+       only from the fourth cycle after its pick. That is when a word from
+       the cycle of its request reaches the partition, so a word that comes
+       before the request is dropped
    * - ``staging_buffer`` (x2)
      - ``STAGING_ENTRIES`` clock-gated 132-bit entries for each link, between
        the read data and the FIFO
@@ -1402,6 +1406,11 @@ is high.
    * - ``test=one_link``
      - one link with a backlog in one class. It must keep line rate, which
        tests the staging credit loop and the head feed
+   * - ``test=stray_words``
+     - one-fragment cells on an idle link (links 6, 0 and 1), each with a
+       stray read data word one to four cycles before its read request. The
+       stray word must be dropped and the fragment must carry the cell
+       memory's four words
 
 The handle-ownership model and the refcount pipeline model are checked
 before their RTL. *Protocol models* describes them, what they leave out and

@@ -53,6 +53,7 @@ module request_port (
       reg  [1:0]  write_slot;
       reg  [1:0]  read_slot;
       reg  [2:0]  count;
+      reg  [2:0]  recent;
       reg  [1:0]  word;
       reg         dropping;
       wire [16:0] entry;
@@ -87,7 +88,12 @@ module request_port (
 
       assign head_class = head[16:14];
       assign head_last = head[13];
-      assign arriving = data_valid[l] & (count != 3'd0);
+      // A read waits for its answer only from the fourth cycle after its
+      // grant, when its request has reached the pins. Its first word comes
+      // in the eighth, and a stray word from before the request is dropped.
+      // Grants of one link are at least four cycles apart, so recent holds
+      // at most one of them.
+      assign arriving = data_valid[l] & (count > {2'b00, |recent});
       assign word_last = arriving & (word == 2'd3);
       assign drop = dropping | serdes_reset;
 
@@ -96,8 +102,10 @@ module request_port (
           write_slot <= 2'd0;
           read_slot <= 2'd0;
           count <= 3'd0;
+          recent <= 3'd0;
           word <= 2'd0;
         end else begin
+          recent <= {recent[1:0], grant[l]};
           if (grant[l])
             write_slot <= write_slot + 2'd1;
           if (word_last)

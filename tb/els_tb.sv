@@ -181,6 +181,8 @@ module els_tb;
   int generated_per_cycle;
   logic [3:0] port_enable;
   bit inject_stray;
+  longint stray_at[LINKS];
+  bit stray_sent[LINKS];
   bit stall_monitor;
   int config_port;
 
@@ -1236,6 +1238,12 @@ module els_tb;
       take_release(int'(release_handle));
   endfunction
 
+  function automatic void stray_word(int link);
+    rd_data_valid[link] <= 1'b1;
+    rd_data[128 * link +: 128] <= cell_word(noise.range(0, HANDLES - 1), STRAY_GENERATION, noise.range(0, 3), noise.range(0, 3));
+    stray_words++;
+  endfunction
+
   function automatic void drive_responses();
     response_t response;
     int word;
@@ -1261,10 +1269,11 @@ module els_tb;
         for (int class_index = 0; class_index < CLASSES; class_index++)
           if (pending_count[link][class_index] > 0 || open_cell[link][class_index] != null || queued[link][class_index] > 0)
             idle = 0;
-        if (inject_stray && idle && noise.chance(100)) begin
-          rd_data_valid[link] <= 1'b1;
-          rd_data[128 * link +: 128] <= cell_word(noise.range(0, HANDLES - 1), STRAY_GENERATION, noise.range(0, 3), noise.range(0, 3));
-          stray_words++;
+        if (now == stray_at[link]) begin
+          stray_word(link);
+          stray_sent[link] = 1;
+        end else if (inject_stray && idle && noise.chance(100)) begin
+          stray_word(link);
         end else begin
           rd_data_valid[link] <= 1'b0;
           rd_data[128 * link +: 128] <= {4{32'(noise.next())}};
@@ -1663,6 +1672,8 @@ module els_tb;
     for (int link = 0; link < LINKS; link++) begin
       last_request[link] = -FAR;
       last_word_cycle[link] = -FAR;
+      stray_at[link] = -FAR;
+      stray_sent[link] = 0;
       tracker_failures[link] = 0;
       rx_enabled = 0;
       rx_abort_due[link] = 1;
@@ -2727,6 +2738,53 @@ module els_tb;
                           pool_empty_cycles, highest_handle));
   endtask
 
+  // One-fragment cells on an idle link, each with a stray word some cycles
+  // ahead of its read request. The first cell has none and gives the delay
+  // from the cycle its descriptor is taken to its request.
+  task automatic stray_before_request(int link);
+    offer item;
+    cell_record watched[$];
+    longint delay = -1;
+    longint due;
+    for (int lead = 0; lead <= 4; lead++) begin
+      item = data_offer(0, 8'(1 << link), 1);
+      forced[link % PORTS].push_back(item);
+      while (!item.record.accepted)
+        @(posedge core_clk);
+      due = delay < 0 ? -1 : item.record.accept_cycle + delay;
+      if (lead > 0) begin
+        stray_sent[link] = 0;
+        stray_at[link] = due - lead;
+      end
+      while (last_request[link] <= item.record.accept_cycle && now - item.record.accept_cycle < 200)
+        @(posedge core_clk);
+      if (lead == 0) begin
+        delay = last_request[link] - item.record.accept_cycle;
+        expect_that(G_PORTS, delay > 4 && delay < 200,
+                    $sformatf("link %0d: the request for a lone cell came %0d cycles after it was taken", link, delay));
+      end else begin
+        checks[G_DATA]++;
+        if (last_request[link] != due || !stray_sent[link])
+          fail(G_DATA, $sformatf("link %0d: stray word aimed %0d cycles before a request expected in cycle %0d, but the request came in cycle %0d%0s",
+                                 link, lead, due, last_request[link], stray_sent[link] ? "" : " and the word was not sent"));
+        else
+          $display("STRAY link %0d: word in cycle %0d, read request in cycle %0d", link, stray_at[link], last_request[link]);
+      end
+      watched.delete();
+      watched.push_back(item.record);
+      wait_released(watched, 200);
+      cycles(40);
+    end
+  endtask
+
+  task automatic run_stray_words();
+    release_mode = 0;
+    cycles(100);
+    stray_before_request(6);
+    stray_before_request(0);
+    stray_before_request(1);
+  endtask
+
   // Scan phase
 
   function automatic bit clock_edge_near();
@@ -3087,6 +3145,7 @@ module els_tb;
       "core_reset": run_core_reset();
       "tx_reset": run_tx_reset();
       "one_link": run_one_link();
+      "stray_words": run_stray_words();
       default: fail(G_PORTS, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
