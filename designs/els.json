@@ -102,7 +102,8 @@
       "+test=core_reset",
       "+test=tx_reset",
       "+test=one_link",
-      "+test=stray_words"
+      "+test=stray_words",
+      "+test=release_stalls"
     ]
   },
   "spec": "doc/specification.rst",

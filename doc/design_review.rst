@@ -40,7 +40,8 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
      - A registered ``stop`` from ``refcount`` holds a pair's picks while its
        done queue has less room than the done events it is owed ("Done queue
        and stop", refined by S2).
-     - ``test=release``, the handle-ownership model
+     - ``test=release``, ``test=release_stalls``, the handle-ownership
+       model
    * - R3
      - Eight links sending unicast cells of one fragment free 1.95 handles a
        cycle, twice what the release port takes, which caps them at 51% of

@@ -268,11 +268,13 @@ From a pick to the first word of the fragment in the staging buffer takes
 Handle release
 --------------
 
-``release_ready`` has a latency of two cycles. ``release_valid`` is high in
-cycle ``t`` only if ``release_ready`` was high in cycle ``t-2``, and every
-cycle with ``release_valid`` high transfers ``release_handle``. So the cell
-memory must take up to two handles after it drops ``release_ready``. Each
-handle that the block takes is released exactly once.
+The release port transfers one handle in every cycle in which
+``release_valid`` and ``release_ready`` are both high. Once ``release_valid``
+is high, it stays high and ``release_handle`` holds until such a cycle, so no
+handle leaves in a cycle with ``release_ready`` low. ``release_valid`` does
+not wait for ``release_ready``, and the cell memory may lower
+``release_ready`` in any cycle. Each handle that the block takes is released
+exactly once.
 
 Handles are released for invalid descriptors, dropped unicast copies, unicast
 cells whose last word has been read, and multicast cells whose count reaches

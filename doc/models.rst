@@ -128,7 +128,9 @@ The model leaves out:
   top counts a cell as owed when it is picked, so the ``pop_`` latency falls
   into the stop margin.
 * The four words of a fragment, which come back as one event, and the
-  two-cycle latency of ``release_ready``.
+  release port's two registers behind the release queue. The model frees a
+  handle as it leaves the queue, earlier than the pins do, so its checks are
+  the stricter.
 * The core reset. A tx reset resets one link. A reset of a pair is two such
   resets in a row, and a reset of one link alone also stands for two links in
   different pairs that share a multicast cell.
@@ -207,7 +209,8 @@ so handles 0 and 2 share a word. The checks are:
 
 The model leaves out counts above 2 (the design's 4-bit counts hold up to eight
 destinations), the other six counts of a design word, the per-pair done queues
-(one queue stands for all of them) and the latency of ``release_ready``.
+(one queue stands for all of them) and the release port's two registers,
+whose room to take a handle the model's ``release_ready`` stands for.
 
 Results
 -------

@@ -1054,11 +1054,16 @@ constants and logic shared across a unit boundary cannot be folded there
 (``link_queues`` 3,428 cells a copy against 3,123 to 3,159).
 
 Every north-edge port has its register beside its pin, and these port
-registers are 1,359 of the top's flops: 1,278 behind 1,278 input bits
+registers are 1,358 of the top's flops: 1,277 behind 1,277 input bits
 (``rd_data`` 1,024, ``desc_data`` 192, ``pause_mask`` 48,
-``rd_data_valid`` 8, ``desc_valid`` 4, ``release_ready`` and the first
-stage of the ``core_rst_n`` synchronizer) and 81 ahead of 81 output bits
-(``rd_req_*`` 64, ``release_*`` 13 and ``desc_ready`` 4). The cell count is
+``rd_data_valid`` 8, ``desc_valid`` 4 and the first stage of the
+``core_rst_n`` synchronizer) and 81 ahead of 81 output bits (``rd_req_*``
+64, ``release_*`` 13 and ``desc_ready`` 4). ``release_ready`` has no register
+of its own, because the release port must act on it in the same cycle. It
+enables the ``release_*`` registers and a 13-bit spare register behind them,
+which takes the handle popped from the release queue in a cycle in which the
+port holds. The queue is popped on the spare register's state alone, so
+``release_ready`` stays out of the ``refcount`` logic. The cell count is
 further raised by 5,112 inverters right behind flops. ``DFFHQN`` gives only
 the inverted output, and synthesis keeps every register's polarity, so a
 register whose true value is needed costs an inverter.
@@ -1406,6 +1411,15 @@ is high.
    * - ``test=one_link``
      - one link with a backlog in one class. It must keep line rate, which
        tests the staging credit loop and the head feed
+   * - ``test=release_stalls``
+     - ``release_ready`` low for 1, 2, 3, 4 and 7 cycles after 1 to 5 cycles
+       high, under one-fragment unicast traffic (a handle always waiting) and
+       under four-fragment cells (the port also idle). The cell memory takes
+       a handle only in a cycle with ``release_valid`` and ``release_ready``
+       both high, a handle not taken must still be offered in the next
+       cycle, and every handle must be taken exactly once. The run also
+       fails unless stalls of one cycle and of several met a waiting handle,
+       a handle came during a stall and a handle waited for its end
    * - ``test=stray_words``
      - one-fragment cells on an idle link (links 6, 0 and 1), each with a
        stray read data word one to four cycles before its read request. The

@@ -4,7 +4,8 @@
 // registered desc_ready, so each port has a three-entry skid FIFO that takes
 // the transfers already committed by the ready value on the pins. The read
 // request and read data registers are the top's only registers on those
-// groups, and the release port only looks at registered release_ready.
+// groups. The release port is a plain valid/ready port whose own registers
+// are steered by release_ready.
 module north_edge (
   input  wire          clk,
   input  wire          reset,
@@ -152,21 +153,36 @@ module north_edge (
   endgenerate
 
   // Handle release
-  reg release_ready_port;
+  // The queue is popped on registered state alone, to keep release_ready
+  // out of the refcount unit's issue logic. release_ready only steers the
+  // port registers, and a spare register takes the handle popped in a cycle
+  // in which the port holds.
+  reg        spare_valid;
+  reg [11:0] spare_handle;
 
-  assign release_queue_pop = release_ready_port & release_queue_valid & !port_reset;
+  wire port_free = !release_valid | release_ready;
+
+  assign release_queue_pop = release_queue_valid & !spare_valid & !port_reset;
 
   always @(posedge clk) begin
     if (port_reset) begin
-      release_ready_port <= 1'b0;
       release_valid <= 1'b0;
       release_handle <= 12'd0;
-    end else begin
-      release_ready_port <= release_ready;
-      release_valid <= release_queue_pop;
-      if (release_queue_pop) begin
-        release_handle <= release_queue_handle;
+      spare_valid <= 1'b0;
+    end else if (port_free) begin
+      release_valid <= spare_valid | release_queue_pop;
+      if (spare_valid | release_queue_pop) begin
+        release_handle <= spare_valid ? spare_handle : release_queue_handle;
       end
+      spare_valid <= 1'b0;
+    end else if (release_queue_pop) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (release_queue_pop) begin
+      spare_handle <= release_queue_handle;
     end
   end
 

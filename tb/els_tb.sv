@@ -231,12 +231,23 @@ module els_tb;
   round_robin_tracker tracker[LINKS];
   int tracker_failures[LINKS];
 
-  // Pause masks and release_ready, with their history
+  // Pause masks, with their history, and release_ready
   logic [47:0] pause_target;
   logic [47:0] pause_history[64];
   int release_mode;
   int release_low_per_mille;
-  bit ready_history[8];
+  bit ready_pattern[$];
+
+  // Release port: a handle offered and not taken, and what the stalls met
+  bit release_waiting;
+  int release_waiting_handle;
+  bit ready_before;
+  bit valid_before;
+  int stall_length;
+  bit stall_met_handle;
+  longint stalls_on_handle[2];
+  longint handles_into_stall;
+  longint handles_at_rise;
 
   // Resets
   int core_reset_request;
@@ -956,8 +967,6 @@ module els_tb;
     cell_record record;
     bit early = 0;
     checks[G_RELEASE]++;
-    if (!ready_history[(now - 3) % 8])
-      fail(G_RELEASE, $sformatf("handle %0d released in cycle %0d, but release_ready was low two cycles before", handle, now - 1));
     if (key < 0 || !cells.exists(key)) begin
       fail(G_RELEASE, $sformatf("handle %0d released, but it is not in use (released twice, or never taken)", handle));
       return;
@@ -1233,9 +1242,40 @@ module els_tb;
         end
       end
 
-    // Handle release
-    if (release_valid && !ignore && !quiet)
+    // Handle release. The cell memory takes a handle only in a cycle with
+    // release_valid and release_ready both high, and a handle it did not
+    // take must still be offered in the next cycle.
+    if (release_waiting && !ignore && !quiet) begin
+      checks[G_RELEASE]++;
+      if (!release_valid || release_handle !== 12'(release_waiting_handle))
+        fail(G_RELEASE, $sformatf("handle %0d was not taken in cycle %0d, but in cycle %0d release_valid is %b with handle %0d",
+                                  release_waiting_handle, cycle - 1, cycle, release_valid, release_handle));
+    end
+    release_waiting = release_valid && !release_ready && !ignore && !quiet;
+    release_waiting_handle = int'(release_handle);
+    if (release_valid && release_ready && !ignore && !quiet)
       take_release(int'(release_handle));
+    follow_stalls();
+  endfunction
+
+  // Stalls of release_ready, by what they met at the port
+  function automatic void follow_stalls();
+    if (ready_before && !release_ready) begin
+      stall_length = 1;
+      stall_met_handle = release_valid;
+    end else if (!release_ready) begin
+      stall_length++;
+    end
+    if (!release_ready && release_valid && !valid_before)
+      handles_into_stall++;
+    if (!ready_before && release_ready) begin
+      if (stall_met_handle)
+        stalls_on_handle[stall_length > 1]++;
+      if (release_valid)
+        handles_at_rise++;
+    end
+    ready_before = release_ready;
+    valid_before = release_valid;
   endfunction
 
   function automatic void stray_word(int link);
@@ -1293,10 +1333,10 @@ module els_tb;
     case (release_mode)
       0: ready = 1;
       1: ready = !noise.chance(release_low_per_mille);
+      3: ready = ready_pattern.size() > 0 ? ready_pattern.pop_front() : 1'b1;
       default: ready = 0;
     endcase
     release_ready <= ready;
-    ready_history[now % 8] = ready;
   endfunction
 
   function automatic void track_backlog();
@@ -1706,9 +1746,17 @@ module els_tb;
     end
     for (int index = 0; index < 64; index++)
       pause_history[index] = '0;
-    for (int index = 0; index < 8; index++)
-      ready_history[index] = 0;
     pause_target = '0;
+    release_waiting = 0;
+    release_waiting_handle = 0;
+    ready_before = 0;
+    valid_before = 0;
+    stall_length = 0;
+    stall_met_handle = 0;
+    stalls_on_handle[0] = 0;
+    stalls_on_handle[1] = 0;
+    handles_into_stall = 0;
+    handles_at_rise = 0;
     release_mode = 0;
     release_low_per_mille = 0;
     measuring = 0;
@@ -2682,6 +2730,49 @@ module els_tb;
     cycles(800);
   endtask
 
+  // release_ready low for 1, 2, 3, 4 and 7 cycles after 1 to 5 cycles high,
+  // three times each, so that the stalls fall at every step of the port
+  task automatic release_sweep();
+    int lows[5] = '{1, 2, 3, 4, 7};
+    foreach (lows[index])
+      for (int high = 1; high <= 5; high++)
+        repeat (3) begin
+          repeat (high) ready_pattern.push_back(1'b1);
+          repeat (lows[index]) ready_pattern.push_back(1'b0);
+        end
+    release_mode = 3;
+    while (ready_pattern.size() > 0)
+      @(posedge core_clk);
+    release_mode = 0;
+    cycles(100);
+  endtask
+
+  task automatic run_release_stalls();
+    workload_mix();
+    release_mode = 0;
+
+    // One-fragment unicast frees more handles than the port takes
+    fragments_low = 1;
+    fragments_high = 1;
+    class_enable = 6'h0F;
+    cycles(300);
+    release_sweep();
+    drain();
+
+    // Four-fragment cells leave the port idle between handles
+    workload_mix();
+    release_mode = 0;
+    fragments_low = 4;
+    fragments_high = 4;
+    cycles(300);
+    release_sweep();
+
+    $display("STALLS %0d of one cycle and %0d longer met a handle, %0d handles came during a stall, %0d waited for its end",
+             stalls_on_handle[0], stalls_on_handle[1], handles_into_stall, handles_at_rise);
+    expect_that(G_RELEASE, stalls_on_handle[0] > 0 && stalls_on_handle[1] > 0 && handles_into_stall > 0 && handles_at_rise > 0,
+                "the release stalls did not meet the port in every phase");
+  endtask
+
   task automatic run_rates();
     int lowest;
     workload_mix();
@@ -3146,6 +3237,7 @@ module els_tb;
       "tx_reset": run_tx_reset();
       "one_link": run_one_link();
       "stray_words": run_stray_words();
+      "release_stalls": run_release_stalls();
       default: fail(G_PORTS, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
