@@ -101,7 +101,9 @@
       "+test=handles",
       "+test=core_reset",
       "+test=tx_reset",
-      "+test=one_link"
+      "+test=one_link",
+      "+test=stray_words",
+      "+test=release_stalls"
     ]
   },
   "spec": "doc/specification.rst",

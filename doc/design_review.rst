@@ -40,7 +40,8 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
      - A registered ``stop`` from ``refcount`` holds a pair's picks while its
        done queue has less room than the done events it is owed ("Done queue
        and stop", refined by S2).
-     - ``test=release``, the handle-ownership model
+     - ``test=release``, ``test=release_stalls``, the handle-ownership
+       model
    * - R3
      - Eight links sending unicast cells of one fragment free 1.95 handles a
        cycle, twice what the release port takes, which caps them at 51% of
@@ -202,7 +203,8 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
      - For 16 core cycles after a core reset no link picks and read data is
        dropped. A word that arrives with no read outstanding is always
        dropped.
-     - ``test=core_reset`` (a one-cycle reset while reads are outstanding)
+     - ``test=core_reset`` (a one-cycle reset while reads are outstanding),
+       ``test=stray_words`` (a word one to four cycles before a request)
    * - E1
      - The new test raises ``scan_en`` while link 0 has a backlog. At the top,
        sign-off simulates the hardened partition as its RTL, and a design
