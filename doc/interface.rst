@@ -523,8 +523,11 @@ Shared resources
        copy takes a node-memory write, and two queued copies are at least two
        cycles apart; order between ports is free
    * - enqueue and head read on one link's node memory
-     - one access a cycle; on a conflict they alternate. A head read never
-       sees a node before its enqueue is complete
+     - one access a cycle. The head read that refills the head cache after a
+       ``pop_`` goes ahead of enqueues and other head reads, so a queue that
+       holds a cell replaces the popped entry within eight cycles of the
+       pick. Other conflicts alternate. A head read never sees a node before
+       its enqueue is complete
    * - reference count updates on one word
      - applied one at a time in the order taken; a bank is busy in both the
        read and the write cycle of an update, so the next update of that

@@ -240,6 +240,22 @@ link goes idle. The head-feed loop (``pop_`` across the boundary, the head
 read in the node memory, ``head_`` back) must close within those eight
 cycles. With cells of ``F`` fragments the loop has ``8F`` cycles.
 
+At one-fragment cells the loop has no cycle to spare. A pick in cycle ``p``
+leaves the partition as ``pop_`` in ``p+1`` and reaches ``link_queues`` in
+``p+2``. The head read that replaces the entry is granted in ``p+3``. The
+node memory, the head register of ``link_queues`` and the partition's input
+register then bring the entry into the head cache in time for a pick in
+``p+8``. So in the cycle after a ``pop_`` whose queue still holds a cell, the
+node memory belongs to that queue's head read, and enqueues and the head
+reads of other queues wait. Only a head read of the same queue that is
+already in the node memory can hold the refill back. That happens only after
+the queue ran empty, and the entry of that read then arrives first. A link
+pops at most once every four cycles, so at most one such read is due in a
+cycle and the cycle after it is offered to an enqueue. Otherwise enqueues and
+head reads alternate while both wait, and the head reads share their cycles
+round-robin among the six queues. An enqueue therefore still gets every other
+cycle under a steady load, as the shared resources below assume.
+
 Shared resources
 ~~~~~~~~~~~~~~~~
 
@@ -1402,6 +1418,15 @@ is high.
    * - ``test=one_link``
      - one link with a backlog in one class. It must keep line rate, which
        tests the staging credit loop and the head feed
+   * - ``test=head_feed``
+     - a backlog of 40 one-fragment cells in a class of link 1 that was
+       paused, released while class 5 has cells and one-fragment class-1
+       cells for link 1 keep its node memory busy with enqueues. The class is
+       class 0, then class 3 at a weight of 8 against class 5 at 1. No pick
+       may go to another class while the watched class has a queued cell,
+       beyond what the round-robin allows. The run prints
+       ``FIGURE head_feed_class0_skipped_picks N`` and
+       ``FIGURE head_feed_class3_skipped_picks N``, and both must be 0
 
 The handle-ownership model and the refcount pipeline model are checked
 before their RTL. *Protocol models* describes them, what they leave out and

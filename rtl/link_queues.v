@@ -3,8 +3,9 @@
 // Six linked lists share the link's node memory. Each queue keeps an empty
 // tail node, so an enqueue is one write of the cell and the next pointer into
 // the tail node. The head feed reads head nodes while the partition's head
-// cache has room, and the memory takes one access a cycle, alternating
-// between enqueues and head reads when both are waiting.
+// cache has room, and the memory takes one access a cycle. The head read that
+// replaces a popped entry goes first in the cycle after the pop, and
+// otherwise enqueues and head reads alternate when both are waiting.
 module link_queues (
   input  wire        clk,
   input  wire        reset,
@@ -101,9 +102,12 @@ module link_queues (
   reg         candidate_valid;
   reg [7:0]   margin;
   reg         slot;
+  reg  [5:0]  refill;
 
   wire [5:0]  ready;
   wire [5:0]  ready_next;
+  wire [5:0]  refill_next;
+  wire [5:0]  round_robin_grant;
   wire [5:0]  read_grant;
   wire [5:0]  costs;
   wire [5:0]  refunds;
@@ -147,6 +151,7 @@ module link_queues (
 
       assign ready[queue] = has_cells & (credit != 2'd0) & !busy;
       assign ready_next[queue] = has_cells & ((credit != 2'd0) | pop_here) & !issue_here & !in_memory;
+      assign refill_next[queue] = pop_here & (has_cells | enqueued_here) & !issue_here & !in_memory;
       assign costs[queue] = enqueued_here & (count >= 8'd4);
       assign refunds[queue] = issue_here & over_reserve;
       assign acceptable[queue] = within_limit & (within_reserve | margin_left);
@@ -195,29 +200,44 @@ module link_queues (
     limit_read <= padded_limits[9*limit_class +: 9];
   end
 
+  // Refill of a popped entry. Its queue is ready in the next cycle, since the
+  // pop returns the credit and the queue has a cell and no read in flight. The
+  // read is granted there ahead of enqueues and other head reads, because
+  // any later grant misses the pick eight cycles after the one that popped.
+  always @(posedge clk) begin
+    if (reset) begin
+      refill <= 6'd0;
+    end else begin
+      refill <= refill_next;
+    end
+  end
+
   // Head read arbitration, in the cycles that belong to head reads
   round_robin_arbiter #(
     .WIDTH (6)
   ) u_read_arbiter (
     .clk     (clk),
     .reset   (reset),
-    .request (ready & {6{!slot}}),
+    .request (ready & {6{!slot & (refill == 6'd0)}}),
     .advance (1'b1),
-    .grant   (read_grant)
+    .grant   (round_robin_grant)
   );
+
+  assign read_grant = round_robin_grant | refill;
 
   wire [2:0] read_queue = {read_grant[4] | read_grant[5], read_grant[2] | read_grant[3], read_grant[1] | read_grant[3] | read_grant[5]};
 
   // The slot register gives each cycle to an enqueue or a head read one
   // cycle ahead, alternating while both wait, so the intake sees a registered
-  // offer. No enqueue follows another directly, which gives the accept flags
-  // and the candidate a cycle to catch up.
+  // offer. A refill takes the cycle whatever waits. No enqueue follows
+  // another directly, which gives the accept flags and the candidate a cycle
+  // to catch up.
   wire read_wanted_next = ready_next != 6'd0;
 
   always @(posedge clk) begin
     if (reset) begin
       slot <= 1'b1;
-    end else if (enqueue_valid) begin
+    end else if (enqueue_valid | (refill_next != 6'd0)) begin
       slot <= 1'b0;
     end else begin
       slot <= read_wanted_next ? (enqueue_wanted & !slot) : 1'b1;

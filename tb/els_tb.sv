@@ -198,6 +198,7 @@ module els_tb;
   longint last_request[LINKS];
   longint last_word_cycle[LINKS];
   longint picks[LINKS][CLASSES];
+  bit exact_queued[LINKS][CLASSES];
   longint requests_seen;
 
   // Read responses in flight
@@ -786,10 +787,13 @@ module els_tb;
     end
   endfunction
 
+  // A queue under an exact watch counts from its first settled cell, with
+  // no allowance for a late head-cache refill.
   function automatic bit surely_queued(int link, int class_index, longint request_cycle);
     int count = 0;
+    int needed = exact_queued[link][class_index] ? 1 : 3;
     cell_record record;
-    if (pop_before[link][class_index] > request_cycle - HEAD_REFILL)
+    if (!exact_queued[link][class_index] && pop_before[link][class_index] > request_cycle - HEAD_REFILL)
       return 0;
     for (int port = 0; port < PORTS; port++)
       for (int index = 0; index < pending[link][class_index][port].size(); index++) begin
@@ -798,7 +802,7 @@ module els_tb;
           break;
         if (!record.droppable[link])
           count++;
-        if (count >= 3)
+        if (count >= needed)
           return 1;
       end
     return 0;
@@ -2710,6 +2714,80 @@ module els_tb;
     $display("RATE multicast, 1 to 4 fragments, fanout 1 to 8: %0d per mille, stated %0d", lowest, stated_permille());
   endtask
 
+  // Link 1 under enqueue load, with a backlog in one class that was paused.
+  // Cells of class 1 keep the node memory busy with enqueues while class 1
+  // stays paused, and class 5 takes every pick that the watched class leaves.
+  task automatic head_feed_phase(int class_index, output longint skipped, output longint taken);
+    offer item;
+    cell_record backlog[$];
+    longint start;
+    longint faults_before;
+    longint picks_before;
+    int sent = 0;
+    pause_target[6 + class_index] = 1;
+    pause_target[6 + 1] = 1;
+    cycles(12);
+    for (int index = 0; index < 30; index++)
+      forced[index % PORTS].push_back(data_offer(5, 8'h02, stimulus.range(1, 4)));
+    for (int index = 0; index < 40; index++) begin
+      item = data_offer(class_index, 8'h02, 1);
+      forced[index % PORTS].push_back(item);
+      backlog.push_back(item.record);
+    end
+    wait_accepted(backlog, 1000);
+    cycles(20);
+
+    exact_queued[1][class_index] = 1;
+    faults_before = failures[G_PRIORITY] + failures[G_ROUND_ROBIN];
+    picks_before = picks[1][class_index];
+    pause_target[6 + class_index] = 0;
+    while (sent < 60) begin
+      @(posedge core_clk);
+      for (int port = 0; port < PORTS; port++)
+        if (sent < 60 && port_offer[port] == null && forced[port].size() == 0 && stimulus.chance(500)) begin
+          forced[port].push_back(data_offer(1, 8'h02, 1));
+          sent++;
+        end
+    end
+    start = now;
+    while ((pending_count[1][class_index] > 0 || open_cell[1][class_index] != null) && now - start < 2000)
+      @(posedge core_clk);
+    cycles(16);
+    exact_queued[1][class_index] = 0;
+    skipped = failures[G_PRIORITY] + failures[G_ROUND_ROBIN] - faults_before;
+    taken = picks[1][class_index] - picks_before;
+
+    pause_target[6 + 1] = 0;
+    start = now;
+    while (link_queued[1] > 0 && now - start < 3000)
+      @(posedge core_clk);
+    cycles(50);
+  endtask
+
+  task automatic run_head_feed();
+    longint skipped;
+    longint taken;
+    workload_mix();
+    generate_on = 0;
+    release_mode = 0;
+    cycles(100);
+
+    // Class 0 against class 5
+    head_feed_phase(0, skipped, taken);
+    $display("FIGURE head_feed_class0_skipped_picks %0d", skipped);
+    $display("HEAD FEED link 1 class 0: %0d picks, %0d picks of another class while class 0 had a queued cell", taken, skipped);
+    expect_that(G_PRIORITY, taken == 40, $sformatf("link 1 class 0 took %0d picks for its 40 cells", taken));
+
+    // Class 3 against class 5 at weight 1, so class 3 takes most picks back to back
+    set_weights(1, 8, 8, 8, 8, 1);
+    head_feed_phase(3, skipped, taken);
+    $display("FIGURE head_feed_class3_skipped_picks %0d", skipped);
+    $display("HEAD FEED link 1 class 3: %0d picks, %0d picks of another class against the round-robin while class 3 had a queued cell",
+             taken, skipped);
+    expect_that(G_ROUND_ROBIN, taken == 40, $sformatf("link 1 class 3 took %0d picks for its 40 cells", taken));
+    set_weights(1, 8, 8, 8, 8, 8);
+  endtask
+
   task automatic run_handles();
     int lowest;
     workload_mix();
@@ -3087,6 +3165,7 @@ module els_tb;
       "core_reset": run_core_reset();
       "tx_reset": run_tx_reset();
       "one_link": run_one_link();
+      "head_feed": run_head_feed();
       default: fail(G_PORTS, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
