@@ -103,7 +103,8 @@
       "+test=tx_reset",
       "+test=one_link",
       "+test=stray_words",
-      "+test=release_stalls"
+      "+test=release_stalls",
+      "+test=head_feed"
     ]
   },
   "spec": "doc/specification.rst",
