@@ -101,7 +101,8 @@
       "+test=handles",
       "+test=core_reset",
       "+test=tx_reset",
-      "+test=one_link"
+      "+test=one_link",
+      "+test=reply_in_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,7 +4,8 @@ Design review
 Rows R1 to R11 are faults found in the architecture before design work began.
 Rows S1 to S6 come from a second review after the architecture changed, and
 rows E1 to E3 from a review of release 1.2's ECO plan (the words held idle
-in scan shift). For
+in scan shift). Rows starting with F are faults of release 1.2 that were
+shown at the ports of ``els``. For
 each we give the case that fails, how bad it is, what the design now does
 about it (or why it does nothing) and the test or run that exercises it.
 Sections named in the fixes are those of *Mbale-ELS specification* and
@@ -247,3 +248,16 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
        timing.
      - ``make tx-word-hold`` in the targets step of the release run; the
        top's ECO stage (tx outputs' hold in shift)
+   * - F3
+     - ``tx_rst_n2`` is held low for 2,400 ``tx_clk2`` cycles. During the
+       reset port 2 sends a read with its reply on link 4, then port 1 a
+       read and six cells for link 2. ``config_unit`` waits for the reply's
+       ``cfg_ack``, which ``pair_registers`` gave only outside the SerDes
+       reset, so port 1 and every port with a configuration cell stopped
+       until the reset ended.
+     - high
+     - During the reset the partition acknowledges a reply at once. It goes
+       to its link's reply slot, to a spare reply register of the pair or,
+       with both taken, nowhere. The spare goes to its slot ahead of any
+       later reply ("Resets" of *Mbale-ELS interface*).
+     - ``test=reply_in_reset``

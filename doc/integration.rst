@@ -384,8 +384,10 @@ inactive (high).
        decremented, once), and staging is emptied. Queued cells are kept and
        are sent whole after the reset. A configuration reply still in its
        slot is sent after the abort word, and one already in the FIFO is
-       either lost or sent ahead of it. The core domain, the other pairs and
-       every other port work on.
+       either lost or sent ahead of it. During the reset the pair keeps one
+       reply in each link's slot and one more for either link, and a further
+       reply is lost. The core domain, the other pairs and every other port
+       work on.
 
 Scan
 ----

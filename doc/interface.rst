@@ -181,8 +181,9 @@ counted in ``DROPS`` of that link. A port never waits on a full queue.
 
 A configuration cell is never queued and has no handle. Each one produces
 exactly one reply word on its reply link, unless a SerDes reset of that link's
-pair finds the reply already in the link's FIFO (`Resets`_). A reserved opcode
-sets the error bit of the reply and touches no register.
+pair finds the reply already in the link's FIFO or has no room left for it
+(`Resets`_). A reserved opcode sets the error bit of the reply and touches no
+register.
 
 The reply waits in a reply slot of its link and goes to the link's FIFO at
 the next fragment boundary at which the FIFO has room. When the cell finds its
@@ -406,9 +407,16 @@ Reset of pair ``p``'s SerDes domain (``tx_rst_n<p>`` low):
   its unicast handle is released or its multicast count decremented, once.
 * A configuration reply for either link that is still in the link's reply
   slot, or not yet there, when the core side enters the reset is kept and
-  sent after the abort word. A reply that has already gone to the FIFO is
-  lost with the FIFO's words, unless the link sent it before the reset
-  reached the FIFO. It then arrives ahead of the abort word.
+  sent after the abort word, as long as the pair has room for it. A reply
+  that has already gone to the FIFO is lost with the FIFO's words, unless the
+  link sent it before the reset reached the FIFO. It then arrives ahead of
+  the abort word.
+* Configuration cells never wait for the reset, whichever links their replies
+  name. While the core side is in reset, the pair has room for one reply in
+  each link's reply slot and for one more reply of either link. A reply that
+  reaches the pair and finds its link's slot and that extra place both taken
+  is lost. The kept replies of a link follow the abort word in the order of
+  their cells.
 * The core domain, the other pairs and every top-level port work on.
 
 ``core_rst_n`` may be low for a single core cycle. It passes a two-stage
@@ -433,6 +441,14 @@ reply on an idle link 0. Without a reset the reply is in the slot in cycle
 ``t+12`` or earlier keeps the reply, and the reply follows the abort word.
 From ``t+13`` on the reply is already in the FIFO, and it is either lost or
 sent ahead of the abort word.
+
+Replies that reach a pair in reset are taken at once, so the configuration
+cells behind them go on. Say pair 2 is in reset with both reply slots empty,
+and four reads arrive with their replies on links 5, 5, 5 and 4. The first
+read's reply goes to link 5's slot, the second's to the extra place and the
+third's is lost. The fourth's goes to link 4's slot. After the abort words,
+link 5 sends the first and second replies in that order and link 4 sends the
+fourth.
 
 Between the levels
 ------------------
@@ -506,8 +522,10 @@ the cells that can be opened before ``stop`` reaches the pick, so no done
 event ever finds the queue full.
 
 Configuration. The top sends one access at a time and waits for ``cfg_ack``.
-A reply (op 2) is acknowledged when the link's reply slot has taken it. A
-partition whose SerDes domain is in reset takes no reply until the reset ends.
+A reply (op 2) is acknowledged when the link's reply slot has taken it. While
+the partition's SerDes domain is in reset, a reply is acknowledged at once
+and goes to its slot, to the partition's spare reply register or, with both
+taken, nowhere. The spare goes to its slot ahead of any later reply.
 
 Shared resources
 ----------------

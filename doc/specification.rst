@@ -113,7 +113,8 @@ its local link ``L mod 2``.
        gives an idle word
    * - ``pair_registers``
      - the ``cfg_`` bus registers of both links (weights, pause policy, cell
-       counters)
+       counters), and a spare reply register that takes a reply during a
+       SerDes reset when its link's reply slot is full
    * - ``tx_reset_sync``
      - ``tx_rst_n`` into both clock domains and the FIFO reset handshake
 
@@ -1402,6 +1403,14 @@ is high.
    * - ``test=one_link``
      - one link with a backlog in one class. It must keep line rate, which
        tests the staging credit loop and the head feed
+   * - ``test=reply_in_reset``
+     - a read with its reply on link 4 during a SerDes reset of pair 2, and
+       a read and six cells for link 2 behind it on another port. The six
+       cells must be taken and sent within the reset, and the reply must
+       follow the abort word. Then, in a reset of pair 0, three replies for
+       link 1 and one for link 0: the first two for link 1 and the one for
+       link 0 must follow the abort words in order, the third for link 1 must
+       be lost, and a reply on link 6 behind them must not wait for the reset
 
 The handle-ownership model and the refcount pipeline model are checked
 before their RTL. *Protocol models* describes them, what they leave out and

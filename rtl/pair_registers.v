@@ -1,7 +1,8 @@
 // Registers of the pair's two links and their access over the cfg_ bus. An
 // access is held in the input register until it is done: reads and writes
-// finish at once, and a reply when its link's reply slot takes it, which it
-// does only while the pair's SerDes domain is out of reset.
+// finish at once, and a reply when its link's reply slot takes it. While the
+// pair's SerDes domain is in reset a reply is always taken at once, into its
+// slot, into the spare reply register or, with both full, nowhere.
 module pair_registers (
   input  wire        clk,
   input  wire        reset,
@@ -32,7 +33,14 @@ module pair_registers (
   reg         link;
   reg  [3:0]  address;
   reg  [42:0] data;
-  wire        reply_open;
+  wire        reply_pending;
+  wire        slot_take;
+  wire        spare_take;
+  wire        reply_lost;
+  wire        spare_move;
+  reg         spare_full;
+  reg         spare_link;
+  reg  [42:0] spare_data;
   wire        finish;
   wire        write_access;
   wire [63:0] link_value;
@@ -66,13 +74,39 @@ module pair_registers (
   end
 
   // access
-  assign reply_open = ~reply_full[link] & ~serdes_reset;
-  assign finish = pending & ((op != OP_REPLY) | reply_open);
+  assign reply_pending = pending & (op == OP_REPLY);
+  assign finish = (pending & (op != OP_REPLY)) | slot_take | spare_take | reply_lost;
   assign write_access = pending & (op == OP_WRITE);
-  assign reply_load[0] = pending & (op == OP_REPLY) & ~link & reply_open;
-  assign reply_load[1] = pending & (op == OP_REPLY) & link & reply_open;
-  assign reply_data = data;
   assign read_value = link ? link_value[63:32] : link_value[31:0];
+
+  // The spare reply goes to its slot ahead of any new reply, which keeps the
+  // replies of a link in order. The two share reply_data, so a new reply
+  // for the other link waits for a cycle too.
+  assign spare_move = spare_full & ~reply_full[spare_link];
+  assign slot_take = reply_pending & ~reply_full[link] & ~spare_move;
+  assign spare_take = reply_pending & serdes_reset & reply_full[link] & ~spare_full;
+  assign reply_lost = reply_pending & serdes_reset & reply_full[link] & spare_full;
+
+  assign reply_load[0] = (slot_take & ~link) | (spare_move & ~spare_link);
+  assign reply_load[1] = (slot_take & link) | (spare_move & spare_link);
+  assign reply_data = spare_move ? spare_data : data;
+
+  // spare reply
+  always @(posedge clk) begin
+    if (reset)
+      spare_full <= 1'b0;
+    else if (spare_take)
+      spare_full <= 1'b1;
+    else if (spare_move)
+      spare_full <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (spare_take) begin
+      spare_link <= link;
+      spare_data <= data;
+    end
+  end
 
   always @(posedge clk) begin
     if (reset | port_reset) begin

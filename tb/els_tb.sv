@@ -3046,6 +3046,113 @@ module els_tb;
     cycles(200);
   endtask
 
+  // Core cycle in which the core side of a pair has just entered a SerDes
+  // reset asked for now, and the abort counts of its links before it
+  task automatic enter_tx_reset(int pair, int length, output int aborts[LINKS]);
+    tx_reset_left[pair] = length;
+    wait (tx_reset_active[pair]);
+    while (tx_low_edges[pair] < 3 || flush_core_edges[pair] < 2)
+      @(posedge core_clk);
+    for (int link = 0; link < LINKS; link++)
+      aborts[link] = rx_aborts[link];
+  endtask
+
+  // Replies that must follow the abort word of their link, and one that
+  // had no room, if given, that must never come
+  task automatic check_held_replies(config_request kept[$], config_request lost, int aborts[LINKS], int pair);
+    if (lost != null && outstanding[lost.reply_link].size() > 0 &&
+        outstanding[lost.reply_link][outstanding[lost.reply_link].size() - 1] == lost) begin
+      void'(outstanding[lost.reply_link].pop_back());
+      config_pending--;
+    end
+    wait (!tx_reset_active[pair]);
+    config_wait();
+    foreach (kept[index])
+      expect_that(G_CONFIG, kept[index].replied && rx_reply_aborts[kept[index].reply_link] > aborts[kept[index].reply_link],
+                  $sformatf("link %0d %0s the reply to its read of %h, which reached pair %0d during its SerDes reset",
+                            kept[index].reply_link, kept[index].replied ? "sent ahead of the abort word" : "lost",
+                            kept[index].address, pair));
+    if (lost != null)
+      expect_that(G_CONFIG, !lost.replied, $sformatf("link %0d sent a reply that found no room in pair %0d during its SerDes reset",
+                                                     lost.reply_link, pair));
+  endtask
+
+  // Configuration cells whose replies go to a pair in SerDes reset. No port
+  // may wait for the reset. Each link of the pair keeps a reply in its slot
+  // and the pair one more, and these follow the abort word in order. A
+  // further reply is lost.
+  task automatic run_reply_in_reset();
+    config_request request;
+    config_request kept[$];
+    config_request lost;
+    cell_record watched[$];
+    offer item;
+    longint start;
+    int taken;
+    int sent;
+    int aborts[LINKS];
+    bit waiting;
+
+    // A read with its reply on link 4 twenty cycles into a reset of pair 2,
+    // then a read and six cells for link 2 on port 1
+    enter_tx_reset(2, 2400, aborts);
+    cycles(20);
+    config_port = 2;
+    kept.push_back(config_access(OP_READ, 4, 16 * 6, 0));
+    cycles(4);
+    config_port = 1;
+    void'(config_access(OP_READ, 2, 16 * 2, 0));
+    start = now;
+    for (int index = 0; index < 6; index++) begin
+      item = data_offer(1, 8'h04, 1);
+      watched.push_back(item.record);
+      forced[1].push_back(item);
+    end
+    wait_accepted(watched, 100);
+    taken = 0;
+    foreach (watched[index])
+      taken += watched[index].accepted;
+    waiting = 1;
+    while (waiting && now - start < 300) begin
+      @(posedge core_clk);
+      waiting = 0;
+      foreach (watched[index])
+        if (!watched[index].received[2])
+          waiting = 1;
+    end
+    sent = 0;
+    foreach (watched[index])
+      sent += watched[index].received[2];
+    expect_that(G_RESET, !waiting, "the six cells for link 2 were not all sent within 300 cycles during the SerDes reset of pair 2");
+    $display("RESET six cells for link 2 during the reset of pair 2: %0d taken within 100 cycles, %0d sent within %0d cycles",
+             taken, sent, now - start);
+    expect_that(G_RESET, tx_reset_active[2], "the SerDes reset of pair 2 ended before the six cells were sent");
+    check_held_replies(kept, null, aborts, 2);
+    cycles(100);
+
+    // Three replies for link 1 and one for link 0 in a reset of pair 0. The
+    // third for link 1 finds no room, and a reply on link 6 must not wait.
+    kept.delete();
+    enter_tx_reset(0, 2400, aborts);
+    cycles(20);
+    config_port = 3;
+    start = now;
+    kept.push_back(config_access(OP_READ, 1, 16 * 5, 0));
+    kept.push_back(config_access(OP_READ, 1, 16 * 5 + 1, 0));
+    lost = config_access(OP_READ, 1, 16 * 7 + 2, 0);
+    kept.push_back(config_access(OP_READ, 0, 16 * 3, 0));
+    request = config_access(OP_READ, 6, node_limit_address(4, 1), 0);
+    while (!request.replied && now - start < 200)
+      @(posedge core_clk);
+    expect_that(G_CONFIG, request.replied, "a reply on link 6 waited 200 cycles behind replies for pair 0 during its SerDes reset");
+    $display("RESET five configuration cells on port 3 during the reset of pair 0: the reply of the last on link 6 came %0d cycles after the first was offered",
+             now - start);
+    expect_that(G_RESET, tx_reset_active[0], "the SerDes reset of pair 0 ended before the replies it was to hold");
+    cycles(40);
+    check_held_replies(kept, lost, aborts, 0);
+    cycles(100);
+  endtask
+
   task automatic run_one_link();
     int lowest;
     workload_mix();
@@ -3087,6 +3194,7 @@ module els_tb;
       "core_reset": run_core_reset();
       "tx_reset": run_tx_reset();
       "one_link": run_one_link();
+      "reply_in_reset": run_reply_in_reset();
       default: fail(G_PORTS, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
