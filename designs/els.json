@@ -104,7 +104,8 @@
       "+test=one_link",
       "+test=stray_words",
       "+test=release_stalls",
-      "+test=head_feed"
+      "+test=head_feed",
+      "+test=reply_in_reset"
     ]
   },
   "spec": "doc/specification.rst",

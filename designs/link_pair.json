@@ -72,7 +72,8 @@
       "+test=core_reset",
       "+test=tx_reset",
       "+test=one_link",
-      "+test=stray_words"
+      "+test=stray_words",
+      "+test=reply_in_reset"
     ],
     "instance": "dut.u_pair0"
   },
