@@ -99,6 +99,7 @@
       "+test=release",
       "+test=rates",
       "+test=handles",
+      "+test=done_share",
       "+test=core_reset",
       "+test=tx_reset",
       "+test=one_link"

@@ -51,7 +51,8 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
        and the single-port SRAMs. "Sustained rates" states what each cell
        length and fan-out can sustain, and ``stop`` slows the links without
        loss.
-     - ``test=rates``, which prints the measured rates beside the stated ones
+     - ``test=rates``, which checks each bank-bound entry in steady state
+       against the stated rate
    * - R4
      - Class 3 of link 7 stays paused and its cells keep coming. Its queue
        grows until all 250 nodes are taken, then a descriptor for link 7
@@ -61,8 +62,10 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
      - Each queue has a configured node limit, and four nodes are kept for
        every queue. Copies beyond the limit are dropped and counted, and a
        dropped unicast copy frees its handle ("Node limits", and S1 for
-       multicast).
-     - ``test=pause``
+       multicast). Intake and done events take turns at the reference
+       counts, so drops at a limit cannot hold the done events of other
+       links ("Reference counts").
+     - ``test=pause``, ``test=done_share``
    * - R5
      - Cell H is multicast to links 1 and 5, and ``tx_rst_n0`` is asserted
        after link 1 has sent the first of three fragments. If the reset frees

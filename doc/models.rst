@@ -34,9 +34,9 @@ Between the levels:
   descriptor is taken, before any copy is queued. A dropped multicast copy
   decrements it. A dropped unicast copy and an invalid descriptor release the
   handle at once.
-* Intake events (INIT, DEC, REL) go to the refcount unit ahead of done events.
-  A done event is taken only when no intake event waits, and any event only
-  when the release queue has room for it.
+* Intake events (INIT, DEC, REL) and done events go to the refcount unit in
+  either order, each only when the release queue has room for it. A multicast
+  copy is queued only once the refcount unit has taken the cell's INIT.
 * The top keeps ``owed = opened - done`` for the pair and holds every pick of
   the pair while the free entries of its done queue are fewer than
   ``owed + margin``.
@@ -146,15 +146,15 @@ A REL, and a DEC that reaches zero, put the handle into the release FIFO in
 cycle ``t+1``. The FIFO hands one handle a cycle to the port while
 ``release_ready`` is high.
 
-At most one operation issues a cycle. The intake register goes first, and the
-head of the done queue issues only when the intake register is empty. An
-operation issues only if its bank is free and the release FIFO has room for it
-and for the operation in its write cycle, whether or not either of them will
-release. Between cycles new events arrive in any legal order. A handle gets an
-INIT with its number of destinations and then one DEC per destination, from the
-intake (a dropped copy) or from the done queue (a copy that was read). A done
-DEC can arrive while its INIT still waits in the intake register, because the
-copies are queued as soon as the descriptor is taken.
+At most one operation issues a cycle. The intake register and the head of the
+done queue take turns, so the model lets either go first in every cycle in
+which both wait. An operation issues only if its bank is free and the release
+FIFO has room for it and for the operation in its write cycle, whether or not
+either of them will release. Between cycles new events arrive in any legal
+order. A handle gets an INIT with its number of destinations and then one DEC
+per destination, from the intake (a dropped copy) or from the done queue (a
+copy that was read). A done DEC arrives only once its INIT has left the intake
+register, because the copies are queued only then.
 
 .. list-table:: Size of the refcount model
    :header-rows: 1
@@ -221,12 +221,12 @@ Results
      - check time
      - result
    * - handle ownership
-     - 1,019,544
-     - 20 s
+     - 704,415
+     - 11 s
      - no error
    * - refcount pipeline
-     - 1,134,386
-     - 13 s
+     - 928,706
+     - 12 s
      - no error
 
 Times are for two threads. Compiling each verifier with ``-O2`` takes another
@@ -251,10 +251,11 @@ falls and nothing drains. The model deadlocks with a done queue of 4 (four open
 cells plus a margin of 1). In the design a pair has at most 12 open cells, and
 12 + 6 = 18 is well inside 48.
 
-**The count taken at intake relies on intake priority.** A copy can be queued,
-read and reported while its INIT still waits in the intake register (behind
-release back-pressure, for example). Only the strict priority of intake events
-keeps the DEC behind the INIT.
+**The count taken at intake relies on the copies waiting for it.** Intake and
+done events take turns, so a done DEC could overtake an INIT that waits in the
+intake register (behind release back-pressure, for example). The copies of a
+multicast cell are therefore queued only once its INIT has been taken, and
+the refcount model checks that no done DEC arrives while its INIT waits.
 
 **Every refcount event waits for release room.** An INIT never releases, but
 the issue rule does not tell operations apart, and both models take an event
@@ -321,8 +322,8 @@ bench case that covers each counterexample follows its trace.
      - an operation needs release room only for itself
      - release FIFO overflow
      - 8
-   * - ``done_first``
-     - done events ahead of intake events
+   * - ``copy_before_count``
+     - a done DEC may arrive while its INIT waits for the refcount unit
      - DEC of a zero count
      - 3
 
@@ -422,11 +423,11 @@ Bench case: ``release_ready`` dropped while releases come every cycle
 (one-fragment unicast on all links), then raised. The bench checks that no
 handle is lost.
 
-``done_first``::
+``copy_before_count``::
 
    INIT(0, 1) in the intake register  DEC(0) at the head of the done queue
    cycle 1  DEC(0) issues first       DEC of a zero count
 
 Bench case: a multicast descriptor taken behind invalid descriptors that wait
-for release room, so that its INIT waits while a copy is read. The bench checks
-that the handle is released once, after both copies.
+for release room, so that its INIT waits while the port holds its copies. The
+bench checks that the handle is released once, after both copies.

@@ -352,14 +352,53 @@ two tables above.
 
 The tables assume that the banks take their two accesses a cycle whatever the
 order of the handles. In the RTL an update holds its bank for two cycles and
-one update issues a cycle, so two updates in a row on one bank lose a cycle.
-The bench therefore measures somewhat less than the tables wherever the banks
-bind: one-fragment multicast to eight links gave 452 per mille against the
-table's 455, and all-multicast traffic of 1 to 4 fragments with 1 to 8
-destinations gave 756 per mille, where the tables' averages suggest line rate.
-The second figure depends strongly on the traffic in its short window. Over
-seeds 1 to 5 of ``test=rates`` it ranged from 756 to 900 per mille.
-Neither mix is part of the workload, which runs at 1000 per mille.
+one update issues a cycle, so a cycle is lost whenever every waiting event is
+for the busy bank. ``test=rates`` measures each entry that the banks hold
+below line rate over 5,000 cycles after 2,500 cycles of warm-up, with at
+least 40 copies offered for every link, handles handed out in order and the
+cells spread at random over classes 4 and 5. It fails wherever the slowest
+link stays below the figure stated for the mix it was given.
+
+.. list-table:: Measured against stated, slowest link, per mille
+   :header-rows: 1
+
+   * - destinations, fragments
+     - 1, 1
+     - 1, 2
+     - 1, 3
+     - 2, 1
+     - 2, 2
+     - 4, 1
+     - 4, 2
+     - 8, 1
+     - 8, 2
+   * - stated
+     - 256
+     - 512
+     - 768
+     - 341
+     - 683
+     - 410
+     - 819
+     - 451
+     - 910
+   * - measured
+     - 242
+     - 485
+     - 721
+     - 328
+     - 673
+     - 395
+     - 803
+     - 420
+     - 910
+
+The banks issue in more than 99% of the cycles for every entry but eight
+destinations of one fragment (95%). That entry loses its cycles when all four
+done queues hold long runs of one bank, which the random mix of classes 4 and
+5 produces. With one destination the copies wait for their initial counts, so
+the links are not backlogged and the slowest link falls further below the
+mean than the banks' loss alone explains. The figures are those of seed 1.
 
 Handles, done events and stop
 -----------------------------
@@ -385,25 +424,33 @@ Counting dropped copies this way, rather than leaving them out of the initial
 count, means a cell whose copies are all dropped still reaches zero and
 returns its handle.
 
-``refcount`` serves intake events (initial counts and drop decrements) ahead
-of done events. A done event for a cell can only follow the queuing of one of
-its copies, which follows the intake event that set its count. With intake
-first, that initial count has always been applied when the done event is
-served. Updates of one word are applied in the order taken, with the result
-of one forwarded to the next, since the bank's read data would still be the
-old value. Intake releases (invalid descriptors and dropped unicast copies)
-wait in their own event queues and never use a pair's done queue.
+``refcount`` issues one event a cycle. Intake events (initial counts, drop
+decrements and intake releases) and done events take turns whenever both have
+one ready, so neither kind can hold the other back. A port of ``desc_intake``
+queues the copies of a multicast cell only once ``refcount`` has taken the
+cell's initial count, so a done event for a cell always reaches ``refcount``
+after that count. A drop decrement follows the initial count in its port's
+event FIFO. Updates of one word are applied in the order taken, since a bank
+is busy in both the read and the write cycle of an update. Intake releases
+(invalid descriptors and dropped unicast copies) wait in their own event
+queues and never use a pair's done queue.
+
+Each done queue has two head registers per bank in front of it, and an event
+enters the heads of its own handle's bank. An event whose bank is busy is
+passed over for one that is ready, and the pairs take turns among the ready
+done events. For example, when the read of handle 6 holds bank 0, a pair whose
+oldest done events are for handles 6 and 8 can still offer one for handle 7.
 
 Done queue and stop
 ~~~~~~~~~~~~~~~~~~~
 
 Each opened cell produces exactly one ``done_``, when its last word has been
-read or when a tx reset cuts it. The top keeps a done queue of 48 entries per
-pair and counts ``owed = opened - done`` from ``pop_`` and ``done_``. It
-raises ``stop`` to the pair while the free entries of its done queue are
-fewer than ``owed + 6`` (*Mbale-ELS interface*, "Between the levels"). So a
-done event always finds room, including those of cells that are already
-open.
+read or when a tx reset cuts it. The top keeps a done queue per pair, 47
+entries and the four head registers, and counts ``owed = opened - done`` from
+``pop_`` and ``done_``. It raises ``stop`` to the pair while fewer than
+``owed + 6`` of 48 entries are free, counting every event held in the queue
+or its heads (*Mbale-ELS interface*, "Between the levels"). So a done event
+always finds room, including those of cells that are already open.
 
 ``owed`` is bounded by the cells a pair can hold. A link has at most six open
 cells, one per class, and at most three more whose last fragment is still
@@ -1082,9 +1129,9 @@ register whose true value is needed costs an inverter.
        find-lowest encoder over it (about 1,460 cells a copy), and per queue
        a head, tail, count, limit and credit register (216 flops a copy)
    * - ``refcount``
-     - four done queues of 48 entries of 13 bits in flops (2,516 flops, 188
-       clock gates and their read multiplexers, 4,713 cells), a 16-entry
-       release queue and the ``owed`` counters
+     - four done queues of 47 entries and four head registers of 13 bits in
+       flops (2,672 flops, 188 clock gates and their read multiplexers), a
+       16-entry release queue and the ``owed`` counters
    * - ``els``
      - the 208 partition-return registers, 128 of them configuration read
        data

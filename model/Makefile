@@ -10,7 +10,7 @@ TIME_LIMIT := 300
 MODELS := handle_protocol refcount_pipeline
 VARIANTS := count_after_copies stop_without_margin report_at_reset \
             reads_forgotten no_abort_word small_done_queue \
-            read_during_write room_for_own_release done_first
+            read_during_write room_for_own_release copy_before_count
 
 .PHONY: all clean
 all: $(MODELS:%=$(BUILD)/%.pass) $(VARIANTS:%=$(BUILD)/%.fail)
@@ -65,9 +65,9 @@ room_for_own_release_MODEL := refcount_pipeline
 room_for_own_release_SET := ROOM_FOR_IN_FLIGHT: false
 room_for_own_release_EXPECT := release FIFO overflow
 
-done_first_MODEL := refcount_pipeline
-done_first_SET := INTAKE_FIRST: false
-done_first_EXPECT := DEC of a zero count
+copy_before_count_MODEL := refcount_pipeline
+copy_before_count_SET := COPIES_AFTER_COUNT: false
+copy_before_count_EXPECT := DEC of a zero count
 
 .SECONDEXPANSION:
 $(BUILD)/%.fail: $$($$*_MODEL).m Makefile | $(BUILD)

@@ -384,9 +384,11 @@ end;
 
 ruleset l: Link do
 
+  -- A copy waits until the refcount unit has taken its cell's count.
   rule "queue copy"
     intake_busy & intake_pending[l]
     & queue[l][intake_class].count < QUEUE_DEPTH
+    & !(event_valid & event_kind = INIT)
   ==>
   var c: Class;
   begin
@@ -650,8 +652,8 @@ ruleset l: Link do
   end;
 end;
 
--- Refcount unit. Every event waits until the release queue has room,
--- whether or not it releases.
+-- Refcount unit. Intake and done events go in either order, and every event
+-- waits until the release queue has room, whether or not it releases.
 
 rule "intake event"
   event_valid & release_queue.count < RELEASE_DEPTH
@@ -675,7 +677,7 @@ begin
 end;
 
 rule "done event"
-  !event_valid & done_queue.count > 0
+  done_queue.count > 0
   & release_queue.count < RELEASE_DEPTH
 ==>
 var event: DoneEvent;

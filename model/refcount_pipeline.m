@@ -12,7 +12,7 @@ const
 
   -- Rule switches. As set here they are the design's rules. The Makefile
   -- flips each one alone and expects the check to fail.
-  INTAKE_FIRST: true;
+  COPIES_AFTER_COUNT: true;
   BANK_BUSY_IN_WRITE: true;
   ROOM_FOR_IN_FLIGHT: true;
 
@@ -186,11 +186,12 @@ ruleset h: Handle do
     intake.count := 0;
   end;
 
-  -- A copy can be read once its descriptor is taken, so a done DEC may
-  -- arrive while the INIT still waits in the intake register.
+  -- A copy is queued only once the refcount unit has taken its INIT, so no
+  -- done DEC arrives while the INIT still waits in the intake register.
   rule "done DEC"
     done_count < DONE_DEPTH & ownership[h] = HELD
     & multicast[h] & outstanding[h] > 0
+    & !(COPIES_AFTER_COUNT & intake_valid & intake.kind = INIT & intake.handle = h)
   ==>
   begin
     outstanding[h] := outstanding[h] - 1;
@@ -222,8 +223,10 @@ begin
 end;
 
 -- One core cycle. Every decision is taken on the registers as they stand at
--- the start of the cycle, and every update lands at its end.
+-- the start of the cycle, and every update lands at its end. Intake and done
+-- events take turns, so either may be offered first.
 
+ruleset done_turn: boolean do
 rule "cycle"
   !draining | !Idle()
 ==>
@@ -241,9 +244,9 @@ var from_intake: boolean;
     neighbour: Handle;
 begin
 
-  -- issue choice, intake first
+  -- issue choice
   candidate := true;
-  from_intake := intake_valid & (INTAKE_FIRST | done_count = 0);
+  from_intake := intake_valid & (!done_turn | done_count = 0);
   if from_intake then
     op := intake;
   elsif done_count > 0 then
@@ -381,6 +384,7 @@ begin
       undefine done_queue[done_count];
     end;
   end;
+end;
 end;
 
 -- Deadlock. From any state new handles can stop and release_ready rise, while

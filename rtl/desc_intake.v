@@ -2,7 +2,8 @@
 //
 // Each port holds one descriptor at a time, decodes it and works through its
 // destination links, one copy a cycle, lowest link first. A multicast cell
-// first sets its reference count, invalid descriptors and dropped copies
+// first sets its reference count, and its copies wait until the reference
+// counts have taken that event. Invalid descriptors and dropped copies
 // release or decrement through the port's own event FIFO, and configuration
 // cells go to the configuration unit. Each link takes one copy a cycle, in
 // round-robin order over the ports, in the cycles its node memory offers.
@@ -63,6 +64,7 @@ module desc_intake (
       reg        holding;
       reg        init_pending;
       reg        copying;
+      reg        init_waiting;
       reg [7:0]  pending;
       reg [7:0]  target;
       reg        last_copy;
@@ -96,7 +98,7 @@ module desc_intake (
       wire [7:0] port_grants;
 
       for (link = 0; link < 8; link = link + 1) begin : gen_link
-        assign request[4*link + port] = copying & target[link];
+        assign request[4*link + port] = copying & !init_waiting & target[link];
         assign port_grants[link] = grant[4*link + port];
       end
 
@@ -171,6 +173,22 @@ module desc_intake (
         is_error <= head_error;
         is_multicast <= head_multicast & !head_error;
         fanout <= head_fanout;
+      end
+
+      // Done events do not wait for intake events, so a copy's done
+      // decrement could overtake the cell's initial count. Copies therefore
+      // start once the initial count has issued, and the FIFO never holds
+      // more than one initial count of this port.
+      wire init_issued = event_pop[port] & (event_data[18*port+16 +: 2] == EVENT_INIT);
+
+      always @(posedge clk) begin
+        if (reset) begin
+          init_waiting <= 1'b0;
+        end else if (init_step) begin
+          init_waiting <= 1'b1;
+        end else if (init_issued) begin
+          init_waiting <= 1'b0;
+        end
       end
 
       // Event FIFO towards the reference counts

@@ -1,11 +1,10 @@
 // Multicast reference counts, done queues and handle release
 //
 // Counts are 4-bit nibbles in two single-port banks, interleaved on handle
-// bit 0. One event issues a cycle: intake events first, done events only when
-// no intake event waits, so the initial count of a cell is always written
-// before its decrements. An initial count or decrement reads its word in one
-// cycle and writes it back in the next, and its bank takes nothing else in
-// between. Released handles queue in front of the release port.
+// bit 0. One event issues a cycle, and intake and done events take turns
+// whenever both have one ready. An initial count or decrement reads its word
+// in one cycle and writes it back in the next, and its bank takes nothing
+// else in between. Released handles queue in front of the release port.
 module refcount (
   input  wire        clk,
   input  wire        reset,
@@ -31,24 +30,27 @@ module refcount (
   localparam [1:0] EVENT_REL = 2'd2;
 
   // Done queues, one per partition, and the stop each one raises
-  wire [3:0]  done_waiting;
-  wire [51:0] done_entry;
-  wire [3:0]  done_pick;
-  wire [3:0]  done_pop;
+  wire [7:0]   done_waiting;
+  wire [103:0] done_entry;
+  wire [7:0]   done_pick;
 
   genvar pair;
+  genvar side;
   generate
     for (pair = 0; pair < 4; pair = pair + 1) begin : gen_done
       wire [5:0]  queue_fill;
       wire        queue_waiting;
       wire [12:0] queue_entry;
       reg  [6:0]  owed;
-      reg         head_valid;
-      reg  [12:0] head_entry;
+      wire [1:0]  head_room;
+      wire [3:0]  head_fill;
 
-      // 47 entries plus a head register, which keeps the queue's read
-      // multiplexer out of the issue decision
-      wire refill = queue_waiting & (!head_valid | done_pop[pair]);
+      // 47 entries and two head registers per bank. The queue refills the
+      // heads of its own entry's bank, so a pair whose oldest events wait
+      // for a busy bank can still offer one for the other bank.
+      wire [1:0] head_pop = done_pick[2*pair +: 2];
+      wire       entry_bank = queue_entry[0];
+      wire       refill = queue_waiting & head_room[entry_bank];
 
       sync_fifo #(
         .WIDTH         (13),
@@ -67,24 +69,43 @@ module refcount (
         .count       (queue_fill)
       );
 
-      always @(posedge clk) begin
-        if (reset) begin
-          head_valid <= 1'b0;
-        end else if (refill) begin
-          head_valid <= 1'b1;
-        end else if (done_pop[pair]) begin
-          head_valid <= 1'b0;
-        end
-      end
+      for (side = 0; side < 2; side = side + 1) begin : gen_head
+        reg        first_valid;
+        reg [12:0] first_entry;
+        reg        second_valid;
+        reg [12:0] second_entry;
 
-      always @(posedge clk) begin
-        if (refill) begin
-          head_entry <= queue_entry;
-        end
-      end
+        // Pop moves the second entry up, then a load takes the first free one
+        wire pop = head_pop[side];
+        wire load = refill & (entry_bank == side);
+        wire first_kept = pop ? second_valid : first_valid;
 
-      assign done_waiting[pair] = head_valid;
-      assign done_entry[13*pair +: 13] = head_entry;
+        always @(posedge clk) begin
+          if (reset) begin
+            first_valid <= 1'b0;
+            second_valid <= 1'b0;
+          end else begin
+            first_valid <= first_kept | load;
+            second_valid <= (second_valid & !pop) | (load & first_kept);
+          end
+        end
+
+        always @(posedge clk) begin
+          if (load & !first_kept) begin
+            first_entry <= queue_entry;
+          end else if (pop) begin
+            first_entry <= second_entry;
+          end
+          if (load & first_kept) begin
+            second_entry <= queue_entry;
+          end
+        end
+
+        assign head_room[side] = !second_valid | pop;
+        assign head_fill[2*side +: 2] = {first_valid & second_valid, first_valid ^ second_valid};
+        assign done_waiting[2*pair + side] = first_valid;
+        assign done_entry[13*(2*pair + side) +: 13] = first_entry;
+      end
 
       always @(posedge clk) begin
         if (reset) begin
@@ -98,7 +119,8 @@ module refcount (
 
       // Free entries fewer than owed + 6, on next cycle's owed and fill. The
       // pop of the queue is left out, which only raises stop earlier.
-      wire [7:0] committed = {2'b00, queue_fill} + {7'd0, head_valid} + {1'b0, owed} + {7'd0, pop_valid[pair]};
+      wire [7:0] committed = {2'b00, queue_fill} + {6'd0, head_fill[1:0]} + {6'd0, head_fill[3:2]}
+                           + {1'b0, owed} + {7'd0, pop_valid[pair]};
 
       always @(posedge clk) begin
         if (reset) begin
@@ -133,18 +155,42 @@ module refcount (
   // Event selection. Each head that could issue now takes part, so a head
   // whose bank is busy does not hold up one for the other bank.
   wire [3:0] event_ready;
-  wire [3:0] done_ready;
+  wire [7:0] done_ready;
+  wire [3:0] event_grant;
+  wire [7:0] done_grant;
   wire [3:0] event_pick;
-  wire       intake_waiting = event_valid != 4'd0;
 
+  genvar head;
   generate
     for (pair = 0; pair < 4; pair = pair + 1) begin : gen_ready
       wire [1:0] event_type = event_data[18*pair+16 +: 2];
       wire       event_busy = read_uses_bank & (event_type != EVENT_REL) & (read_handle[0] == event_data[18*pair]);
-      wire       done_busy = read_uses_bank & done_entry[13*pair+12] & (read_handle[0] == done_entry[13*pair]);
 
       assign event_ready[pair] = event_valid[pair] & !event_busy & ((event_type == EVENT_INIT) | release_room);
-      assign done_ready[pair] = done_waiting[pair] & !done_busy & release_room;
+    end
+
+    for (head = 0; head < 8; head = head + 1) begin : gen_done_ready
+      wire done_busy = read_uses_bank & done_entry[13*head+12] & (read_handle[0] == done_entry[13*head]);
+
+      assign done_ready[head] = done_waiting[head] & !done_busy & release_room;
+    end
+  endgenerate
+
+  // Intake and done events take turns, and the pairs take turns among done
+  // events. A pair whose heads are both ready offers bank 0.
+  reg        done_turn;
+  wire [3:0] pair_ready;
+  wire [3:0] pair_grant;
+  wire       intake_ready = event_ready != 4'd0;
+  wire       take_done = (pair_ready != 4'd0) & (done_turn | !intake_ready);
+
+  generate
+    for (pair = 0; pair < 4; pair = pair + 1) begin : gen_pair_pick
+      wire [1:0] ready = done_ready[2*pair +: 2];
+
+      assign pair_ready[pair] = ready != 2'b00;
+      assign done_grant[2*pair] = pair_grant[pair] & ready[0];
+      assign done_grant[2*pair+1] = pair_grant[pair] & !ready[0];
     end
   endgenerate
 
@@ -154,8 +200,8 @@ module refcount (
     .clk     (clk),
     .reset   (reset),
     .request (event_ready),
-    .advance (1'b1),
-    .grant   (event_pick)
+    .advance (!take_done),
+    .grant   (event_grant)
   );
 
   round_robin_arbiter #(
@@ -163,27 +209,41 @@ module refcount (
   ) u_done_arbiter (
     .clk     (clk),
     .reset   (reset),
-    .request (done_ready & {4{!intake_waiting}}),
-    .advance (1'b1),
-    .grant   (done_pick)
+    .request (pair_ready),
+    .advance (take_done),
+    .grant   (pair_grant)
   );
 
-  wire [17:0] picked_event = ({18{event_pick[0]}} & event_data[17:0])
-                           | ({18{event_pick[1]}} & event_data[35:18])
-                           | ({18{event_pick[2]}} & event_data[53:36])
-                           | ({18{event_pick[3]}} & event_data[71:54]);
-  wire [12:0] picked_done = ({13{done_pick[0]}} & done_entry[12:0])
-                          | ({13{done_pick[1]}} & done_entry[25:13])
-                          | ({13{done_pick[2]}} & done_entry[38:26])
-                          | ({13{done_pick[3]}} & done_entry[51:39]);
+  assign event_pick = event_grant & {4{!take_done}};
+  assign done_pick = done_grant & {8{take_done}};
 
-  wire        issue = (event_pick != 4'd0) | (done_pick != 4'd0);
-  wire [1:0]  candidate_type = intake_waiting ? picked_event[17:16] : (picked_done[12] ? EVENT_DEC : EVENT_REL);
+  wire [17:0] picked_event = ({18{event_grant[0]}} & event_data[17:0])
+                           | ({18{event_grant[1]}} & event_data[35:18])
+                           | ({18{event_grant[2]}} & event_data[53:36])
+                           | ({18{event_grant[3]}} & event_data[71:54]);
+  wire [12:0] picked_done = ({13{done_grant[0]}} & done_entry[12:0])
+                          | ({13{done_grant[1]}} & done_entry[25:13])
+                          | ({13{done_grant[2]}} & done_entry[38:26])
+                          | ({13{done_grant[3]}} & done_entry[51:39])
+                          | ({13{done_grant[4]}} & done_entry[64:52])
+                          | ({13{done_grant[5]}} & done_entry[77:65])
+                          | ({13{done_grant[6]}} & done_entry[90:78])
+                          | ({13{done_grant[7]}} & done_entry[103:91]);
+
+  wire        issue = intake_ready | take_done;
+  wire [1:0]  candidate_type = take_done ? (picked_done[12] ? EVENT_DEC : EVENT_REL) : picked_event[17:16];
   wire [3:0]  candidate_count = picked_event[15:12];
-  wire [11:0] candidate_handle = intake_waiting ? picked_event[11:0] : picked_done[11:0];
+  wire [11:0] candidate_handle = take_done ? picked_done[11:0] : picked_event[11:0];
+
+  always @(posedge clk) begin
+    if (reset) begin
+      done_turn <= 1'b0;
+    end else if (issue) begin
+      done_turn <= !take_done;
+    end
+  end
 
   assign event_pop = event_pick;
-  assign done_pop = done_pick;
 
   always @(posedge clk) begin
     if (reset) begin

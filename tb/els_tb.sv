@@ -183,6 +183,9 @@ module els_tb;
   bit inject_stray;
   bit stall_monitor;
   int config_port;
+  logic [3:0] flood_ports;
+  int flood_class;
+  logic [7:0] flood_links;
 
   // Queues as the ports show them. The class dimension of the two arrays
   // of queues is 8, not 6, because the simulator loses a push into a queue
@@ -502,6 +505,8 @@ module els_tb;
         continue;
       if (forced[port].size() > 0) begin
         port_offer[port] = forced[port].pop_front();
+      end else if (flood_ports[port]) begin
+        port_offer[port] = data_offer(flood_class, flood_links, 1);
       end else if (generate_on && port_enable[port] && backlog_limit == 0) begin
         port_offer[port] = random_offer(1);
       end else if (generate_on && port_enable[port] && switch_backlog.size() > 0) begin
@@ -1700,6 +1705,9 @@ module els_tb;
     pause_target = '0;
     release_mode = 0;
     release_low_per_mille = 0;
+    flood_ports = 0;
+    flood_class = 0;
+    flood_links = 0;
     measuring = 0;
     window_cells = 0;
     window_copies = 0;
@@ -2708,6 +2716,40 @@ module els_tb;
     measure(1200, 8'hFF, lowest);
     $display("FIGURE multicast_rate_permille %0d", lowest);
     $display("RATE multicast, 1 to 4 fragments, fanout 1 to 8: %0d per mille, stated %0d", lowest, stated_permille());
+    drain();
+
+    // Every multicast entry of the table that the banks hold below line
+    // rate, in steady state. Handles are handed out in order.
+    cycle_limit = now + 100000;
+    link_target = 48;
+    class_target = 24;
+    foreach (BANK_BOUND_FANOUT[entry])
+      bank_bound_rate(BANK_BOUND_FANOUT[entry], BANK_BOUND_FRAGMENTS[entry]);
+  endtask
+
+  localparam int BANK_BOUND_FANOUT[9] = '{1, 1, 1, 2, 2, 4, 4, 8, 8};
+  localparam int BANK_BOUND_FRAGMENTS[9] = '{1, 2, 3, 1, 2, 1, 2, 1, 2};
+
+  task automatic bank_bound_rate(int fanout, int fragments);
+    int lowest;
+    int stated;
+    reset_pool();
+    generate_on = 1;
+    class_enable = 6'h30;
+    fanout_low = fanout;
+    fanout_high = fanout;
+    fragments_low = fragments;
+    fragments_high = fragments;
+    cycles(2500);
+    measure(5000, 8'hFF, lowest);
+    stated = stated_permille();
+    $display("FIGURE multicast_n%0d_f%0d_rate_permille %0d", fanout, fragments, lowest);
+    $display("RATE multicast to %0d links, %0d fragments: lowest link %0d per mille, stated %0d", fanout, fragments, lowest,
+             stated);
+    expect_that(G_MULTICAST, lowest >= stated,
+                $sformatf("multicast to %0d links of %0d fragments ran at %0d per mille on its slowest link, below the stated %0d",
+                          fanout, fragments, lowest, stated));
+    drain();
   endtask
 
   task automatic run_handles();
@@ -2725,6 +2767,86 @@ module els_tb;
     expect_that(G_RELEASE, pool_empty_cycles > 1000 && highest_handle == HANDLES - 1,
                 $sformatf("handles in use did not reach %0d (pool empty for %0d cycles, highest handle %0d)", HANDLES,
                           pool_empty_cycles, highest_handle));
+  endtask
+
+  // Intake floods
+
+  // Every link in links must send at least a tenth of line rate in each of
+  // the windows
+  task automatic keep_sending(string name, int windows, logic [7:0] links);
+    int lowest;
+    int worst = 1000;
+    for (int window = 0; window < windows; window++) begin
+      measure(500, links, lowest);
+      for (int link = 0; link < LINKS; link++)
+        if (links[link])
+          expect_that(G_RELEASE, measure_words[link] * 10 >= measure_cycles[link],
+                      $sformatf("%s: link %0d sent %0d data words in the %0d tx cycles of window %0d, with %0d cells waiting or more",
+                                name, link, measure_words[link], measure_cycles[link], window, measure_min_backlog[link]));
+      if (lowest < worst)
+        worst = lowest;
+    end
+    $display("FIGURE %s_lowest_permille %0d", name, worst);
+  endtask
+
+  task automatic stop_flood();
+    flood_ports = 0;
+    while (port_offer[0] != null || port_offer[1] != null || port_offer[2] != null || port_offer[3] != null)
+      @(posedge core_clk);
+  endtask
+
+  // Intake events that never stop, next to other links' traffic. Done events
+  // keep their share of the reference counts and the release port, so the
+  // other links keep sending.
+  task automatic run_done_share();
+    workload_mix();
+    release_mode = 0;
+
+    // Unicast copies dropped at the node limit of a paused class, each
+    // released through its port's event FIFO
+    port_enable = 4'hE;
+    class_enable = 6'h08;
+    link_enable = 8'hFB;
+    link_target = 250;
+    class_target = 6;
+    pause_target[6 * 2 + 2] = 1;
+    cycles(400);
+    flood_ports = 4'h1;
+    flood_class = 2;
+    flood_links = 8'h04;
+    keep_sending("dropped_unicast", 4, 8'hFB);
+    stop_flood();
+    drain();
+
+    // Multicast to a paused class and its neighbour: an initial count, a
+    // drop decrement and a done decrement for every cell
+    generate_on = 1;
+    class_enable = 6'h02;
+    link_enable = 8'hFF;
+    pause_target[6 * 4 + 4] = 1;
+    cycles(400);
+    flood_ports = 4'h1;
+    flood_class = 4;
+    flood_links = 8'h30;
+    keep_sending("paused_multicast", 4, 8'hFF);
+    stop_flood();
+    drain();
+
+    // Multicast to every link at a node limit of 0, so that every copy is
+    // dropped, from three ports
+    for (int link = 0; link < LINKS; link++)
+      config_write(node_limit_address(link, 5), 0);
+    generate_on = 1;
+    port_enable = 4'h8;
+    cycles(400);
+    flood_ports = 4'h7;
+    flood_class = 5;
+    flood_links = 8'hFF;
+    keep_sending("dropped_multicast", 4, 8'hFF);
+    stop_flood();
+    generate_on = 0;
+    for (int link = 0; link < LINKS; link++)
+      config_write(node_limit_address(link, 5), NODE_LIMIT_RESET);
   endtask
 
   // Scan phase
@@ -3084,6 +3206,7 @@ module els_tb;
       "release": run_release();
       "rates": run_rates();
       "handles": run_handles();
+      "done_share": run_done_share();
       "core_reset": run_core_reset();
       "tx_reset": run_tx_reset();
       "one_link": run_one_link();
