@@ -148,9 +148,11 @@ no false path for setup. Each direction is bounded by a ``set_max_delay`` of
 one core period, 1176 ps, with ``-ignore_clock_latency``, and its hold check
 is removed with ``set_false_path -hold``. A Gray pointer then reaches its
 synchronizer with less skew between its bits than one period of either clock,
-so a capture never sees two bits change. A FIFO word is written a core cycle
-before its pointer moves, and the pointer needs two ``tx_clk`` cycles in its
-synchronizer before the word is read, far more than the bound.
+so a capture never sees two bits change. A FIFO word and its pointer are
+written on the same ``core_clk`` edge, and the pointer needs two ``tx_clk``
+cycles in its synchronizer before the word is read, so the word must reach its
+reader within two ``tx_clk`` periods less the synchronizer's setup. The
+1,176 ps bound keeps it well inside that.
 
 .. list-table:: Exceptions
    :header-rows: 1

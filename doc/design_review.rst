@@ -199,9 +199,10 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
      - A short core reset while reads are outstanding. Read data from before
        the reset could enter staging after it.
      - high
-     - For 16 core cycles after a core reset no link picks and read data is
-       dropped. A word that arrives with no read outstanding is always
-       dropped.
+     - After a core reset no link picks and read data is dropped for the
+       quiet window of "Resets", which ends after every answer to a read
+       made before the reset. A word that arrives with no read outstanding is
+       always dropped.
      - ``test=core_reset`` (a one-cycle reset while reads are outstanding)
    * - E1
      - The new test raises ``scan_en`` while link 0 has a backlog. At the top,

@@ -141,7 +141,7 @@ heavier load or a weaker driver needs its own repeater.
      - north
      - M5
      - asynchronous
-     - wire to its synchronizer within 1,176 ps
+     - wire to its synchronizer within 1,176 ps, pulse length in `Resets`_
    * - SerDes clocks
      - ``tx_clk0`` to ``tx_clk3``
      - south
@@ -153,7 +153,7 @@ heavier load or a weaker driver needs its own repeater.
      - south
      - M5
      - asynchronous
-     - wire to the partition within 1,176 ps
+     - wire to the partition within 1,176 ps, pulse length in `Resets`_
 
 A budget is the delay that the constraints leave to the chip outside the pin.
 An input may arrive that long after the clock edge, and an output must be
@@ -364,19 +364,19 @@ inactive (high).
      - pulse
      - what it does alone
    * - ``core_rst_n``
-     - one core cycle or longer, stretched inside to at least four
+     - at least two core cycles low, stretched inside to at least four
      - Every queue, open cell, staging buffer, count and register of the top
        and the four partitions returns to reset, and queued cells are lost
-       without a release. The core side enters reset five core cycles after
-       the first edge that samples the pin low, and ``desc_ready`` falls one
-       cycle earlier. No read request is made and ``release_valid`` stays low
-       during the reset. For 16 core cycles after it no link picks and read
-       data is dropped. ``desc_ready`` rises no later than 12 core cycles
-       after the first edge that samples the pin high. Every link sends idle
-       words until its FIFO is empty on both sides and then an abort word
-       (code 0xF) as its first non-idle word.
+       without a release. No read request is made and ``release_valid``
+       stays low during the reset, and no link picks in a quiet window after
+       it. *Mbale-ELS interface*, "Resets", gives the cycles of
+       ``desc_ready``, the reset and the quiet window, counted from the edges
+       that sample the pin. Every link sends idle words until its FIFO is
+       empty on both sides and then an abort word (code 0xF) as its first
+       non-idle word.
    * - ``tx_rst_n<p>``
-     - at least four ``tx_clk<p>`` cycles
+     - at least four ``tx_clk<p>`` cycles low, and at least eight high
+       between two resets
      - Pair ``p`` alone. Both of its links send idle words from the third
        ``tx_clk`` edge that samples the pin low, their FIFOs are emptied and
        the first non-idle word afterwards is an abort word. Open cells are

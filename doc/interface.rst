@@ -149,6 +149,18 @@ the node memory of its link, in the queue of its class, unless that queue is
 over its node limit (`Node limits`_), in which case the copy is dropped and
 counted in ``DROPS`` of that link. A port never waits on a full queue.
 
+Say a descriptor is taken in cycle ``t`` while no other port names its
+links. A unicast copy is queued or dropped in cycle ``t+3``. A multicast cell
+first sets its count, so its copies are queued or dropped from ``t+4``, one a
+cycle, lowest link first. A dropped copy is counted in ``DROPS`` in the cycle
+after it is dropped, and an invalid descriptor is counted in ``DESC_ERRORS``
+in cycle ``t+4``. On an idle block a unicast copy can be picked from cycle
+``t+11`` and the first multicast copy from ``t+12``. A copy is picked only
+after the last fragment of every copy ahead of it in its queue, and no earlier
+than eight cycles after the pick that opened the cell two places ahead of it.
+The partition holds only the first two cells of each queue, and the head feed
+needs that long to bring in the next.
+
 * A dropped unicast copy releases its handle.
 * For a multicast cell the reference count is set to the number of destination
   links when the descriptor is taken, before any copy is queued. Each copy
@@ -188,8 +200,15 @@ The reply waits in a reply slot of its link and goes to the link's FIFO at
 the next fragment boundary at which the FIFO has room. When the cell finds its
 port and the configuration unit idle, the reply is in the slot from the 12th
 core cycle after the cycle in which the cell is taken if the cell reads or
-writes an address below 0x80, and from the 9th otherwise. On a link that sends
-no fragment it goes to the FIFO at the end of its first cycle in the slot.
+writes an address below 0x80, and from the 9th otherwise. In general the
+configuration unit takes a cell in the third cycle after its port takes it,
+or, while it is busy with an earlier cell, in the second cycle after the
+earlier cell's reply enters its slot. The reply is then in the slot from the
+9th cycle after the unit takes the cell (address below 0x80) or the 6th
+(otherwise). If the reply link's slot still holds an earlier reply then, the
+reply enters it in the second cycle after the earlier one goes to the FIFO.
+On a link that sends no fragment it goes to the FIFO at the end of its first
+cycle in the slot.
 
 Queues and scheduling
 ---------------------
@@ -214,13 +233,14 @@ At each pick a link chooses a class for its next fragment:
 #. Classes 1 to 5 share the rest by weighted round-robin. Each class has a
    credit, loaded with its weight (``WEIGHTS``, a weight of 0 is taken as 1)
    at the start of each round. Among the eligible classes with credit left, the
-   first after the last class picked (in the order 1, 2, 3, 4, 5, 1) is taken
-   and its credit falls by one fragment. When no eligible class has credit
-   left, a new round starts in that same pick.
+   first after the last of classes 1 to 5 picked (in the order 1, 2, 3, 4, 5,
+   1) is taken and its credit falls by one fragment. When no eligible class
+   has credit left, a new round starts in that same pick.
 #. The fragment is the next fragment of the class's open cell, or the first
    fragment of the class's oldest queued cell, which then becomes the open
-   cell. After its last fragment a cell is closed and counted in
-   ``CELLS_SENT``.
+   cell. After its last fragment a cell is closed. A cell is counted in
+   ``CELLS_SENT`` in the cycle after its last fragment is picked, even if a
+   reset then drops that fragment's words.
 
 A link picks only when four words of its staging buffer are free, four cycles
 or more after its last pick, and while the top does not hold the pair
@@ -247,9 +267,9 @@ queue ``q`` in the node memory, ``free`` the free nodes of the link and
 ``owed`` the sum over the six queues of ``max(0, 4 - count[q])``. A copy for
 queue ``q`` is queued when ``count[q] < NODE_LIMIT[q]`` and either
 ``count[q] < 4`` or ``free > owed``. Otherwise it is dropped. So every queue
-can hold four cells whatever the others hold, and a paused class fills at most
-its limit. A cell leaves ``count`` when the head feed moves it into the
-partition's head cache.
+can hold four cells whatever the others hold, and a paused class holds at most
+its limit in the node memory and two more in the head cache. A cell leaves
+``count`` when the head feed moves it into the partition's head cache.
 
 Read requests and read data
 ---------------------------
@@ -262,8 +282,11 @@ fragment ``rd_req_fragment`` of cell ``rd_req_handle`` for link
 to ``t+7``. ``rd_data_valid`` low means no word. A word that arrives while the
 link has no read outstanding is dropped.
 
-From a pick to the first word of the fragment in the staging buffer takes
-9 core cycles when nothing contends (the specification allows 13).
+On an idle link, the first word of the fragment asked for in cycle ``t`` is
+written into the link's FIFO at core edge ``t+8`` and is on ``tx_word`` from
+the third ``tx_clk`` edge after that one, two of them for the FIFO's
+synchronizer and one for its output register. That is 10 to 11 core cycles
+after the request.
 
 Handle release
 --------------
@@ -332,9 +355,11 @@ Registers
 ---------
 
 Registers are reached only by configuration cells. An address that is not
-listed reads as zero and ignores writes, without an error. A write takes effect
-before the reply is sent. A counter written within a cycle of an event that
-it counts takes the written value, and that event is not counted.
+listed reads as zero and ignores writes, without an error. Bits outside a
+register's fields read as zero and ignore writes. A write takes effect before
+the reply is sent. An event counted in cycle ``n`` is in the counter from
+cycle ``n+1``. A counter written within a cycle of an event that it counts
+takes the written value, and that event is not counted.
 
 .. list-table::
    :header-rows: 1
@@ -386,12 +411,15 @@ Reset of the core domain (``core_rst_n`` low):
   all four partitions returns to its reset value. Queued cells are lost
   without a release, so the switching stage and the cell memory must be reset
   with the block.
-* Every link sends idle words until its FIFO has been emptied on both sides,
-  then sends one abort word as its first non-idle word.
+* Every link sends idle words from the third ``tx_clk`` edge after the core
+  edge at which the core domain enters reset (edge ``e+4`` below). Words that
+  are in its FIFO before that ``tx_clk`` edge may still leave. Once its FIFO
+  has been emptied on both sides, it sends one abort word as its first
+  non-idle word.
 * ``desc_ready`` and ``release_valid`` stay low and no read request is made
-  while in reset. For 16 core cycles after the reset ends, no link picks and
-  arriving read data is dropped, so data from a read made before the reset
-  never enters a staging buffer.
+  while in reset. For a while after the reset no link picks and arriving read
+  data is dropped, so data from a read made before the reset never enters a
+  staging buffer. The cycles are given below.
 
 Reset of pair ``p``'s SerDes domain (``tx_rst_n<p>`` low):
 
@@ -411,21 +439,39 @@ Reset of pair ``p``'s SerDes domain (``tx_rst_n<p>`` low):
   reached the FIFO. It then arrives ahead of the abort word.
 * The core domain, the other pairs and every top-level port work on.
 
-``core_rst_n`` may be low for a single core cycle. It passes a two-stage
-synchronizer and a reset pipeline, and the reset is stretched to at least four
-cycles. So the core domain enters reset five core cycles after the first clock
-edge that samples ``core_rst_n`` low, and ``desc_ready`` falls one cycle
-before that. Descriptors taken in the four cycles between are lost with the
-queued cells. ``desc_ready`` rises again no later than 12 core cycles after
-the first edge that samples ``core_rst_n`` high (10 cycles after a one-cycle
-pulse), and a descriptor offered in that cycle is taken.
+``core_rst_n`` must be low for at least two core cycles. It passes a
+two-stage synchronizer and a reset pipeline, and the reset is stretched to at
+least four cycles. Let ``e`` be the first core edge that samples
+``core_rst_n`` low and ``h`` the first that samples it high. The ports then
+see the following, whatever the length of the pulse.
 
-``tx_rst_n<p>`` must be low for at least four cycles of ``tx_clk<p>``. It
-passes a two-stage synchronizer on ``tx_clk<p>``, and the pair's core side
-learns of the reset through a second one on ``core_clk``. Both links of the
-pair send idle words from the third ``tx_clk`` edge that samples ``tx_rst_n``
-low, and the core side is in reset from the second ``core_clk`` edge after
-that one. A reply never leaves its slot while the core side is in reset.
+.. list-table:: Core reset timing
+   :header-rows: 1
+   :widths: 24 76
+
+   * - cycles
+     - state
+   * - ``e+3`` to ``h+7``
+     - ``desc_ready`` low. A descriptor offered in ``h+8`` is taken
+   * - ``e+4`` to ``h+6``
+     - the core domain in reset
+   * - up to ``h+22``
+     - no link picks, and read data is dropped
+   * - from ``h+25``
+     - read requests again (the first pick can come in ``h+23``)
+
+Descriptors taken up to cycle ``e+2`` are lost with the queued cells, unless
+they have already been sent.
+
+``tx_rst_n<p>`` must be low for at least four cycles of ``tx_clk<p>``, and
+high for at least eight between two resets. It passes a two-stage synchronizer
+on ``tx_clk<p>``, and the pair's core side learns of the reset through a
+second one on ``core_clk``. Both links of the pair send idle words from the
+third ``tx_clk`` edge that samples ``tx_rst_n`` low, and the core side is in
+reset from the second ``core_clk`` edge after that one. A reply never leaves
+its slot while the core side is in reset. Each reset of a pair's FIFOs gives
+its own abort word, so a core reset during a SerDes reset can give two in a
+row.
 
 For example, say a read of ``WEIGHTS0`` is taken in cycle ``t``, with its
 reply on an idle link 0. Without a reset the reply is in the slot in cycle
@@ -509,6 +555,36 @@ Configuration. The top sends one access at a time and waits for ``cfg_ack``.
 A reply (op 2) is acknowledged when the link's reply slot has taken it. A
 partition whose SerDes domain is in reset takes no reply until the reset ends.
 
+Timing at the partition's ports, for a signal present at the port in cycle
+``m``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event at the port
+     - effect
+   * - head entry (``head_valid``) in ``m``
+     - can be picked from cycle ``m+2``
+   * - ``pause_mask`` in ``m``
+     - governs the picks from cycle ``m+2``
+   * - ``stop`` high in ``m``
+     - holds the pick of cycle ``m+1`` and every later one while it stays
+       high
+   * - read request that opens a cell
+     - ``pop_`` in the same cycle as ``rd_req_valid``
+   * - last word of a cell on ``rd_data`` in ``m``
+     - ``done_`` in cycle ``m+2``
+   * - ``cfg_valid`` in ``m``
+     - a one-cycle pulse per access, answered by ``cfg_ack`` in ``m+2``
+       after a read or write
+   * - ``cfg_ack`` of a ``PAUSE_POLICY`` write in ``m``
+     - governs the picks from cycle ``m+1``
+   * - ``cfg_ack`` of a ``WEIGHTS`` write in ``m``
+     - taken by every round that starts from cycle ``m``
+   * - ``rd_req_valid`` in ``m``
+     - the read's four words expected on ``rd_data`` in ``m+6`` to ``m+9``
+
 Shared resources
 ----------------
 
@@ -532,6 +608,9 @@ Shared resources
        before any decrement of it
    * - handle release with ``release_ready`` low
      - handles wait, picks are held, descriptors that need a release wait
+   * - configuration cells on different ports
+     - executed one at a time in a free order; each reply shows the register
+       as that order leaves it, and replies to one link leave in that order
    * - configuration write during traffic
      - takes effect before its reply; picks already made are not changed
    * - the two links of a pair on the read request port

@@ -472,11 +472,13 @@ Abort word after either reset
   the tx side.
 
 Quiet window after a core reset
-  ``core_rst_n`` may be low for a single cycle, while reads made before it are
+  A core reset can be as short as two cycles, while reads made before it are
   still out. The cell memory answers a request four to seven cycles after it,
-  and the words then pass the north-edge and partition registers. For 16 core
-  cycles after the reset ends no link picks and read data is dropped, which
-  covers that answer with the reset pipeline's delay to spare. A word that
+  and the words then pass the north-edge and partition registers. Each
+  partition counts 16 quiet cycles from the end of its own reset, in which no
+  link picks and read data is dropped. That gives the quiet window of
+  *Mbale-ELS interface*, "Resets", which covers the answer to every read made
+  before the reset with the reset pipeline's delay to spare. A word that
   arrives while its link has no read outstanding is always dropped.
 
 Reads in flight across a tx reset
