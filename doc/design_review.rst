@@ -203,7 +203,8 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
        quiet window of "Resets", which ends after every answer to a read
        made before the reset. A word that arrives with no read outstanding is
        always dropped.
-     - ``test=core_reset`` (a one-cycle reset while reads are outstanding)
+     - ``test=core_reset`` (a two-cycle reset while reads are outstanding,
+       and longer ones)
    * - E1
      - The new test raises ``scan_en`` while link 0 has a backlog. At the top,
        sign-off simulates the hardened partition as its RTL, and a design

@@ -1386,13 +1386,14 @@ is high.
    * - ``test=handles``
      - handles handed out in order at the workload's mix
    * - ``test=core_reset``
-     - a core reset alone during traffic, a one-cycle reset while reads are
-       outstanding, receivers that hold their open cells through the reset,
-       and an access in the cycle right after the reset ends. From release
-       1.2 it ends with a scan phase: ``scan_en`` rises while every link is
-       backlogged and sending, stays high for 64 core cycles and falls, and
-       both domains are reset as at power-up. Every link must then send its
-       abort word and carry traffic again
+     - a core reset alone during traffic, a two-cycle reset (the shortest
+       allowed) while reads are outstanding, receivers that hold their
+       open cells through the reset, and an access in the cycle right
+       after the reset ends. From release 1.2 it ends with a scan phase:
+       ``scan_en`` rises while every link is backlogged and sending,
+       stays high for 64 core cycles and falls, and both domains are
+       reset as at power-up. Every link must then send its abort word
+       and carry traffic again
    * - ``test=tx_reset``
      - a tx reset of each pair alone during traffic, while multicast cells
        are open on the reset pair and waiting on other pairs, a reset shorter

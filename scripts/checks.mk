@@ -3,7 +3,7 @@
 
 .PHONY: ci four-state four-state-case latency latency-case scan-shift-link_pair scan-shift-els scan-shift-case
 .PHONY: scan-shift-link_pair-eco scan-shift-els-eco scan-shift-words-case scan-shift-idle-case scan-shift-stand-in
-.PHONY: fifo-occupancy fifo-occupancy-case
+.PHONY: fifo-occupancy fifo-occupancy-case quiet-window-case
 
 # Continuous integration: every step, then the pass and fail counts
 ci:
@@ -42,6 +42,21 @@ fifo-occupancy-case:
 	grep -q '^FIFO-OCCUPANCY FAIL' $(FIFO_OCCUPANCY_DIR)_case/case.log
 	grep '^  test=.*g_link\[1\]\.u_fifo at .*: write side counts' $(FIFO_OCCUPANCY_DIR)_case/case.log
 	! grep -q 'g_link\[0\]\.u_fifo at ' $(FIFO_OCCUPANCY_DIR)_case/case.log
+
+# Quiet window after a core reset. The case's partitions pick one cycle early,
+# which only the testbench's read request check can see.
+QUIET_CASE_DIR ?= build/quiet_window_case
+
+quiet-window-case:
+	rm -rf $(QUIET_CASE_DIR)
+	mkdir -p $(QUIET_CASE_DIR)
+	cp -r rtl $(QUIET_CASE_DIR)/rtl
+	cd $(QUIET_CASE_DIR) && patch -p1 --quiet < $(CURDIR)/tests/cases/quiet_window_one_early.patch
+	scripts/run_bench.sh -r $(QUIET_CASE_DIR) -o $(QUIET_CASE_DIR)/bench core_reset \
+	  > $(QUIET_CASE_DIR)/case.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL  test=core_reset ' $(QUIET_CASE_DIR)/case.log
+	grep -m 2 '^ERROR .*\[resets\] read request in cycle .* so none may come before cycle' \
+	  $(QUIET_CASE_DIR)/bench/run.test=core_reset.log
 
 # Scan shift through every chain of the routed netlists. CI, which builds
 # the partition only through placement, runs it on the placed one with

@@ -19,7 +19,7 @@ check_threads=4
 steps=(signoff_els four_state four_state_fails latency latency_fails hold_report_fails
   place_link_pair place_els
   flow_link_pair floorplan_link_pair floorplan_check_fails scan_shift_link_pair scan_shift_fails
-  layout_digests_fails early_link_pair fifo_occupancy fifo_occupancy_fails eco_bench_fails
+  layout_digests_fails early_link_pair fifo_occupancy fifo_occupancy_fails quiet_window_fails eco_bench_fails
   eco_sources signoff_link_pair early_els signoff_link_pair_eco)
 
 step() {
@@ -77,8 +77,8 @@ else
 fi
 wait "$simulation_lane"
 
-# Partition checks on the placed layout, then the FIFO occupancy runs and the
-# release 1.2 testbench's fault cases
+# Partition checks on the placed layout, then the FIFO occupancy runs, the
+# quiet window's fault case and the release 1.2 testbench's fault cases
 partition_checks() {
   local name
   if [ "$pair_placed" -eq 1 ]; then
@@ -97,6 +97,7 @@ partition_checks() {
   fi
   step fifo_occupancy make fifo-occupancy
   step fifo_occupancy_fails make fifo-occupancy-case
+  step quiet_window_fails make quiet-window-case
   if [ "$eco_ready" -eq 1 ]; then
     step eco_bench_fails make eco-bench-case eco-bench-held-case
   else

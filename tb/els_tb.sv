@@ -51,6 +51,9 @@ module els_tb;
   localparam int RESET_READY_LOW = 5;
   localparam int RESET_REACH = 6;
   localparam int RESET_STRETCH = 8;
+  // No read request comes before this many cycles after the first core edge
+  // that samples core_rst_n high, whatever the length of the pulse
+  localparam int RESET_FIRST_REQUEST = 25;
   // A SerDes reset stops the pair's picks within this many core cycles
   localparam int TX_RESET_REACH = 8;
   // Words that may still leave a link after a reset asserts, in tx cycles
@@ -1160,6 +1163,7 @@ module els_tb;
     bit quiet = cycle >= core_assert_cycle + RESET_REACH && cycle <= reset_last;
     bit lost = scan_blind || (cycle >= core_assert_cycle && cycle <= core_assert_cycle + RESET_LOSES);
     int ready_by = core_release_cycle - core_assert_cycle == 1 ? 10 : 12;
+    longint first_request = core_release_cycle + 1 + RESET_FIRST_REQUEST;
     int link;
     if (cycle > reset_last + 4 && !ignore) begin
       checks[G_UNKNOWN]++;
@@ -1187,10 +1191,11 @@ module els_tb;
       if (release_valid)
         fail(G_RESET, "release_valid is high while the core domain is in reset");
     end
-    if ((quiet || (cycle > reset_last && cycle <= reset_last + 16)) && !ignore) begin
+    if (cycle >= core_assert_cycle + RESET_REACH && cycle < first_request && !ignore) begin
       checks[G_RESET]++;
       if (rd_req_valid != 0)
-        fail(G_RESET, $sformatf("read request in cycle %0d, within a core reset or the 16 cycles after it", cycle));
+        fail(G_RESET, $sformatf("read request in cycle %0d; core_rst_n was first sampled high at edge %0d, so none may come before cycle %0d",
+                                cycle, core_release_cycle + 1, first_request));
     end
 
     // Descriptor handshakes. A descriptor taken just as a core reset begins
@@ -2853,10 +2858,10 @@ module els_tb;
     core_reset(20);
     workload_mix();
     cycles(900);
-    // One cycle, just after read requests
+    // Two cycles, the shortest allowed, just after read requests
     wait_request(8'hFF, 200);
     cycles(1);
-    core_reset(1);
+    core_reset(2);
     workload_mix();
     cycles(900);
 
