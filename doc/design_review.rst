@@ -204,10 +204,12 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
      - A short core reset while reads are outstanding. Read data from before
        the reset could enter staging after it.
      - high
-     - For 16 core cycles after a core reset no link picks and read data is
-       dropped. A word that arrives with no read outstanding is always
-       dropped.
-     - ``test=core_reset`` (a one-cycle reset while reads are outstanding),
+     - After a core reset no link picks and read data is dropped for the
+       quiet window of "Resets", which ends after every answer to a read
+       made before the reset. A word that arrives with no read outstanding is
+       always dropped.
+     - ``test=core_reset`` (a two-cycle reset while reads are outstanding,
+       and longer ones),
        ``test=stray_words`` (a word one to four cycles before a request)
    * - E1
      - The new test raises ``scan_en`` while link 0 has a backlog. At the top,

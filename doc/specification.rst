@@ -540,11 +540,13 @@ Abort word after either reset
   the tx side.
 
 Quiet window after a core reset
-  ``core_rst_n`` may be low for a single cycle, while reads made before it are
+  A core reset can be as short as two cycles, while reads made before it are
   still out. The cell memory answers a request four to seven cycles after it,
-  and the words then pass the north-edge and partition registers. For 16 core
-  cycles after the reset ends no link picks and read data is dropped, which
-  covers that answer with the reset pipeline's delay to spare. A word that
+  and the words then pass the north-edge and partition registers. Each
+  partition counts 16 quiet cycles from the end of its own reset, in which no
+  link picks and read data is dropped. That gives the quiet window of
+  *Mbale-ELS interface*, "Resets", which covers the answer to every read made
+  before the reset with the reset pipeline's delay to spare. A word that
   arrives while its link has no read outstanding is always dropped.
 
 Reads in flight across a tx reset
@@ -1457,13 +1459,14 @@ is high.
    * - ``test=handles``
      - handles handed out in order at the workload's mix
    * - ``test=core_reset``
-     - a core reset alone during traffic, a one-cycle reset while reads are
-       outstanding, receivers that hold their open cells through the reset,
-       and an access in the cycle right after the reset ends. From release
-       1.2 it ends with a scan phase: ``scan_en`` rises while every link is
-       backlogged and sending, stays high for 64 core cycles and falls, and
-       both domains are reset as at power-up. Every link must then send its
-       abort word and carry traffic again
+     - a core reset alone during traffic, a two-cycle reset (the shortest
+       allowed) while reads are outstanding, receivers that hold their
+       open cells through the reset, and an access in the cycle right
+       after the reset ends. From release 1.2 it ends with a scan phase:
+       ``scan_en`` rises while every link is backlogged and sending,
+       stays high for 64 core cycles and falls, and both domains are
+       reset as at power-up. Every link must then send its abort word
+       and carry traffic again
    * - ``test=tx_reset``
      - a tx reset of each pair alone during traffic, while multicast cells
        are open on the reset pair and waiting on other pairs, a reset shorter
