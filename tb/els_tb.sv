@@ -2999,6 +2999,8 @@ module els_tb;
     stray_before_request(6);
     stray_before_request(0);
     stray_before_request(1);
+  endtask
+
   // Intake floods
 
   // Every link in links must send at least a tenth of line rate in each of
