@@ -4,20 +4,16 @@
 
 .PHONY: flat-timing flat-timing-case clock-targets clock-targets-case \
   hold-share hold-share-case level-figures level-figures-case handoff-hold handoff-hold-case \
-  targets-eco word-slack word-slack-table
+  word-slack
 
 # Configuration
-# TARGETS_ECO=1 points every target here at release 1.2's ECO layouts and
-# their sign-off runs, and writes the results to build/targets_eco. The
-# configuration names key the pending rows and name the results.
-TARGETS_ECO ?=
-config_suffix := $(if $(filter 1,$(TARGETS_ECO)),_eco)
-PAIR_CONFIG := link_pair$(config_suffix)
-TOP_CONFIG := els$(config_suffix)
-PAIR_BUILD := build/$(PAIR_CONFIG)
-TOP_BUILD := build/$(TOP_CONFIG)
+# The configuration names key the pending rows and name the results.
+PAIR_CONFIG := link_pair
+TOP_CONFIG := els
+PAIR_BUILD := build/link_pair
+TOP_BUILD := build/els
 
-TARGETS_DIR := build/targets$(config_suffix)
+TARGETS_DIR := build/targets
 TARGET_THREADS := 4
 TARGET_TIMEOUT := timeout 3600
 TARGET_STA = $(TARGET_TIMEOUT) sta -threads $(TARGET_THREADS) -no_splash -exit
@@ -65,10 +61,8 @@ TOP_SPEF_FF ?= $(TOP_SPEF_SS)
 endif
 TOP_PARASITICS ?= $(if $(TOP_EXTRACTED),extracted,estimated)
 
-# The ECO keeps release 1.1.1's floorplans, whose figures make level-figures
-# gives on that release.
-PAIR_FLOORPLAN_DEF ?= build/link_pair/floorplan.def
-TOP_FLOORPLAN_DEF ?= build/els/floorplan.def
+PAIR_FLOORPLAN_DEF ?= $(PAIR_BUILD)/floorplan.def
+TOP_FLOORPLAN_DEF ?= $(TOP_BUILD)/floorplan.def
 
 FLAT_INPUTS = TOP_STAGE=$(TOP_STAGE) TOP_PARASITICS=$(TOP_PARASITICS) TOP_NETLIST=$(TOP_NETLIST) \
   TOP_SPEF_SS=$(TOP_SPEF_SS) TOP_SPEF_FF=$(TOP_SPEF_FF) PAIR_NETLIST=$(PAIR_NETLIST) \
@@ -132,15 +126,14 @@ hold-share:
 # the partition's shift mode again with the top's clock lag that its hold
 # repair takes. The partition's stage layouts and logs tell which cells the
 # lagged repair added. Sessions are targets of their own, so make -j can
-# overlap them. The ECO's reports stay under build/targets_eco, and its
-# partition's hold cells are those of release 1.1.1's stages, which the ECO
-# leaves in place.
-HOLD_HANDOFF ?= $(if $(config_suffix),$(TARGETS_DIR)/handoff,build/handoff)
+# overlap them. The run named is the level's latest routed run in
+# runs/runs.csv.
+HOLD_HANDOFF ?= build/handoff
 HOLD_DIR := $(TARGETS_DIR)/hold_repair
-PAIR_STAGE_DIR ?= build/link_pair
+PAIR_STAGE_DIR ?= $(PAIR_BUILD)
 last_route_run = $(shell awk -F, '$$2 == "$(1)" && $$3 == "route" { run = $$1 } END { print run }' runs/runs.csv)
-PAIR_RUN ?= $(or $(call last_route_run,$(PAIR_CONFIG)),unrecorded)
-TOP_RUN ?= $(or $(call last_route_run,$(TOP_CONFIG)),unrecorded)
+PAIR_RUN ?= $(call last_route_run,link_pair)
+TOP_RUN ?= $(call last_route_run,els)
 hold_sessions_link_pair := func_SS func_FF shift_SS shift_FF shift_lag_SS shift_lag_FF
 hold_sessions_els := func_SS func_FF shift_SS shift_FF
 hold_def_link_pair = $(PAIR_DEF)
@@ -214,16 +207,12 @@ handoff-hold-case:
 	  --stage-dir $(HOLD_DIR)/case_unread --out $(HOLD_DIR)/case_unread.rpt > $(HOLD_DIR)/case_unread.log 2>&1; test $$? -eq 2
 	grep -q 'route.log shows no hold repair after a context latency line' $(HOLD_DIR)/case_unread.log
 
-floorplan_figures := $(if $(config_suffix),,figures_link_pair_floorplan figures_els_floorplan)
-
 level-figures:
-ifeq ($(config_suffix),)
 	$(call run_target,figures_link_pair_floorplan,LEVEL=link_pair DEF=$(PAIR_FLOORPLAN_DEF) STAGE=floorplan,$(TARGET_LAYOUT),scripts/level_figures.tcl)
-	$(call run_target,figures_els_floorplan,LEVEL=els DEF=$(TOP_FLOORPLAN_DEF) STAGE=floorplan,$(TARGET_LAYOUT),scripts/level_figures.tcl)
-endif
+	$(call run_target,figures_els_floorplan,LEVEL=els DEF=$(TOP_FLOORPLAN_DEF) STAGE=floorplan PAIR_LEF=$(PAIR_LEF),$(TARGET_LAYOUT),scripts/level_figures.tcl)
 	$(call run_target,figures_link_pair,$(LAYOUT_INPUTS_link_pair),$(TARGET_LAYOUT),scripts/level_figures.tcl)
 	$(call run_target,figures_els,$(LAYOUT_INPUTS_els),$(TARGET_LAYOUT),scripts/level_figures.tcl)
-	$(call worst_status,$(floorplan_figures) figures_link_pair figures_els)
+	$(call worst_status,figures_link_pair_floorplan figures_els_floorplan figures_link_pair figures_els)
 
 # Each script must fail with 1, not 2, on its case of known faults.
 CASE_DIR := $(TARGETS_DIR)/case
@@ -253,14 +242,11 @@ hold-share-case:
 	grep -q '^FAIL hold-repair share $(PAIR_CONFIG):' $(TARGETS_DIR)/hold_case.txt
 	grep -Eq '^  scan paths +[0-9]{4} cells' $(TARGETS_DIR)/hold_case.txt
 
-# The case's pending rows are keyed by the top's configuration name.
 level-figures-case:
 	$(call run_target,figures_case_link_pair,$(LAYOUT_INPUTS_link_pair) CASE=tests/cases/level_figures_faults.tcl,$(TARGET_LAYOUT),scripts/level_figures.tcl)
 	test $$(cat $(TARGETS_DIR)/figures_case_link_pair.status) -eq 1
 	grep -q '^FAIL SLVT share $(PAIR_CONFIG):' $(TARGETS_DIR)/figures_case_link_pair.txt
-	@mkdir -p $(CASE_DIR)
-	sed 's/^els_/$(TOP_CONFIG)_/' tests/cases/level_figures_pending > $(CASE_DIR)/level_figures_pending
-	$(call run_target,figures_case_els,LEVEL=els CONFIG=$(TOP_CONFIG) DEF=$(TOP_FLOORPLAN_DEF) STAGE=floorplan PAIR_LEF=$(PAIR_LEF) CASE=tests/cases/level_figures_faults.tcl PENDING=$(CASE_DIR)/level_figures_pending,$(TARGET_LAYOUT),scripts/level_figures.tcl)
+	$(call run_target,figures_case_els,LEVEL=els CONFIG=$(TOP_CONFIG) DEF=$(TOP_FLOORPLAN_DEF) STAGE=floorplan PAIR_LEF=$(PAIR_LEF) CASE=tests/cases/level_figures_faults.tcl PENDING=tests/cases/level_figures_pending,$(TARGET_LAYOUT),scripts/level_figures.tcl)
 	test $$(cat $(TARGETS_DIR)/figures_case_els.status) -eq 1
 	grep -q '^FAIL channel u_pair1 to u_pair2' $(TARGETS_DIR)/figures_case_els.txt
 	grep -q '^PASS channel u_pair0 to u_pair1' $(TARGETS_DIR)/figures_case_els.txt
@@ -289,70 +275,31 @@ unit-sizes-case:
 	  test $$? -eq 1
 	grep -q '^FAIL unit sizes: .* 10,984 flops against 10,983' $(UNIT_SIZES_DIR)/case.log
 
-# The SerDes words' hold in shift against the top's tx_clk delay, per pair
-# and corner: figures only, which the run record on the tx_clk delay reads.
-# On the ECO's layout the words have no path in shift, and the tx scan
-# outputs are reported instead.
+# The tx scan outputs' hold in shift against the top's tx_clk delay, per
+# pair and corner: figures only, which the run record on the tx_clk delay
+# reads. The words are gated by scan_en, so a path to a word in shift fails.
 .PHONY: tx-word-hold tx-word-hold-case
-WORD_GATES := $(if $(config_suffix),1,0)
 
 tx-word-hold:
 	$(estimate_top)
-	$(call run_target,tx_word_hold,$(FLAT_INPUTS) WORD_GATES=$(WORD_GATES),$(TARGET_STA),scripts/tx_word_hold.tcl)
+	$(call run_target,tx_word_hold,$(FLAT_INPUTS),$(TARGET_STA),scripts/tx_word_hold.tcl)
 	$(call worst_status,tx_word_hold)
 
-# Release 1.1.1's layout with its words cut out of timing must stop with 2,
-# and the ECO's with its gates held open must fail with 1.
-ifeq ($(config_suffix),)
-tx_word_case := tests/cases/tx_word_hold_cut_words.tcl
-tx_word_case_status := 2
-tx_word_case_line := ^ERROR .*the words of tx_clk0 have no path in shift_SS, yet the layout has no scan_idle cells
-else
-tx_word_case := tests/cases/tx_word_hold_open_gates.tcl
-tx_word_case_status := 1
-tx_word_case_line := ^FAIL words tx_clk0 SS: a path to tx_word[01]\[
-endif
-
+# With the word gates held open the words have paths in shift again, and the
+# report must fail with 1.
 tx-word-hold-case:
 	$(estimate_top)
-	$(call run_target,tx_word_hold_case,$(FLAT_INPUTS) WORD_GATES=$(WORD_GATES) REPORTS=$(CASE_DIR) CASE=$(tx_word_case),$(TARGET_STA),scripts/tx_word_hold.tcl)
-	test $$(cat $(TARGETS_DIR)/tx_word_hold_case.status) -eq $(tx_word_case_status)
-	grep -q '$(tx_word_case_line)' $(TARGETS_DIR)/tx_word_hold_case.txt
+	$(call run_target,tx_word_hold_case,$(FLAT_INPUTS) REPORTS=$(CASE_DIR) CASE=tests/cases/tx_word_hold_open_words.tcl,$(TARGET_STA),scripts/tx_word_hold.tcl)
+	test $$(cat $(TARGETS_DIR)/tx_word_hold_case.status) -eq 1
+	grep -q '^FAIL words tx_clk0 SS: a path to tx_word[01]\[' $(TARGETS_DIR)/tx_word_hold_case.txt
 
 # The SerDes words' output slack in func at SS and FF, on the partition alone
-# and flat: figures only. word-slack-table sets release 1.1.1's against the
-# ECO's, from the results of make word-slack with and without TARGETS_ECO=1.
+# and flat: figures only.
 word-slack:
 	$(estimate_top)
 	$(call run_target,word_slack_partition,$(FLAT_INPUTS) WORDS=1 SCOPE=partition,$(TARGET_STA),scripts/flat_timing.tcl)
 	$(call run_target,word_slack_flat,$(FLAT_INPUTS) WORDS=1,$(TARGET_STA),scripts/flat_timing.tcl)
 	$(call worst_status,word_slack_partition word_slack_flat)
-
-WORD_SLACK_BEFORE ?= build/targets
-WORD_SLACK_AFTER ?= build/targets_eco
-
-word-slack-table:
-	@for dir in $(WORD_SLACK_BEFORE) $(WORD_SLACK_AFTER); do for scope in partition flat; do \
-	  test "$$(cat $$dir/word_slack_$$scope.status 2>/dev/null)" = 0 || \
-	    { echo "word-slack-table: no finished run in $$dir/word_slack_$$scope.txt"; exit 2; }; done; done
-	@echo "SerDes words' output slack in func (ps), release 1.1.1 ($(WORD_SLACK_BEFORE)) against the ECO ($(WORD_SLACK_AFTER))"
-	@printf '  %-10s %-9s %-6s %9s %9s %7s %9s %9s %7s\n' scope word corner "setup" "ECO" change "hold" "ECO" change
-	@for scope in partition flat; do \
-	  awk 'FNR == NR && $$1 == "'$$scope'" && $$3 ~ /^(SS|FF)$$/ { before[$$2 " " $$3] = $$4 " " $$5; next } \
-	    $$1 == "'$$scope'" && $$3 ~ /^(SS|FF)$$/ { split(before[$$2 " " $$3], old, " "); \
-	      if (!(($$2 " " $$3) in before)) { print "no release 1.1.1 figure for " $$2 " " $$3; exit 2 } \
-	      printf "  %-10s %-9s %-6s %9.1f %9.1f %+7.1f %9.1f %9.1f %+7.1f\n", $$1, $$2, $$3, \
-	        old[1], $$4, $$4 - old[1], old[2], $$5, $$5 - old[2] }' \
-	    $(WORD_SLACK_BEFORE)/word_slack_$$scope.txt $(WORD_SLACK_AFTER)/word_slack_$$scope.txt || exit 2; \
-	done
-
-# Every target script on the ECO's layouts, into build/targets_eco
-targets_eco := flat-timing clock-targets hold-share level-figures tx-word-hold word-slack handoff-hold
-
-targets-eco:
-	@status=0; for target in $(targets_eco); do \
-	  $(MAKE) --no-print-directory TARGETS_ECO=1 $$target || { echo "targets-eco: $$target failed"; status=1; }; \
-	done; exit $$status
 
 # The flow's timing against sign-off's on the same top, netlist, parasitics,
 # Liberty and constraints, at SS and FF in shift: the layout tool as it

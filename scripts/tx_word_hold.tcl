@@ -1,10 +1,9 @@
-# SerDes words' hold in shift against the top's tx_clk delay, SS and FF
+# tx_clk delay against the tx scan outputs' hold in shift, SS and FF
 # Environment as for scripts/flat_timing.tcl (the flat inputs), with REPORTS,
-# SUMMARY, CASE and WORD_GATES (1 for release 1.2's ECO'd partition, 0 for
-# release 1.1.1's; unset, the scan_idle cells tell). Exit 1 when the words of
-# an ECO'd layout still have a path in shift, 2 when the run could not finish
-# or the layout is neither. The figures judge nothing, since flat timing and
-# the clock targets hold the limits.
+# SUMMARY and CASE. The words are gated by scan_en in the partition, so in
+# shift they must have no path at all. Exit 1 when a word has one, 2 when the
+# run could not finish. The figures judge nothing, since flat timing and the
+# clock targets hold the limits.
 
 set flat_session_only 1
 source scripts/flat_timing.tcl
@@ -77,36 +76,10 @@ if {[catch {
   file mkdir $reports
   open_flat_session shift
 
-  # Layout
-  # Release 1.2's ECO puts a gate named scan_idle_* behind every word of
-  # each partition, which holds the words at 0 while scan_en is high.
-  set counts [lmap copy $copies {llength [get_cells -quiet $copy/scan_idle_*]}]
-  set gated [llength [lsearch -all -not $counts 0]]
-  if {$gated > 0 && $gated < [llength $copies]} {
-    error "scan_idle cells in the partition copies $copies: [join $counts {, }]"
-  }
-  set eco [expr {$gated > 0}]
-  if {$eco} {
-    say "layout: release 1.2 ECO, scan_idle cells in $copies: [join $counts {, }]"
-  } else {
-    say "layout: release 1.1.1, no scan_idle cells"
-  }
-  if {[info exists ::env(WORD_GATES)] && $::env(WORD_GATES) ne "" && $::env(WORD_GATES) != $eco} {
-    error "WORD_GATES is $::env(WORD_GATES), but the layout [expr {$eco ? "has" : "has no"}] scan_idle cells"
-  }
-
-  if {$eco} {
-    say "tx_clk delay against the tx scan outputs' hold in shift, since the words have no path there\
-      (hold slack includes the $hold_uncertainty ps uncertainty)"
-  } else {
-    say "tx_clk delay against the SerDes words' hold in shift (hold slack includes the $hold_uncertainty ps uncertainty)"
-  }
-  set columns "  %-7s %-6s %8s %10s %10s %10s %10s %10s"
-  set row "  %-7s %-6s %8d %10.1f %10.1f %10.1f %10.1f %10.1f"
-  if {$eco} {
-    append columns "  %s"
-    append row "  %s"
-  }
+  say "tx_clk delay against the tx scan outputs' hold in shift, since the words have no path there\
+    (hold slack includes the $hold_uncertainty ps uncertainty)"
+  set columns "  %-7s %-6s %8s %10s %10s %10s %10s %10s  %s"
+  set row "  %-7s %-6s %8d %10.1f %10.1f %10.1f %10.1f %10.1f  %s"
   say [format $columns pair corner buffers "chain out" "delay" "hold" "needed" "launch" output]
   foreach corner $corners {
     set scene shift_$corner
@@ -115,22 +88,18 @@ if {[catch {
       if {$copy ni $copies} {
         error "no partition copy $copy for tx_clk$pair"
       }
-      set words [get_ports [list tx_word[expr {2 * $pair}]* tx_word[expr {2 * $pair + 1}]*]]
-      set word_paths [path_count $words $scene]
-      if {!$eco && $word_paths == 0} {
-        error "the words of tx_clk$pair have no path in $scene, yet the layout has no scan_idle cells"
+      set words [get_ports -quiet [list tx_word[expr {2 * $pair}]* tx_word[expr {2 * $pair + 1}]*]]
+      if {[llength $words] == 0} {
+        error "the top has no word ports of tx_clk$pair"
       }
-      if {$eco && $word_paths > 0} {
+      if {[path_count $words $scene] > 0} {
         set end [worst_end $words $scene min]
-        say [format "FAIL words tx_clk%d %s: a path to %s in shift on an ECO'd layout, hold slack %.1f ps" \
+        say [format "FAIL words tx_clk%d %s: a path to %s in shift, hold slack %.1f ps" \
           $pair $corner [get_full_name [get_property $end endpoint]] [ps [$end slack]]]
         incr failures
         continue
       }
-      set ends $words
-      if {$eco} {
-        set ends [tx_scan_port $copy $scene]
-      }
+      set ends [tx_scan_port $copy $scene]
       lassign [chain_delay $pair $scene] buffers pin delay
       # A report of arrivals frees the path ends found before it, so the end
       # is read out first.

@@ -1,3 +1,4 @@
+# Release 1.2's check on the ECO'd partition, run at that release's commit
 # Fault for the tx word hold report on an ECO'd layout: every scan_idle gate
 # has its scan_en input held at the value that passes the word, so the words
 # have a path in shift again and the report must fail with exit 1.
