@@ -2,7 +2,7 @@
 # Included by the Makefile.
 
 .PHONY: ci four-state four-state-case latency latency-case scan-shift-link_pair scan-shift-els scan-shift-case
-.PHONY: scan-shift-link_pair-eco scan-shift-els-eco scan-shift-words-case scan-shift-idle-case scan-shift-stand-in
+.PHONY: scan-shift-idle-case idle-word-timing idle-word-timing-case
 .PHONY: fifo-occupancy fifo-occupancy-case
 
 # Continuous integration: every step, then the pass and fail counts
@@ -60,66 +60,62 @@ chains-case-%: build/%/$(CHAIN_STAGE).odb build/link_pair/link_pair.lef
 	CASE=tests/cases/chain_end_sync.tcl $(call CHAIN_CHECK,$*) > build/$*/chains_case.log; test $$? -eq 1
 	grep -q '^FAIL chains: chain [0-9]* ends on the synchronizer stage .*stage1' build/$*/chains_case.log
 
-# Scan shift through every chain of the routed netlists. CI, which builds
-# the partition only through placement, runs it on the placed one with
-# SCAN_STAGE=place.
+# Scan shift through every chain of the routed netlists, with every SerDes
+# word 0 while scan_en is high and equal to its register in the capture
+# cycle. CI, which builds the partition only through placement, runs it on
+# the placed one with SCAN_STAGE=place.
 SCAN_SHIFT := python3 scripts/scan_shift.py
 SCAN_STAGE ?= final
 
 scan-shift-link_pair: build/link_pair/$(SCAN_STAGE).odb
-	$(SCAN_SHIFT) link_pair build/link_pair/$(SCAN_STAGE).def
+	$(SCAN_SHIFT) link_pair build/link_pair/$(SCAN_STAGE).def --idle-words
 
 scan-shift-els: build/els/$(SCAN_STAGE).odb build/link_pair/$(SCAN_STAGE).odb
-	$(SCAN_SHIFT) els build/els/$(SCAN_STAGE).def --link build/link_pair/$(SCAN_STAGE).def
+	$(SCAN_SHIFT) els build/els/$(SCAN_STAGE).def --link build/link_pair/$(SCAN_STAGE).def --idle-words
 
-# Release 1.2's ECO'd netlists, where every word must be 0 while scan_en is
-# high and must show its register in the capture cycle
-scan-shift-link_pair-eco: build/link_pair_eco/final.odb
-	$(SCAN_SHIFT) link_pair_eco build/link_pair_eco/final.def --idle-words
-
-scan-shift-els-eco: build/els_eco/final.odb build/link_pair_eco/final.odb
-	$(SCAN_SHIFT) els_eco build/els_eco/final.def --link build/link_pair_eco/final.def --idle-words
-
-# The check must fail with 1, not 2, on chain 1 alone. The word check's
-# cases below run with it, so that CI, which has no ECO'd layout, sees them.
-scan-shift-case: build/link_pair/place.odb scan-shift-words-case scan-shift-idle-case scan-shift-stand-in
+# The check must fail with 1, not 2, on chain 1 alone. The word check's case
+# runs with it on the placed partition.
+scan-shift-case: build/link_pair/place.odb scan-shift-idle-case
 	@mkdir -p build/scan_shift
 	$(SCAN_SHIFT) link_pair build/link_pair/place.def --edit tests/cases/scan_shift_enable_low.py \
 	  --out build/scan_shift/link_pair_case > build/scan_shift/case.log; test $$? -eq 1
 	grep -q '^chain 1: .*FAIL' build/scan_shift/case.log
 	test $$(grep -c '^chain [02]: .*PASS' build/scan_shift/case.log) -eq 2
 
-# Release 1.1.1 carries scan data on its words, so the word check must fail
-# with 1 on them while the chains and the capture cycle pass.
+# The word check must fail with 1, not 2, on three faults in the placed
+# netlist: tx_word1[7] not gated, tx_word0[3] gated from tx_word0[4]'s
+# register, and the gates of tx_word0[100] to [131] a cycle late, which only
+# the samples as scan_en rises and in capture can see.
 SCAN_CASE_DIR := build/scan_shift/cases
-
-scan-shift-words-case: build/link_pair/place.odb
-	@mkdir -p $(SCAN_CASE_DIR)
-	$(SCAN_SHIFT) link_pair build/link_pair/place.def --idle-words --out $(SCAN_CASE_DIR)/words \
-	  > $(SCAN_CASE_DIR)/words.log; test $$? -eq 1
-	grep -q '^words in shift: .*FAIL, .* on 264 bits' $(SCAN_CASE_DIR)/words.log
-	grep -q '^words in capture: .*PASS' $(SCAN_CASE_DIR)/words.log
-	test $$(grep -c '^chain [012]: .*PASS' $(SCAN_CASE_DIR)/words.log) -eq 3
-
-# A stand-in for the ECO on the placed netlist must pass, and with three
-# faults fail on each: tx_word1[7] without a gate, tx_word0[3] gated from
-# tx_word0[4]'s register, and the 32 gates of tx_word0[100] to [131] a cycle
-# late, which only the samples as scan_en rises and in capture can see.
-scan-shift-stand-in: build/link_pair/place.odb
-	@mkdir -p $(SCAN_CASE_DIR)
-	$(SCAN_SHIFT) link_pair build/link_pair/place.def --idle-words --edit tests/cases/scan_shift_idle_gates.py \
-	  --out $(SCAN_CASE_DIR)/stand_in > $(SCAN_CASE_DIR)/stand_in.log
-	grep -q '^words: 264 bits .* 264 driven from their own registers, 264 with scan_en' $(SCAN_CASE_DIR)/stand_in.log
 
 scan-shift-idle-case: build/link_pair/place.odb
 	@mkdir -p $(SCAN_CASE_DIR)
-	$(SCAN_SHIFT) link_pair build/link_pair/place.def --idle-words --edit tests/cases/scan_shift_idle_faults.py \
+	$(SCAN_SHIFT) link_pair build/link_pair/place.def --idle-words --edit tests/cases/scan_shift_word_faults.py \
 	  --out $(SCAN_CASE_DIR)/idle > $(SCAN_CASE_DIR)/idle.log; test $$? -eq 1
 	grep -q '^  FAIL tx_word0\[3\]: driven from g_link\[0\]\.u_fifo\.tx_word\[4\]' $(SCAN_CASE_DIR)/idle.log
 	grep -q '^words as scan_en rises: .*FAIL, .* on 33 bits' $(SCAN_CASE_DIR)/idle.log
 	grep -q '^words in shift: .*FAIL, .* on 1 bit (tx_word1\[7\])' $(SCAN_CASE_DIR)/idle.log
-	grep -q '^words in capture: .*FAIL, .* not as their registers' $(SCAN_CASE_DIR)/idle.log
+	grep -q '^words in capture: .*FAIL, .* not as their registers (tx_word0\[1[0-3][0-9]\] = ' $(SCAN_CASE_DIR)/idle.log
 	test $$(grep -c '^chain [012]: .*PASS' $(SCAN_CASE_DIR)/idle.log) -eq 3
+
+# Words idle before the earliest first shift edge, on the routed partition's
+# netlist and parasitics at SS and FF. The case slows the gate in front of
+# tx_word0[0] by 2 ns and must fail with 1, not 2.
+IDLE_WORDS_DIR := build/idle_word_timing
+IDLE_WORDS_STA = NETLIST=build/link_pair/final.v SPEF=build/link_pair/final.spef sta -no_splash -exit scripts/idle_word_timing.tcl
+
+idle-word-timing: build/link_pair/final.v build/link_pair/final.spef
+	@mkdir -p $(IDLE_WORDS_DIR)
+	@status=0; for corner in SS FF; do \
+	  CORNER=$$corner REPORT=$(IDLE_WORDS_DIR)/$$corner.rpt $(IDLE_WORDS_STA) > $(IDLE_WORDS_DIR)/$$corner.log 2>&1; \
+	  code=$$?; if [ $$code -eq 0 ]; then cat $(IDLE_WORDS_DIR)/$$corner.rpt; else tail -8 $(IDLE_WORDS_DIR)/$$corner.log; fi; \
+	  [ $$code -gt $$status ] && status=$$code; done; exit $$status
+
+idle-word-timing-case: build/link_pair/final.v build/link_pair/final.spef
+	@mkdir -p $(IDLE_WORDS_DIR)
+	CORNER=SS REPORT=$(IDLE_WORDS_DIR)/case.rpt CASE=tests/cases/idle_word_slow_gate.tcl $(IDLE_WORDS_STA) \
+	  > $(IDLE_WORDS_DIR)/case.log 2>&1; test $$? -eq 1
+	grep -q '^IDLE WORD TIMING FAIL' $(IDLE_WORDS_DIR)/case.log
 
 # README pictures of the routed layouts, reduced to a small palette
 doc/images/%_routed.png: build/%/final.def scripts/layout_picture.tcl

@@ -1,4 +1,4 @@
-# SerDes words' blocking against the first shift edge, on the ECO'd partition
+# SerDes words' blocking against the first shift edge, on the routed partition
 # Environment: NETLIST, SPEF, CORNER (SS or FF), REPORT, and CASE (a script
 # sourced once the design is timed, for the fault case). Exit 1 when the
 # words may not be idle before the first shift edge, 2 when the run could
@@ -8,7 +8,7 @@
 # flop's SE pin before the first shift edge, so the latest it can rise is the
 # worst SE path plus setup, less that flop's clock latency, before the edge.
 # The words must be idle before then: the scan_en to word paths, through the
-# idle gates, must be shorter than that lead. Their shortest path gives the
+# word gates, must be shorter than that lead. Their shortest path gives the
 # time that the words keep their registers' value after scan_en falls.
 
 source flow/lib/kit.tcl
@@ -19,7 +19,7 @@ proc word_path {side} {
   with_output_to_variable text [list report_checks -from [get_ports scan_en] -to [get_ports tx_word*] \
     -path_delay $side -digits 1]
   if {![regexp {Endpoint: (\S+)} $text -> endpoint] || ![regexp {([-0-9.]+)\s+data arrival time} $text -> arrival]} {
-    error "no $side path from scan_en to the words: the layout has no idle gates"
+    error "no $side path from scan_en to the words: they are not gated by scan_en"
   }
   return [list $arrival $endpoint]
 }

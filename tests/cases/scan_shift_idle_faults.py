@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+# Release 1.2's check of the ECO stand-in, run at that release's commit
 """Faults for the word check, on the stand-in ECO of scan_shift_idle_gates.py.
 
 tx_word1[7] keeps no gate, so it shows its register in shift. The gate of

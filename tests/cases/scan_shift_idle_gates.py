@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+# Release 1.2's check of the ECO stand-in, run at that release's commit
 """Stand-in for the release 1.2 ECO on a partition netlist: an AND2 behind each word's driver.
 
 Each gate's other input comes from scan_en, inverted and buffered, so that the
