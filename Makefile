@@ -138,33 +138,30 @@ model:
 bench:
 	scripts/run_bench.sh
 
-# Every level from a clean checkout to GDS, release 1.1.1's frozen design
-# first and then release 1.2's ECO on it, the sign-off command on the ECO
-# configurations (the partition first, since the top's run needs its
-# verdict), then the project's own checks on the ECO'd layouts and the
-# hand-off views from them. The frozen design's DEFs are held to release
-# 1.1.1's release run (make frozen-layouts), whose sign-off stands for them;
-# make signoff-link_pair signoff-els runs it again. Whole sign-off runs go
-# one at a time; the top's layout, the simulations and the floorplan checks
-# run beside them. Each step's wall time and peak memory go to
-# build/signoff_steps.
+# Every level from a clean checkout to GDS, the sign-off command on each (the
+# partition first, since the top's run needs its verdict), then the project's
+# own checks on the layouts and the hand-off views from them. Whole sign-off
+# runs go one at a time; the top's layout, the simulations and the floorplan
+# and chain checks run beside them. Each step's wall time and peak memory go
+# to build/signoff_steps.
 STEP_DIR := build/signoff_steps
 step_time = $(TIME) -o $(STEP_DIR)/$(1).time
+SIMULATIONS := four-state latency fifo-occupancy scan-shift-link_pair scan-shift-els idle-word-timing \
+  idle-word-timing-case check-link_pair check-els chains-link_pair chains-els chains-case-link_pair chains-case-els
 
 signoff:
 	@mkdir -p $(STEP_DIR)
 	@git rev-parse HEAD > $(STEP_DIR)/commit; git status --porcelain --untracked-files=no | head -5 > $(STEP_DIR)/changes
-	$(call step_time,partition_layout) $(MAKE) finish-link_pair gds-link_pair views-link_pair eco-link_pair
-	$(call step_time,partition_signoff) $(MAKE) signoff-link_pair_eco & \
-	  $(call step_time,top_layout) $(MAKE) final-els eco-els frozen-layouts; top=$$?; wait $$!; partition=$$?; \
+	$(call step_time,partition_layout) $(MAKE) finish-link_pair gds-link_pair views-link_pair
+	$(call step_time,partition_signoff) $(MAKE) signoff-link_pair & \
+	  $(call step_time,top_layout) $(MAKE) final-els; top=$$?; wait $$!; partition=$$?; \
 	  test $$top -eq 0 && test $$partition -eq 0
-	$(call step_time,top_signoff) $(MAKE) signoff-els_eco & \
-	  $(call step_time,simulations) $(MAKE) -k four-state latency fifo-occupancy scan-shift-link_pair-eco scan-shift-els-eco \
-	  idle-word-timing idle-word-timing-case check-link_pair check-els > $(STEP_DIR)/simulations.log 2>&1; \
+	$(call step_time,top_signoff) $(MAKE) signoff-els & \
+	  $(call step_time,simulations) $(MAKE) -k $(SIMULATIONS) > $(STEP_DIR)/simulations.log 2>&1; \
 	  simulations=$$?; wait $$!; top=$$?; \
 	  cat $(STEP_DIR)/simulations.log; test $$top -eq 0 && test $$simulations -eq 0
-	$(call step_time,targets) $(MAKE) -k -j 3 TARGETS_ECO=1 flat-timing clock-targets hold-share level-figures tx-word-hold word-slack; \
-	  status=$$?; $(call step_time,handoff) $(MAKE) handoff TARGETS_ECO=1 HOLD_HANDOFF=build/handoff && exit $$status
+	$(call step_time,targets) $(MAKE) -k -j 3 flat-timing clock-targets hold-share level-figures tx-word-hold word-slack; \
+	  status=$$?; $(call step_time,handoff) $(MAKE) handoff && exit $$status
 
 # Back ends, project checks and CI
 include flow/backend.mk
@@ -172,6 +169,4 @@ include flow/top_backend.mk
 include scripts/checks.mk
 include scripts/targets.mk
 include flow/handoff.mk
-include flow/eco.mk
 include scripts/abstract.mk
-include scripts/eco_checks.mk

@@ -1,5 +1,6 @@
-# Release 1.2 ECO on the routed databases of release 1.1.1, included by the
-# Makefile after the back ends. The frozen design's stages above rebuild
+# Release 1.2 ECO on the routed databases of release 1.1.1. Only release
+# 1.2's Makefile (commit 1e6e74a, tag v1.2) includes this file, after the
+# back ends. The frozen design's stages above rebuild
 # release 1.1.1 exactly; everything here reads their results and writes
 # under build/eco, build/link_pair_eco and build/els_eco.
 

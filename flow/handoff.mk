@@ -1,7 +1,7 @@
 # Hand-off views of both levels, included by the Makefile after
 # scripts/targets.mk, whose PAIR_BUILD and TOP_BUILD name the layouts and
 # PAIR_SIGNOFF and TOP_SIGNOFF the sign-off runs that give the parasitics of
-# each corner (release 1.2's ECO layouts and runs with TARGETS_ECO=1)
+# each corner
 
 HANDOFF := build/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs

@@ -11,16 +11,14 @@ started=$SECONDS
 # the layouts take the flow's 8 (THREADS in tools/tools.mk) beside the
 # simulations alone, and each of the two check lanes that follow holds 4.
 # Checks get THREADS=4 only once their layouts exist, so that no layout is
-# ever built at another thread count. The release 1.2 steps close the two
-# check lanes: the ECO's source sign-off the top's lane, and its testbench
-# cases the partition's.
+# ever built at another thread count.
 check_threads=4
 
 steps=(signoff_els four_state four_state_fails latency latency_fails hold_report_fails
   place_link_pair place_els
   flow_link_pair floorplan_link_pair floorplan_check_fails scan_shift_link_pair scan_shift_fails
-  layout_digests_fails early_link_pair fifo_occupancy fifo_occupancy_fails quiet_window_fails eco_bench_fails
-  eco_sources signoff_link_pair early_els signoff_link_pair_eco)
+  chains_fails early_link_pair fifo_occupancy fifo_occupancy_fails quiet_window_fails
+  signoff_link_pair early_els)
 
 step() {
   local name=$1
@@ -43,10 +41,6 @@ not_run() {
 }
 
 source_checks=lock,design,bench,coverage,mutants
-
-# Patched sources of release 1.2, which its steps below read
-eco_ready=0
-step eco_sources make eco-sources && eco_ready=1
 
 # Sign-off of the top's sources, bench, coverage and mutants, the longest step
 step signoff_els signoff run signoff/els.toml --only $source_checks -j 4 --out build/ci/signoff_els &
@@ -77,8 +71,8 @@ else
 fi
 wait "$simulation_lane"
 
-# Partition checks on the placed layout, then the FIFO occupancy runs, the
-# quiet window's fault case and the release 1.2 testbench's fault cases
+# Partition checks on the placed layout, the chain check's case on the placed
+# top, then the FIFO occupancy runs and the quiet window's fault case
 partition_checks() {
   local name
   if [ "$pair_placed" -eq 1 ]; then
@@ -87,38 +81,30 @@ partition_checks() {
     step floorplan_check_fails make check-case-link_pair THREADS=$check_threads
     step scan_shift_link_pair make scan-shift-link_pair SCAN_STAGE=place
     step scan_shift_fails make scan-shift-case
-    step layout_digests_fails make frozen-layouts-case
     step early_link_pair make early-link_pair THREADS=$check_threads
   else
     for name in flow_link_pair floorplan_link_pair floorplan_check_fails scan_shift_link_pair \
-        scan_shift_fails layout_digests_fails early_link_pair; do
+        scan_shift_fails early_link_pair; do
       not_run $name "place_link_pair failed"
     done
+  fi
+  if [ "$top_placed" -eq 1 ]; then
+    step chains_fails make chains-case-link_pair chains-case-els CHAIN_STAGE=place
+  else
+    not_run chains_fails "place_els failed or did not run"
   fi
   step fifo_occupancy make fifo-occupancy
   step fifo_occupancy_fails make fifo-occupancy-case
   step quiet_window_fails make quiet-window-case
-  if [ "$eco_ready" -eq 1 ]; then
-    step eco_bench_fails make eco-bench-case eco-bench-held-case
-  else
-    not_run eco_bench_fails "eco_sources failed"
-  fi
 }
 
-# Partition sign-off, the top's constraints and taps, then the source
-# sign-off of the release 1.2 partition
+# Partition sign-off, then the top's constraints and taps
 top_checks() {
   step signoff_link_pair signoff run signoff/link_pair.toml --only $source_checks -j 4 --out build/ci/signoff_link_pair
   if [ "$top_placed" -eq 1 ]; then
     step early_els make early-els THREADS=$check_threads
   else
     not_run early_els "place_els failed or did not run"
-  fi
-  if [ "$eco_ready" -eq 1 ]; then
-    step signoff_link_pair_eco signoff run signoff/link_pair_eco.toml --only $source_checks -j 4 \
-      --out build/ci/signoff_link_pair_eco
-  else
-    not_run signoff_link_pair_eco "eco_sources failed"
   fi
 }
 

@@ -1,4 +1,5 @@
-# Release 1.2 testbench checks
+# Release 1.2 testbench checks, on the patched copies of its RTL and bench.
+# Only release 1.2's Makefile (commit 1e6e74a, tag v1.2) includes this file.
 .PHONY: eco-bench eco-bench-case eco-bench-held-case
 
 ECO_BENCH_DIR ?= build/eco_bench
