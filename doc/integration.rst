@@ -634,9 +634,12 @@ and each is measured in its run record:
 * The top synthesizes to about 40,000 cells against the 16,000 planned, a
   partition to about 18,000 against 27,000, and the placed block holds about
   137,000 cells against 124,000.
-* All-multicast traffic runs below line rate (756 per mille in the
-  testbench's rates run, 756 to 900 over five seeds), because a reference
-  count update holds its bank for two cycles.
+* Multicast cells of one or two fragments, and of three or four at one
+  destination, run below line rate at the fractions that *Mbale-ELS
+  specification*, "Sustained rates", states, because a reference count
+  update holds its bank for two cycles. Mixed multicast (1 to 4 fragments,
+  1 to 8 destinations) measures 927 to 1000 per mille on its slowest link
+  in the testbench's rates run over seeds 1 to 8.
 * A link queues one copy every other cycle, against a demand of 0.25 at line
   rate.
 * The top delays each ``tx_clk`` by five buffers for the words' hold in

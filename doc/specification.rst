@@ -329,7 +329,19 @@ A single link, or several links with longer cells, keeps line rate.
 For multicast cells of ``N`` destinations the banks are the limit, since they
 see ``2 + 2N`` accesses per cell where the release port sees one. Eight links
 finish ``1.95/F`` copies a cycle, which is ``1.95 (2 + 2N) / (N F)`` bank
-accesses. The fraction is ``min(1, N F / (1.95 (N + 1)))``.
+accesses. If both banks were busy in every cycle, the links would keep
+``min(1, N F / (1.95 (N + 1)))`` of line rate. That is the banks' bound and
+not a rate the design reaches. In the RTL an update holds its bank for two
+cycles and one update issues a cycle, so a cycle is lost whenever every
+waiting event is for the busy bank.
+
+The table gives the fraction that the design sustains. Where it is below 1,
+the figure comes from ``test=rates``, which measures the entry over 5,000
+cycles after 2,500 cycles of warm-up, with at least 40 copies offered for
+every link, handles handed out in order and the cells spread at random over
+classes 4 and 5. The figure is the slowest link's fraction, the lowest over
+seeds 1 to 8 rounded down to the next 0.01, and the run fails wherever the
+slowest link falls below it.
 
 .. list-table:: Multicast
    :header-rows: 1
@@ -340,86 +352,41 @@ accesses. The fraction is ``min(1, N F / (1.95 (N + 1)))``.
      - 3 fragments
      - 4 fragments
    * - 1
-     - 0.26
-     - 0.51
-     - 0.77
-     - 1
+     - 0.22
+     - 0.45
+     - 0.66
+     - 0.86
    * - 2
-     - 0.34
-     - 0.68
+     - 0.32
+     - 0.65
      - 1
      - 1
    * - 4
-     - 0.41
-     - 0.82
+     - 0.39
+     - 0.78
      - 1
      - 1
    * - 8
-     - 0.46
-     - 0.91
+     - 0.41
+     - 0.84
      - 1
      - 1
 
-Wide one-fragment multicast is therefore held by the banks (4.4 accesses a
-cycle against 2 at eight destinations). Note that narrow multicast is held
-harder per copy, because its initial count is shared by fewer copies.
+Wide one-fragment multicast is held by the banks (4.4 accesses a cycle
+against 2 at eight destinations). Note that narrow multicast is held harder
+per copy, because its initial count is shared by fewer copies. With one
+destination the copies also wait for their initial counts, so the links are
+not backlogged and the slowest link falls further below the mean. For
+example, one destination of four fragments has a bound of 1.03 but sustains
+0.86, and it is measured like the entries below the bound. Two destinations
+of three fragments have the same bound and keep line rate, which
+``test=rates`` also checks.
 
 In the workload, cells run from 1 to 4 fragments, 2.5 on average, and one
 descriptor in four is multicast. With four destinations per multicast cell,
 for example, the links finish 0.78 copies a cycle from 0.45 descriptors, which
 needs 0.45 releases and 1.12 bank accesses a cycle. Both are within capacity,
-so the workload runs at line rate. ``test=rates`` measures the figures of the
-two tables above.
-
-The tables assume that the banks take their two accesses a cycle whatever the
-order of the handles. In the RTL an update holds its bank for two cycles and
-one update issues a cycle, so a cycle is lost whenever every waiting event is
-for the busy bank. ``test=rates`` measures each entry that the banks hold
-below line rate over 5,000 cycles after 2,500 cycles of warm-up, with at
-least 40 copies offered for every link, handles handed out in order and the
-cells spread at random over classes 4 and 5. It fails wherever the slowest
-link stays below the figure stated for the mix it was given.
-
-.. list-table:: Measured against stated, slowest link, per mille
-   :header-rows: 1
-
-   * - destinations, fragments
-     - 1, 1
-     - 1, 2
-     - 1, 3
-     - 2, 1
-     - 2, 2
-     - 4, 1
-     - 4, 2
-     - 8, 1
-     - 8, 2
-   * - stated
-     - 256
-     - 512
-     - 768
-     - 341
-     - 683
-     - 410
-     - 819
-     - 451
-     - 910
-   * - measured
-     - 242
-     - 485
-     - 721
-     - 328
-     - 673
-     - 395
-     - 803
-     - 420
-     - 910
-
-The banks issue in more than 99% of the cycles for every entry but eight
-destinations of one fragment (95%). That entry loses its cycles when all four
-done queues hold long runs of one bank, which the random mix of classes 4 and
-5 produces. With one destination the copies wait for their initial counts, so
-the links are not backlogged and the slowest link falls further below the
-mean than the banks' loss alone explains. The figures are those of seed 1.
+so the workload runs at line rate.
 
 Handles, done events and stop
 -----------------------------
@@ -1454,8 +1421,9 @@ is high.
      - ``release_ready`` held low in mid-traffic, and a tx reset while
        release is stalled. Every handle is released exactly once
    * - ``test=rates``
-     - one-fragment unicast and all-multicast traffic. It prints the
-       measured sustained rates beside those of `Sustained rates`_
+     - one-fragment unicast and all-multicast traffic, then each multicast
+       entry of `Sustained rates`_ that is measured there. It fails where the
+       slowest link falls below the stated figure
    * - ``test=handles``
      - handles handed out in order at the workload's mix
    * - ``test=core_reset``
