@@ -631,7 +631,7 @@ and each is measured in its run record:
 * Four mutants survive every test, two in the partition and two at the top.
   None changes the words, their order or their rate at the specified clocks
   (one moves a read request by a cycle).
-* The top synthesizes to about 40,000 cells against the 16,000 planned, a
+* The top synthesizes to about 41,000 cells against the 16,000 planned, a
   partition to about 18,000 against 27,000, and the placed block holds about
   137,000 cells against 124,000.
 * All-multicast traffic runs below line rate (756 per mille in the

@@ -151,11 +151,12 @@ counted in ``DROPS`` of that link. A port never waits on a full queue.
 
 Say a descriptor is taken in cycle ``t`` while no other port names its
 links. A unicast copy is queued or dropped in cycle ``t+3``. A multicast cell
-first sets its count, so its copies are queued or dropped from ``t+4``, one a
-cycle, lowest link first. A dropped copy is counted in ``DROPS`` in the cycle
+first sets its count, and its copies wait until the reference counts have
+taken that count, so they are queued or dropped from ``t+5``, one a cycle,
+lowest link first. A dropped copy is counted in ``DROPS`` in the cycle
 after it is dropped, and an invalid descriptor is counted in ``DESC_ERRORS``
 in cycle ``t+4``. On an idle block a unicast copy can be picked from cycle
-``t+11`` and the first multicast copy from ``t+12``. A copy is picked only
+``t+11`` and the first multicast copy from ``t+13``. A copy is picked only
 after the last fragment of every copy ahead of it in its queue, and no earlier
 than eight cycles after the pick that opened the cell two places ahead of it.
 The partition holds only the first two cells of each queue, and the head feed

@@ -996,11 +996,11 @@ Size of the top
 
 The architecture plan gave the top 16,000 cells (2,500 um2) as one figure,
 with no split by unit, so no unit has a planned share of its own. The top
-synthesizes to 39,878 standard cells and 10,984 flops, 2.5 times the plan.
+synthesizes to 41,164 standard cells and 11,217 flops, 2.6 times the plan.
 The table below is printed by ``make unit-sizes UNIT_SIZES_FORMAT=rst``
-from the top's synthesized netlist of the current layouts (``make
-synth-els``, inputs unchanged since commit ``6a3e801``, RTL at
-``cebf860``). The synthesis report's 39,892 cells also count the ten SRAMs
+from the top's synthesized netlist (``make synth-els``, synthesis inputs
+unchanged since commit ``6a3e801``, RTL at ``d3a22ae``). The synthesis
+report's 41,178 cells also count the ten SRAMs
 and the four partition instances. The SRAMs are macros, not cells, and are
 listed apart. Areas are as synthesized, with every flop at the
 ``DFFHQNx1`` size.
@@ -1021,8 +1021,8 @@ listed apart. Areas are as synthesized, with every flop at the
      - area (um2)
    * - ``reset_sync``
      - 1
-     - 37
-     - 37
+     - 36
+     - 36
      - 23
      - 23
      - 0
@@ -1030,84 +1030,84 @@ listed apart. Areas are as synthesized, with every flop at the
      - 7.6
    * - ``north_edge``
      - 1
-     - 3,773
-     - 3,773
-     - 2,010
-     - 2,010
+     - 3,820
+     - 3,820
+     - 2,022
+     - 2,022
      - 20
      - 0
-     - 690.2
+     - 697.4
    * - ``desc_intake``
      - 1
-     - 3,613
-     - 3,613
-     - 919
-     - 919
+     - 3,658
+     - 3,658
+     - 923
+     - 923
      - 20
      - 0
-     - 526.9
+     - 531.7
    * - ``config_unit``
      - 1
-     - 880
-     - 880
+     - 900
+     - 900
      - 137
      - 137
      - 0
      - 0
-     - 121.0
+     - 122.2
    * - ``link_queues``
      - 8
-     - 3,123 to 3,159
-     - 25,129
-     - 604
-     - 4,832
+     - 3,138 to 3,245
+     - 25,543
+     - 610
+     - 4,880
      - 0
      - 8
-     - 3306.1
+     - 3351.1
    * - ``refcount``
      - 1
-     - 5,957
-     - 5,957
-     - 2,855
-     - 2,855
+     - 6,724
+     - 6,724
+     - 3,024
+     - 3,024
      - 204
      - 2
-     - 1214.0
+     - 1319.8
    * - ``els``
      - 1
-     - 237
-     - 237
+     - 236
+     - 236
      - 208
      - 208
      - 0
      - 0
-     - 62.5
+     - 62.4
    * - unattributed
      -
      -
-     - 252
+     - 247
      -
      - 0
      - 0
      - 0
-     - 28.4
+     - 27.8
    * - total
      -
      -
-     - 39,878
+     - 41,164
      -
-     - 10,984
+     - 11,217
      - 244
      - 10
-     - 5956.7
+     - 6119.9
 
 Registers, clock gates and SRAMs keep their RTL names in the netlist, and
 every other cell is anonymous. The script therefore follows each anonymous
 cell to the registers it feeds and gives it to their unit, or, where it feeds
 several units or only ports and partition pins, to the one unit that drives
-it. The 252 cells in the table that reach several units both ways stay
+it. The 247 cells in the table that reach several units both ways stay
 unattributed. Most of them are intake logic shared by the eight link queues
-and the node-limit checks. Another 793 cells lie between exactly two units
+and the node-limit checks. Another 924 cells lie between exactly two units
 and are counted with the unit they feed. Of these, 493 are the read
 multiplexers of the north edge's skid FIFOs, which ``desc_intake`` gets.
 The link queues differ slightly per copy because a link's constants (its
@@ -1115,22 +1115,24 @@ limit-write select, its local link bit) fold into different logic.
 
 As a cross-check, each unit was also synthesized alone with the same
 synthesis script and a plain 1,176 ps clock, in a scratch area and not as a
-target. That gave 42,254 cells, 6% more than the top's split, because
-constants and logic shared across a unit boundary cannot be folded there
-(``link_queues`` 3,428 cells a copy against 3,123 to 3,159).
+target, on the RTL of ``cebf860``. That gave 42,254 cells, 6% more than
+the top's split of that RTL (39,878), because constants and logic shared
+across a unit boundary cannot be folded there (``link_queues`` 3,428 cells
+a copy against 3,123 to 3,159).
 
 Every north-edge port has its register beside its pin, and these port
-registers are 1,358 of the top's flops: 1,277 behind 1,277 input bits
+registers are 1,360 of the top's flops: 1,277 behind 1,277 input bits
 (``rd_data`` 1,024, ``desc_data`` 192, ``pause_mask`` 48,
 ``rd_data_valid`` 8, ``desc_valid`` 4 and the first stage of the
-``core_rst_n`` synchronizer) and 81 ahead of 81 output bits (``rd_req_*``
+``core_rst_n`` synchronizer), two that ``release_ready`` reaches through a
+single gate, and 81 ahead of 81 output bits (``rd_req_*``
 64, ``release_*`` 13 and ``desc_ready`` 4). ``release_ready`` has no register
 of its own, because the release port must act on it in the same cycle. It
 enables the ``release_*`` registers and a 13-bit spare register behind them,
 which takes the handle popped from the release queue in a cycle in which the
 port holds. The queue is popped on the spare register's state alone, so
 ``release_ready`` stays out of the ``refcount`` logic. The cell count is
-further raised by 5,112 inverters right behind flops. ``DFFHQN`` gives only
+further raised by 5,190 inverters right behind flops. ``DFFHQN`` gives only
 the inverted output, and synthesis keeps every register's polarity, so a
 register whose true value is needed costs an inverter.
 
@@ -1157,8 +1159,9 @@ register whose true value is needed costs an inverter.
        find-lowest encoder over it (about 1,460 cells a copy), and per queue
        a head, tail, count, limit and credit register (216 flops a copy)
    * - ``refcount``
-     - four done queues of 47 entries and four head registers of 13 bits in
-       flops (2,672 flops, 188 clock gates and their read multiplexers), a
+     - four done queues of 47 entries and 16 head registers of 13 bits (two
+       per bank and queue) in flops (2,841 flops, 188 clock gates and their
+       read multiplexers), a
        16-entry release queue and the ``owed`` counters
    * - ``els``
      - the 208 partition-return registers, 128 of them configuration read
@@ -1181,10 +1184,10 @@ figures come from the sign-off runs of release 1.1.1, ``els_route_7`` and
      - corrected
    * - top, synthesized
      - 16,000 cells, 2,500 um2
-     - 39,878 cells, 10,984 flops, 5,957 um2 (6,757 um2 with scan flops)
+     - 41,164 cells, 11,217 flops, 6,120 um2 (6,937 um2 with scan flops)
    * - partition, synthesized
      - 27,000 cells
-     - 17,987 cells
+     - 18,195 cells
    * - top, placed
      -
      - 56,315 cells (58,832 in release 1.0)

@@ -273,7 +273,7 @@ unit-sizes-case:
 	@mkdir -p $(UNIT_SIZES_DIR)
 	@RESULTS=tests/cases/unit_sizes_short_report.rpt $(UNIT_SIZES) > $(UNIT_SIZES_DIR)/case.log 2>&1; \
 	  test $$? -eq 1
-	grep -q '^FAIL unit sizes: .* 10,984 flops against 10,983' $(UNIT_SIZES_DIR)/case.log
+	grep -q '^FAIL unit sizes: .* 11,217 flops against 11,216' $(UNIT_SIZES_DIR)/case.log
 
 # The tx scan outputs' hold in shift against the top's tx_clk delay, per
 # pair and corner: figures only, which the run record on the tx_clk delay
