@@ -99,14 +99,9 @@
       "+test=release",
       "+test=rates",
       "+test=handles",
-      "+test=done_share",
       "+test=core_reset",
       "+test=tx_reset",
-      "+test=one_link",
-      "+test=stray_words",
-      "+test=release_stalls",
-      "+test=head_feed",
-      "+test=reply_in_reset"
+      "+test=one_link"
     ]
   },
   "spec": "doc/specification.rst",

@@ -71,9 +71,7 @@
       "+test=handles",
       "+test=core_reset",
       "+test=tx_reset",
-      "+test=one_link",
-      "+test=stray_words",
-      "+test=reply_in_reset"
+      "+test=one_link"
     ],
     "instance": "dut.u_pair0"
   },

@@ -41,7 +41,7 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
      - A registered ``stop`` from ``refcount`` holds a pair's picks while its
        done queue has less room than the done events it is owed ("Done queue
        and stop", refined by S2).
-     - ``test=release``, ``test=release_stalls``, the handle-ownership
+     - ``test=release`` (its stalls of one to seven cycles), the handle-ownership
        model
    * - R3
      - Eight links sending unicast cells of one fragment free 1.95 handles a
@@ -67,7 +67,7 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
        multicast). Intake and done events take turns at the reference
        counts, so drops at a limit cannot hold the done events of other
        links ("Reference counts").
-     - ``test=pause``, ``test=done_share``
+     - ``test=pause`` (its intake floods)
    * - R5
      - Cell H is multicast to links 1 and 5, and ``tx_rst_n0`` is asserted
        after link 1 has sent the first of three fragments. If the reset frees
@@ -210,7 +210,7 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
        always dropped.
      - ``test=core_reset`` (a two-cycle reset while reads are outstanding,
        and longer ones),
-       ``test=stray_words`` (a word one to four cycles before a request)
+       ``test=errors`` (a word one to four cycles before a request)
    * - E1
      - The new test raises ``scan_en`` while link 0 has a backlog. At the top,
        sign-off simulates the hardened partition as its RTL, and a design
@@ -267,4 +267,4 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
        to its link's reply slot, to a spare reply register of the pair or,
        with both taken, nowhere. The spare goes to its slot ahead of any
        later reply ("Resets" of *Mbale-ELS interface*).
-     - ``test=reply_in_reset``
+     - ``test=tx_reset`` (its replies during a SerDes reset)

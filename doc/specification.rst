@@ -1407,22 +1407,50 @@ is high.
        power figure uses this run's activity
    * - ``test=priority``
      - strict priority of class 0, round-robin shares by weight, and
-       interleaving of classes on a link
+       interleaving of classes on a link. Then a backlog of 40 one-fragment
+       cells in a class of link 1 that was paused, released while class 5 has
+       cells and one-fragment class-1 cells for link 1 keep its node memory
+       busy with enqueues. The class is class 0, then class 3 at a weight of 8
+       against class 5 at 1. No pick may go to another class while the watched
+       class has a queued cell, beyond what the round-robin allows. The run
+       prints ``FIGURE head_feed_class0_skipped_picks N`` and ``FIGURE
+       head_feed_class3_skipped_picks N``, and both must be 0
    * - ``test=pause``
      - pause masks and policy, and one class held at its node limit with
        multicast cells to that link alone. Other links and classes keep their
-       rate, and drops are counted and released
+       rate, and drops are counted and released. Then three intake floods
+       against a paused class: dropped unicast copies for a paused class of
+       one link, multicast cells to a paused class of one link and another,
+       and multicast cells that every link drops at a node limit of 0, each
+       while the other links are backlogged. Every backlogged link must send
+       at least a tenth of line rate in each 500-cycle window, and the run
+       prints the lowest link of each flood as ``FIGURE
+       dropped_unicast_lowest_permille``, ``FIGURE
+       paused_multicast_lowest_permille`` and ``FIGURE
+       dropped_multicast_lowest_permille``
    * - ``test=multicast``
      - fan-out to one to eight links, counts and release, cells whose copies
        are all dropped
    * - ``test=errors``
-     - invalid descriptors, ``DESC_ERRORS`` and their released handles
+     - invalid descriptors, ``DESC_ERRORS`` and their released handles. Then
+       one-fragment cells on an idle link (links 6, 0 and 1), each with a
+       stray read data word one to four cycles before its read request. The
+       stray word must be dropped and the fragment must carry the cell
+       memory's four words
    * - ``test=config``
      - register reads and writes, reply words, reserved opcodes and unlisted
        addresses
    * - ``test=release``
-     - ``release_ready`` held low in mid-traffic, and a tx reset while
-       release is stalled. Every handle is released exactly once
+     - ``release_ready`` held low in mid-traffic, and a tx reset while release
+       is stalled. Every handle is released exactly once. It then drops
+       ``release_ready`` low for 1, 2, 3, 4 and 7 cycles after 1 to 5 cycles
+       high, under one-fragment unicast traffic (a handle always waiting) and
+       under four-fragment cells (the port also idle). The cell memory takes a
+       handle only in a cycle with ``release_valid`` and ``release_ready``
+       both high, a handle not taken must still be offered in the next cycle,
+       and every handle must be taken exactly once. The run also fails unless
+       stalls of one cycle and of several met a waiting handle, a handle came
+       during a stall and a handle waited for its end
    * - ``test=rates``
      - one-fragment unicast and all-multicast traffic, then each multicast
        entry of `Sustained rates`_ that is measured there. It fails where the
@@ -1439,47 +1467,23 @@ is high.
        reset as at power-up. Every link must then send its abort word
        and carry traffic again
    * - ``test=tx_reset``
-     - a tx reset of each pair alone during traffic, while multicast cells
-       are open on the reset pair and waiting on other pairs, a reset shorter
-       than a read's round trip, the abort word as the first word, and a pick
-       in the cycle right after the reset ends. Resets of pair 0 are then
-       aimed at each core cycle around a configuration reply's time in its
-       reply slot, on either link, and each reply must follow the abort word,
-       go ahead of it or be lost as *Mbale-ELS interface*, "Resets", says
+     - a tx reset of each pair alone during traffic, while multicast cells are
+       open on the reset pair and waiting on other pairs, a reset shorter than
+       a read's round trip, the abort word as the first word, and a pick in
+       the cycle right after the reset ends. Resets of pair 0 are then aimed
+       at each core cycle around a configuration reply's time in its reply
+       slot, on either link, and each reply must follow the abort word, go
+       ahead of it or be lost as *Mbale-ELS interface*, "Resets", says. Then a
+       read with its reply on link 4 during a SerDes reset of pair 2, and a
+       read and six cells for link 2 behind it on another port. The six cells
+       must be taken and sent within the reset, and the reply must follow the
+       abort word. Then, in a reset of pair 0, three replies for link 1 and
+       one for link 0: the first two for link 1 and the one for link 0 must
+       follow the abort words in order, the third for link 1 must be lost, and
+       a reply on link 6 behind them must not wait for the reset
    * - ``test=one_link``
      - one link with a backlog in one class. It must keep line rate, which
        tests the staging credit loop and the head feed
-   * - ``test=release_stalls``
-     - ``release_ready`` low for 1, 2, 3, 4 and 7 cycles after 1 to 5 cycles
-       high, under one-fragment unicast traffic (a handle always waiting) and
-       under four-fragment cells (the port also idle). The cell memory takes
-       a handle only in a cycle with ``release_valid`` and ``release_ready``
-       both high, a handle not taken must still be offered in the next
-       cycle, and every handle must be taken exactly once. The run also
-       fails unless stalls of one cycle and of several met a waiting handle,
-       a handle came during a stall and a handle waited for its end
-   * - ``test=stray_words``
-     - one-fragment cells on an idle link (links 6, 0 and 1), each with a
-       stray read data word one to four cycles before its read request. The
-       stray word must be dropped and the fragment must carry the cell
-       memory's four words
-   * - ``test=head_feed``
-     - a backlog of 40 one-fragment cells in a class of link 1 that was
-       paused, released while class 5 has cells and one-fragment class-1
-       cells for link 1 keep its node memory busy with enqueues. The class is
-       class 0, then class 3 at a weight of 8 against class 5 at 1. No pick
-       may go to another class while the watched class has a queued cell,
-       beyond what the round-robin allows. The run prints
-       ``FIGURE head_feed_class0_skipped_picks N`` and
-       ``FIGURE head_feed_class3_skipped_picks N``, and both must be 0
-   * - ``test=reply_in_reset``
-     - a read with its reply on link 4 during a SerDes reset of pair 2, and
-       a read and six cells for link 2 behind it on another port. The six
-       cells must be taken and sent within the reset, and the reply must
-       follow the abort word. Then, in a reset of pair 0, three replies for
-       link 1 and one for link 0: the first two for link 1 and the one for
-       link 0 must follow the abort words in order, the third for link 1 must
-       be lost, and a reply on link 6 behind them must not wait for the reset
 
 The handle-ownership model and the refcount pipeline model are checked
 before their RTL. *Protocol models* describes them, what they leave out and

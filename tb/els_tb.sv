@@ -3541,22 +3541,37 @@ module els_tb;
     wait_intake();
     case (test_name)
       "workload": run_workload();
-      "priority": run_priority();
-      "pause": run_pause();
+      "priority": begin
+        run_priority();
+        drain();
+        run_head_feed();
+      end
+      "pause": begin
+        run_pause();
+        drain();
+        run_done_share();
+      end
       "multicast": run_multicast();
-      "errors": run_errors();
+      "errors": begin
+        run_errors();
+        drain();
+        run_stray_words();
+      end
       "config": run_config();
-      "release": run_release();
+      "release": begin
+        run_release();
+        drain();
+        run_release_stalls();
+      end
       "rates": run_rates();
       "handles": run_handles();
-      "done_share": run_done_share();
       "core_reset": run_core_reset();
-      "tx_reset": run_tx_reset();
+      "tx_reset": begin
+        run_tx_reset();
+        drain();
+        run_reply_in_reset();
+      end
       "one_link": run_one_link();
-      "stray_words": run_stray_words();
-      "release_stalls": run_release_stalls();
-      "head_feed": run_head_feed();
-      "reply_in_reset": run_reply_in_reset();
       default: fail(G_PORTS, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
