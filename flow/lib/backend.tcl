@@ -299,6 +299,34 @@ proc drc_markers {file} {
   return [list $count $notch]
 }
 
+# A buffer in front of every output port that a logic gate drives. Ports
+# that a buffer, an inverter or a hold cell drives are left alone.
+proc buffer_output_ports {cell} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    if {[llength $drivers] != 1 || [regexp {^(BUF|INV|HB)} [[[lindex $drivers 0] getMaster] getName]]} {
+      continue
+    }
+    insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name output_buffer -net_name output_net
+    incr added
+  }
+  return $added
+}
+
 # A buffer after every input port whose net reaches other cells than one
 # buffer. Clock ports and ports that reach no cell are left alone.
 proc buffer_input_ports {cell} {

@@ -15,6 +15,11 @@ set_dont_use [kit_vt_cells SL]
 # Every input that switches meets a buffer first, so the top sees one known
 # load at each pin.
 puts "input buffers [buffer_input_ports BUFx2_ASAP7_75t_L]"
+
+# Output buffers
+# Each SerDes word bit leaves through its gate with scan_en, which would
+# otherwise drive the pin itself.
+puts "output buffers [buffer_output_ports BUFx2_ASAP7_75t_L]"
 detailed_placement
 
 # Clock trees
