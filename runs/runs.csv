@@ -63,5 +63,7 @@ link_pair_eco_1,link_pair_eco,eco,58.4,0.0,8.0,0,0,4265.2,clean-checkout run of 
 els_eco_1,els_eco,eco,100.7,0.0,7.0,0,0,8232.5,clean-checkout run of make signoff at commit 1e6e74a (release 1.2); sign-off OPEN with 29 checks passed and only macros open (tool row listed again under els_eco; 10 overlaps); frozen 21 of 21 with no change; --record; 70.6 min and 11.7 GB with -j 4 beside the simulations and a CI run
 link_pair_eco_release_1,link_pair_eco,eco,58.4,0.0,8.0,0,0,4265.2,signoff run --release on the build of link_pair_eco_1: SIGNOFF PASS with 29 checks (lock frozen and record included); 30.8 min and 4.3 GB with -j 4 beside the target scripts and hand-off views
 els_eco_release_1,els_eco,eco,100.7,0.0,7.0,0,0,8232.5,signoff run --release on the build of els_eco_1: SIGNOFF FAIL with 30 checks passed and only macros failed (the tool row; a release allows nothing open); 67.6 min and 11.3 GB with -j 4 beside the hand-off views
-link_pair_dev13_1,link_pair,route,51.7,0.0,7.8,,,4342.9,release 1.3 development build 1 at commit 448a3f7 (flow's final report): 264 output buffers on the words; hold share 1.94%; sign-off --only electrical,slack passes (13 and 30 items); DEF digest e5a70120
+link_pair_dev13_0,link_pair,route,57.8,0.0,8.8,,,,release 1.3 development build 0 (all RTL mends merged; no output buffers): hold share 1.51%; whole sign-off FAIL: 21 passed; failed design (14 bench runs against 12) bench coverage mutants gatesim and record (test=rates below the formula then) and electrical (264 word pins driven by their gates)
+els_dev13_0,els,route,89.5,0.0,7.3,,,,release 1.3 development build 0 (all RTL mends merged): hold share 4.17%; the hold-repair report failed the medians target on 31 functional hold cells on the words (median slack 219 ps)
+link_pair_dev13_1,link_pair,route,51.7,0.0,7.8,,,4342.9,release 1.3 development build 1 at commit 448a3f7 (flow's final report): 264 output buffers on the words; hold share 1.94%; sign-off electrical and slack pass alone (13 and 30 items); DEF digest e5a70120
 els_dev13_1,els,route,118.7,0.0,7.2,,,8507.5,release 1.3 development build 1 at commit 448a3f7 (flow's final report): hold share 3.97%; scan shift with the word check passes on both final netlists; DEF digest 9e182c02
