@@ -5,8 +5,7 @@ Rows R1 to R11 are faults found in the architecture before design work began.
 Rows S1 to S6 come from a second review after the architecture changed, and
 rows E1 to E3 from a review of release 1.2's ECO plan (the words held idle
 in scan shift). Rows starting with F are faults of release 1.2 that were
-shown at the ports of ``els``. For
-each we give the case that fails, how bad it is, what the design now does
+shown at the ports of ``els``. For each we give the case that fails, how bad it is, what the design now does
 about it (or why it does nothing) and the test or run that exercises it.
 Sections named in the fixes are those of *Mbale-ELS specification* and
 *Mbale-ELS interface*.
@@ -255,6 +254,32 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
        timing.
      - ``make tx-word-hold`` in the targets step of the release run; the
        top's ECO stage (tx outputs' hold in shift)
+   * - F1
+     - Class 2 of link 2 is paused and port 0 sends it one-fragment unicast
+       cells beyond its node limit in every cycle, while ports 1 to 3 keep
+       the other seven links backlogged. ``refcount`` issued a done event
+       only in a cycle with no intake event waiting at any port, so initial
+       counts, drop decrements and intake releases kept every done event
+       waiting, the done queues filled, ``stop`` held every pair and all
+       eight links stopped sending. Paused multicast and multicast dropped
+       everywhere stopped them the same way.
+     - high
+     - Intake and done events take turns whenever both are ready, and the
+       pairs take turns among ready done events. A port queues a multicast
+       cell's copies only once its initial count has issued, which keeps
+       every decrement behind its count ("Reference counts").
+     - ``test=pause`` (its intake floods), the protocol models
+   * - F2
+     - Class 0 of link 1 has 40 queued cells and class 5 has cells, while
+       one-fragment class-1 cells keep the link's node memory busy with
+       enqueues. The head read that refills a picked entry shared its cycle
+       with enqueues and with the round-robin over six queues, so it came
+       late and class 5 was picked while class 0 had cells.
+     - high
+     - The cycle after a pop is a head-read cycle, and the popped queue's
+       refill read goes ahead of the round-robin ("Head feed"). Enqueues keep
+       every other cycle.
+     - ``test=priority`` (its head-feed phase, class 0 and a WRR class)
    * - F3
      - ``tx_rst_n2`` is held low for 2,400 ``tx_clk2`` cycles. During the
        reset port 2 sends a read with its reply on link 4, then port 1 a
@@ -268,3 +293,41 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
        with both taken, nowhere. The spare goes to its slot ahead of any
        later reply ("Resets" of *Mbale-ELS interface*).
      - ``test=tx_reset`` (its replies during a SerDes reset)
+   * - F4
+     - The four ports keep every link backlogged with multicast cells of
+       ``N`` destinations and ``F`` fragments. The specification stated the
+       banks' bound as the sustained rate, which no order of one update a
+       cycle reaches, and the event order of F1 lost further issue cycles
+       whenever the waiting initial count's bank was busy.
+     - medium
+     - The order of F1 passes over an event whose bank is busy for a ready
+       one of the other bank. "Sustained rates" states the rates measured in
+       steady state beside the bound.
+     - ``test=rates``
+   * - F5
+     - A read word arrives on an idle link up to four cycles before a read
+       request of that link. ``request_port`` counted the read from its pick,
+       two cycles before the request, and took the word as the fragment's
+       first.
+     - high
+     - A read counts for its answer only from the fourth cycle after its
+       grant, so a word from before its request is dropped.
+     - ``test=errors`` (a word one to four cycles before a request)
+   * - F6
+     - ``release_ready`` falls for one or two cycles while handles wait.
+       ``north_edge`` sent a handle whenever ``release_ready`` had been high
+       two cycles before, so a cell memory that follows valid/ready lost
+       the handles sent while it was low.
+     - high
+     - ``release_valid`` and ``release_handle`` hold until a cycle with
+       ``release_ready`` high ("Handle release").
+     - ``test=release`` (its stalls of one to seven cycles)
+   * - F7
+     - The top's scan stitching named its synchronizer first stages by a
+       pattern that the flow's matching never matched, so nothing kept a
+       chain of the top from ending on the reset synchronizer's first stage.
+     - medium
+     - The top names first stages as the partition does, and the chain
+       check matches them as the flow does and fails where none matches.
+     - ``make chains-link_pair chains-els`` on the final layouts, and their
+       fault cases
