@@ -8,18 +8,31 @@ supply pins are straps on M7. The cell memory and the switching stage connect
 on the north edge, and the eight SerDes lanes connect on the south edge, each
 pair of lanes with its own ``tx_clk`` and ``tx_rst_n`` between its two words.
 
-These notes describe the design as built, from the layouts of release 1.1.1,
-built and signed off in the clean-checkout run of commit ``1be4c3e`` (runs
-``link_pair_route_10``, partition, SIGNOFF PASS, and ``els_route_7``, top,
-SIGNOFF OPEN on one tool row, see `Open items`_). Release 1.2 keeps those
-layouts and adds, in each partition, the gates that hold the SerDes words
-idle in scan shift (`Scan`_); its clean-checkout run of commit ``1e6e74a``
-gave SIGNOFF PASS for the partition (``link_pair_eco_1``) and SIGNOFF OPEN
-on the same tool row for the top (``els_eco_1``). Tables name the layouts
-that their figures come from. The
-ports, registers and behaviour are specified in *Mbale-ELS interface*, and
-the constraints are derived in *Timing constraints*. Figures that will move
-with a new layout are kept in tables, each with the run that gave it.
+These notes describe the design as built in release 1.3, from the layouts
+of the clean-checkout run of commit ``00b4b6f`` (runs ``link_pair_route_11``,
+partition, and ``els_route_8``, top; see `Open items`_ for the verdicts).
+Tables name the layouts that their figures come from. The ports, registers
+and behaviour are specified in *Mbale-ELS interface*, and the constraints are
+derived in *Timing constraints*. Figures that will move with a new layout are
+kept in tables, each with the run that gave it.
+
+Release 1.3 changes what the chip sees at the ports in these ways, each
+given in *Mbale-ELS interface*:
+
+* The handle release port is a plain valid/ready port: a handle leaves in
+  each cycle with ``release_valid`` and ``release_ready`` both high, and
+  waits while ``release_ready`` is low ("Handle release").
+* During a pair's SerDes reset the pair keeps one configuration reply in
+  each link's slot and one more for either link, and a further reply is
+  lost, where release 1.2 stopped every port until the reset ended
+  ("Resets").
+* ``core_rst_n`` must be low for at least two core cycles, and
+  ``tx_rst_n<p>`` high for at least eight ``tx_clk<p>`` cycles between two
+  resets ("Resets").
+* A multicast cell's copies are queued a cycle later than in release 1.2,
+  once the cell's initial count is written ("Descriptors"), and the
+  sustained multicast rates where the reference-count banks bind are those
+  of *Mbale-ELS specification*, "Sustained rates".
 
 Outline and placement
 ---------------------
