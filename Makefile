@@ -112,6 +112,9 @@ check-case-link_pair: build/link_pair/place.odb build/link_pair/link_pair.lef
 	grep -q '^FAIL pins: stop is not on the notch edge' build/link_pair/check_case.log
 	grep -q '^FAIL supplies' build/link_pair/check_case.log
 	grep -q '^FAIL chains' build/link_pair/check_case.log
+	LEVEL=link_pair DEF=build/link_pair/place.def CHECKS=utilization PENDING=tests/cases/placed_utilization_pending \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > build/link_pair/check_pending_case.log; test $$? -eq 1
+	grep -q '^FAIL utilization: .*, above the 62.90% listed' build/link_pair/check_pending_case.log
 	LEVEL=link_pair DEF=build/link_pair/place.def SDC=$(SDC_link_pair) CASE=tests/cases/flow_faults.tcl \
 	  $(OPENROAD) -no_splash -exit scripts/check_flow.tcl > build/link_pair/check_flow_case.log; test $$? -eq 1
 	grep -q '^FAIL constraints: get_ports head_valid_missing matches nothing' build/link_pair/check_flow_case.log

@@ -1,6 +1,7 @@
 # Floorplan and scan check of a placed level against its flow settings
-# Environment: LEVEL, DEF, CASE (a script that edits the design first) and
-# CHECKS (the checks to run, all by default).
+# Environment: LEVEL, DEF, CASE (a script that edits the design first),
+# CHECKS (the checks to run, all by default) and PENDING (the pending list,
+# signoff/pending by default).
 # Exit 0: every item holds. Exit 1: an item fails. Exit 2: the check could
 # not run, which never counts as a pass.
 
@@ -49,13 +50,42 @@ proc check_utilization {} {
   }
   set free_area [expr {[polygon_area $core_outline] - $partition_area}]
   set utilization [expr {$area / $free_area}]
-  set text [format "%.1f%% of %.1f um2, target %.0f%% within %.0f points" \
+  set text [format "%.2f%% of %.1f um2, target %.0f%% within %.0f points" \
     [expr {100 * $utilization}] $free_area [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
-  if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-    fail utilization $text
-  } else {
+
+  # A miss listed in the pending list under LEVEL_placed_utilization, whose
+  # reason opens with the figure, is printed PENDING up to that figure. A
+  # higher figure fails, and so does a listed miss that no longer misses.
+  set key "$::env(LEVEL)_placed_utilization"
+  set listed [pending_figure $key]
+  set within [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}]
+  if {$within && $listed ne ""} {
+    fail utilization "$text, but $key is still listed in $::pending_file"
+  } elseif {$within} {
     pass utilization $text
+  } elseif {$listed ne "" && 100 * $utilization <= $listed + 0.005} {
+    puts "PENDING utilization: $text, listed in $::pending_file as $key at $listed%"
+  } elseif {$listed ne ""} {
+    fail utilization "$text, above the $listed% listed in $::pending_file as $key"
+  } else {
+    fail utilization $text
   }
+}
+
+# The percentage that opens the reason of a pending row, or "" with no row
+proc pending_figure {key} {
+  set in [open $::pending_file]
+  set rows [split [read $in] "\n"]
+  close $in
+  foreach line $rows {
+    if {[regexp {^(\S+)\s{2,}(\S.*)$} $line -> name reason] && $name eq $key} {
+      if {![regexp {^([0-9.]+)%} $reason -> figure]} {
+        error "the pending row $key does not open with its figure"
+      }
+      return $figure
+    }
+  }
+  return ""
 }
 
 # Channels between partitions, west to east
@@ -592,6 +622,10 @@ proc check_routing_layers {} {
 
 if {[catch {
   set level $::env(LEVEL)
+  set pending_file signoff/pending
+  if {[info exists ::env(PENDING)]} {
+    set pending_file $::env(PENDING)
+  }
   source flow/$level/setup.tcl
   source flow/lib/pins.tcl
   source flow/lib/stage.tcl
