@@ -217,28 +217,24 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
        in shift, so the top's bench fails, or, with idle links, passes on
        both versions and tests nothing.
      - high
-     - The ECO configurations' design files name the patched copies of
-       ``link_pair.v`` and of the testbench that make writes under
-       ``build/eco``. The scan phase starts with a backlog on every link.
-     - ``signoff/els_eco.toml`` and ``signoff/link_pair_eco.toml`` (bench
-       and gatesim, ``test=core_reset``); ``make eco-bench-case``, where the
-       patched testbench fails on release 1.1.1's RTL (CI); the scan shift
-       simulation of both ECO'd netlists with the word check
+     - The gating is in ``rtl/link_pair.v``, which both levels' design
+       files list. The scan phase starts with a backlog on every link.
+     - sign-off's bench and gatesim at both levels (``test=core_reset``);
+       the scan shift simulation of both final netlists with the word
+       check, and its fault cases (CI)
    * - E2
      - ``signoff/pending`` lists ``macros:overlap`` under ``els``, so under
        ``els_eco`` the 10 SRAM overlaps fail unlisted and the top gives
        SIGNOFF FAIL. With the top unchanged, a ``[frozen]`` start that is
        the final file itself leaves the check nothing to compare.
      - high
-     - The tool row is listed again under ``els_eco`` with the same reason.
-       The top's ECO stage writes its own database from release 1.1.1's
-       (``build/els_eco``), so ``[frozen]`` compares two files and guards
-       against a top that was built differently. Sign-off also refuses a
-       start whose content equals the final file, so the ECO's DEF opens
-       with a comment line that names the ECO, and equals release 1.1.1's
-       in all else.
-     - the ``els_eco`` sign-off run of the release run (``frozen`` with
-       nothing added, removed, resized, moved or rerouted)
+     - The tool row is listed under ``els_eco`` too. In release 1.2 the
+       top's ECO stage wrote its own database from release 1.1.1's, whose
+       DEF opened with a comment line naming the ECO. Release 1.3 is a new
+       layout signed off under ``els``, and the ECO configurations run only
+       at release 1.2's commit.
+     - the ``els_eco`` sign-off run of release 1.2's release run (``frozen``
+       with nothing added, removed, resized, moved or rerouted)
    * - E3
      - Flat, the words have no timing path in ``shift`` after the ECO, since
        ``scan_en`` is held at 1 there, so the words' hold script finds no
@@ -246,14 +242,13 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
        the ``func`` constraints, keep the ``tx_clk`` arcs to the words, so the
        top still times them in shift.
      - low
-     - The words' hold script expects no path to the words on the ECO'd
-       layout and reports each partition's tx scan output instead, and
-       still fails when it can't run. The top's ECO stage times the words'
-       hold in shift through the new views, as release 1.1.1 did. Trimming
-       the ``tx_clk`` delay is later work that needs shift views or flat
-       timing.
+     - The words' hold script fails on any path to a word in ``shift`` and
+       reports each partition's tx scan output instead, and still fails
+       when it can't run. The top's final stage times the tx outputs' hold
+       in shift through the partition's views. Trimming the ``tx_clk``
+       delay is later work that needs shift views or flat timing.
      - ``make tx-word-hold`` in the targets step of the release run; the
-       top's ECO stage (tx outputs' hold in shift)
+       top's final stage (tx outputs' hold in shift)
    * - F1
      - Class 2 of link 2 is paused and port 0 sends it one-fragment unicast
        cells beyond its node limit in every cycle, while ports 1 to 3 keep
