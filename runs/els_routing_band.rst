@@ -1,5 +1,5 @@
 els: a routing band over the SRAM groups and rows for the south port buffers
-===========================================================================
+============================================================================
 
 The top's first routed layout (els first route record) left 40 router
 markers over link 4's node memory and 1,060 south-edge ports without a

@@ -1,5 +1,5 @@
 link_pair: narrow repair at placement and hold against the top's tx_clk lag
-==========================================================================
+===========================================================================
 
 Two misses of the first full pass had their cause in the partition's flow:
 CI's floorplan check failed the placed partition on utilization (63.1%

@@ -23,7 +23,7 @@ Results
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 30 30
 
    * - figure
      - link_pair
