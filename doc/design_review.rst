@@ -123,14 +123,13 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
        the specification gives only one delay per interface.
      - the hold-repair report by consumer (``make handoff-hold``, run
        record on hold repair by consumer) and the share's limit (``make
-       hold-share``): on the layouts of release 1.1.1 (runs ``els_route_7``
-       and ``link_pair_route_10``) the hold cells are 3.94% of the top's cell
-       area (input ports 3.41, scan shift 0.23, ``core_clk`` paths 0.16,
-       SRAM inputs 0.13) and 1.30% of the partition's (input ports 0.82,
-       scan shift 0.34, ``tx_clk`` paths 0.10, the top's clock lag in
-       ``shift`` 0.04), against 3.06% and 1.31% in release 1.1 and 5.11%
-       and 2.75% in release 1.0. The SRAM and scan shares came in far under
-       their estimates, and the input ports' share far over it
+       hold-share``): on the layouts of release 1.3 (runs ``els_route_8``
+       and ``link_pair_route_11``) the hold cells are 3.97% of the top's cell
+       area (4,568 cells: input ports 3.21, other paths 0.48, scan shift
+       0.25, SRAM inputs 0.02) and 1.94% of the partition's (1,229 cells:
+       input ports 0.96, scan shift 0.61, other paths 0.37). The SRAM and
+       scan shares came in far under their estimates, and the input ports'
+       share far over it
    * - R10
      - With the refcount bank taken from handle bit 11, a cell memory that
        allocates handles in sequence puts the first 2,048 all on one bank.
@@ -147,11 +146,13 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
      - medium
      - The cores are sized from the area with scan flops counted.
      - the utilization script after the scan swap (``make level-figures``):
-       61.3% of the partition's core with scan flops in, at the floorplan of
-       run ``link_pair_route_7``, whose notch is 4.32 um deeper than at first
-       (runs/els_routing_band.rst); placed, the partition holds 62.3%, within
-       the CI floorplan check's 60% and 3 points, once repair at placement
-       is held to the failing paths (runs/link_pair_placement_repair.rst)
+       61.9% of the partition's core with scan flops in, at the floorplan of
+       run ``link_pair_route_11``, whose notch is 4.32 um deeper than at first
+       (runs/els_routing_band.rst); placed, the partition holds 63.03%, over
+       the CI floorplan check's 60% and 3 points even with repair at
+       placement held to the failing paths
+       (runs/link_pair_placement_repair.rst), and the miss is listed among
+       the open sign-off items
    * - S1
      - A multicast cell whose copies are all dropped at their node limits.
        The dropped copies were left out of the initial count, which was then

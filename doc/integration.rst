@@ -37,7 +37,7 @@ given in *Mbale-ELS interface*:
 Outline and placement
 ---------------------
 
-.. list-table:: Outline (run ``els_route_7``, the same since RTL freeze)
+.. list-table:: Outline (run ``els_route_8``, the same since RTL freeze)
    :header-rows: 1
    :widths: 30 70
 
@@ -182,7 +182,7 @@ drops straight into its partition. The north middle, over the channel between
 ``scan_en``, ``core_clk`` and chains 12 to 15.
 
 .. list-table:: Pin positions at R0, x of the pin centres in um from the west
-   edge (routed layout of run ``els_route_7``)
+   edge (routed layout of run ``els_route_8``)
    :header-rows: 1
    :widths: 8 32 15 15 15 15
 
@@ -194,46 +194,46 @@ drops straight into its partition. The north middle, over the channel between
      - pair 3
    * - north
      - ``rd_data`` and ``rd_data_valid`` of link 2p
-     - 2.460 to 20.892
-     - 113.772 to 132.204
-     - 225.516 to 243.948
-     - 336.972 to 355.404
+     - 9.948 to 28.380
+     - 120.828 to 139.260
+     - 233.004 to 251.436
+     - 344.316 to 362.748
    * - north
      - descriptors, pause masks, read request and chains 3p to 3p+2 of
        pair p
      - 59.052 to 71.004
      - 170.652 to 182.604
-     - 255.900 to 267.852
+     - 254.172 to 266.124
      - 365.628 to 377.580
    * - north
      - ``rd_data`` and ``rd_data_valid`` of link 2p+1
-     - 75.036 to 93.468
-     - 186.636 to 205.068
-     - 297.948 to 316.380
-     - 409.404 to 427.836
+     - 72.732 to 91.164
+     - 184.188 to 202.620
+     - 295.644 to 314.076
+     - 407.100 to 425.532
    * - south
      - ``tx_word`` of link 2p
-     - 8.364 to 27.228
-     - 119.820 to 138.684
-     - 231.276 to 250.140
-     - 342.732 to 361.596
+     - 16.572 to 35.436
+     - 128.028 to 146.892
+     - 239.484 to 258.348
+     - 350.940 to 369.804
    * - south
      - ``tx_clk<p>``, ``tx_rst_n<p>``
-     - 52.716, 52.860
-     - 164.172, 164.316
-     - 275.628, 275.772
-     - 387.084, 387.228
+     - 49.260, 49.404
+     - 160.716, 160.860
+     - 272.172, 272.316
+     - 383.628, 383.772
    * - south
      - ``tx_word`` of link 2p+1
-     - 74.028 to 92.892
-     - 185.484 to 204.348
-     - 296.940 to 315.804
-     - 408.396 to 427.260
+     - 73.596 to 92.460
+     - 185.052 to 203.916
+     - 296.508 to 315.372
+     - 407.964 to 426.828
 
 In the north middle, ``release_handle`` takes 215.436 to 217.020 um,
 followed by ``release_ready``, ``release_valid``, ``core_rst_n`` and
 ``scan_en`` up to 217.596 um, then ``core_clk`` at 218.748 um and
-``scan_in[15:12]`` and ``scan_out[15:12]`` from 222.492 to 223.500 um.
+``scan_in[15:12]`` and ``scan_out[15:12]`` from 221.052 to 222.060 um.
 
 Clocks
 ------
@@ -251,7 +251,7 @@ are built to the same 590 ps. The north-edge budgets hold only when the
 registers on both sides of an interface see the same edge. As built, our
 registers see ``core_clk`` well before 590 ps (table below), so the chip's
 clock tree must make up the difference ahead of our pin. At SS that is
-590 - 296.5 = 293.5 ps after the cell memory's and the switching stage's
+590 - 319.8 = 270.2 ps after the cell memory's and the switching stage's
 clock roots. Equally, the chip's tree can balance our ``core_clk`` pin as a
 sink with the mean arrival below as its own insertion, at each corner. Left
 unbalanced, the difference comes off the setup of our inputs and off the hold
@@ -259,16 +259,15 @@ of the partners' inputs.
 
 Each ``tx_clk<p>`` enters the south edge between the two words of pair ``p``
 and reaches only the band of ``tx_clk`` registers along the partition's south
-edge. The top delays each ``tx_clk`` with buffers next to the pin, so that
-the words met hold in ``shift`` in release 1.1.1 (from release 1.2 they are
-idle there, and the delay serves the tx scan outputs), and the partition's
-own tree adds the rest.
+edge. The top delays each ``tx_clk`` with five buffers next to the pin for
+the hold of the tx scan outputs in ``shift``, where the words are idle, and
+the partition's own tree adds the rest.
 A word therefore changes no earlier than the ``tx_clk`` insertion after the
 edge at the pin, and the SerDes must capture it on the next edge, with the
 420 ps budget.
 
 .. list-table:: Clock insertion, pin to register or SRAM pin (``make
-   clock-targets`` on the layouts of run ``els_route_7``, extracted wires)
+   clock-targets`` on the layouts of run ``els_route_8``, extracted wires)
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -277,50 +276,54 @@ edge at the pin, and the SerDes must capture it on the next edge, with the
      - SS
      - TT
      - FF
-   * - ``core_clk``, every sink (42,078)
+   * - ``core_clk``, every sink (42,515)
      - at most 590 ps
-     - 232.8 to 307.7 ps
+     - 253.5 to 353.8 ps
      -
-     - 138.9 to 189.4 ps
+     - 152.6 to 208.1 ps
    * - ``core_clk`` skew, block-wide
      - at most 100 ps
-     - 74.9 ps
+     - 100.2 ps (miss)
      -
-     - 50.5 ps
-   * - ``core_clk`` mean arrival at the 1,365 port registers (sign-off run
-       ``els_route_7``)
+     - 55.4 ps
+   * - ``core_clk`` mean arrival at the 1,364 port registers (sign-off run
+       ``els_route_8``)
      -
-     - 296.5 ps
-     - 222.8 ps
-     - 181.2 ps
+     - 319.8 ps
+     - 241.6 ps
+     - 197.4 ps
    * - ``core_clk`` at the partitions' registers
      -
-     - 282.0 to 299.4 ps
+     - 310.1 to 330.4 ps
      -
-     - 170.2 to 185.9 ps
-   * - ``tx_clk<p>`` at the partition's pin, five delay buffers each (tree
-       stage of run ``els_route_7``, estimated wires)
+     - 190.1 to 206.1 ps
+   * - ``tx_clk<p>`` delay, five buffers each (``make tx-word-hold``)
      -
-     - 123.3 to 123.4 ps
+     - 121.5 to 121.6 ps
      -
-     -
+     - 70.6 ps
    * - ``tx_clk0`` to ``tx_clk3``, each pair's 306 sinks
-     - at most 350 ps
-     - 287.4 to 289.8 ps
+     - at most 350 ps, 300 ps targeted at SS
+     - 298.0 to 300.1 ps (miss on pairs 0, 2 and 3), 319.5 ps with OCV
      -
-     - 168.1 to 170.7 ps
+     - 172.2 to 174.3 ps
    * - ``tx_clk`` skew, each pair
      - at most 80 ps
-     - 2.3 ps
+     - 2.0 ps
      -
-     - 2.5 ps
+     - 2.1 ps
+
+Two clock targets are missed at SS. The ``core_clk`` skew is 100.2 ps
+against the 100 ps limit, and the ``tx_clk`` insertion of pairs 0, 2 and 3
+is 300.1 ps against the release's 300 ps target. That insertion is within
+the 350 ps limit, also with OCV (319.5 ps).
 
 ``core_clk`` runs at 850 MHz and each ``tx_clk`` at 830.08 MHz within
 100 ppm. The five clocks are asynchronous to each other, and every crossing
 lies inside a partition (*Timing constraints*, "Crossings and asynchronous
 inputs").
 
-.. list-table:: Timing (release 1.2, layouts of commit ``1e6e74a``)
+.. list-table:: Timing (release 1.3, layouts of commit ``00b4b6f``)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -329,28 +332,33 @@ inputs").
      - ``els``
      - run
    * - worst setup slack, ``func``, SS
-     - +58.4 ps
-     - +100.7 ps
+     - +50.6 ps
+     - +116.8 ps
      - sign-off runs
    * - worst hold slack, both modes, FF
-     - +8.0 ps
-     - +7.0 ps
+     - +8.1 ps
+     - +7.1 ps
      - sign-off runs
    * - flat setup slack, ``func``, SS
      -
-     - +100.5 ps
+     - +116.1 ps
      - ``make flat-timing``
    * - flat hold slack, ``func`` and ``shift``, FF
      -
-     - +7.0 ps
+     - +7.1 ps
      - ``make flat-timing``
    * - worst setup slack on a ``tx_word`` pin, SS
-     -
-     - +232.3 ps
+     - +591.6 ps
+     - +242.8 ps
+     - ``make word-slack``
+   * - worst hold slack on a ``tx_word`` pin, FF
+     - +40.9 ps
+     - +213.3 ps
      - ``make word-slack``
 
-The sign-off runs are ``link_pair_route_10`` and ``els_route_7``, and the
-target scripts ran on the layouts of ``els_route_7``. The sign-off command
+The sign-off runs are ``link_pair_route_11`` and ``els_route_8``, and the
+target scripts ran on their layouts in the clean-checkout run of
+``00b4b6f``. The sign-off command
 times the top with the partitions' timing views, while flat timing reads every
 level's netlist and extracted wires.
 
@@ -431,7 +439,8 @@ the chip resets both domains as at power-up, and each link's first word
 other than idle is the abort word.
 
 .. list-table:: Words idle in ``shift`` (``make idle-word-timing`` on the
-   ECO'd partition, ps from ``scan_en`` at the partition's pin)
+   partition of run ``link_pair_route_11``, ps from ``scan_en`` at the
+   partition's pin)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -439,20 +448,20 @@ other than idle is the abort word.
      - SS
      - FF
    * - ``scan_en`` setup lead before the first shift edge
-     - 1,170.6
-     - 639.8
+     - 1,174.0
+     - 642.8
    * - words idle, latest
-     - 304.6
-     - 160.2
+     - 801.1
+     - 436.5
    * - words follow their registers again, earliest
-     - 217.4
-     - 114.5
+     - 431.2
+     - 229.5
    * - words idle before the first shift edge by
-     - 866.0
-     - 479.6
+     - 372.9
+     - 206.3
 
 .. list-table:: Chains (``make scan-shift-els`` on the routed netlists of
-   commit ``1be4c3e``, every chain passed)
+   the clean-checkout run of ``00b4b6f``, every chain passed)
    :header-rows: 1
    :widths: 20 30 25 12 13
 
@@ -464,25 +473,30 @@ other than idle is the abort word.
    * - 0, 3, 6, 9
      - chain 0 of pair 0 to 3
      - ``core_clk``
-     - 3,885
+     - 3,911
      - 1
    * - 1, 4, 7, 10
      - chain 1 of pair 0 to 3
      - ``core_clk``
-     - 3,886
-     - 0
+     - 3,911
+     - 1
    * - 2, 5, 8, 11
      - chain 2 of pair 0 to 3
      - ``tx_clk0`` to ``tx_clk3``
      - 306
      - 0
-   * - 12 to 15
+   * - 12 to 14
      - the top's own
      - ``core_clk``
-     - 2,746
+     - 2,804
      - 0
+   * - 15
+     - the top's own
+     - ``core_clk``
+     - 2,805
+     - 1
 
-A full load takes 3,886 shift cycles, 38.9 us at 100 MHz.
+A full load takes 3,911 shift cycles, 39.1 us at 100 MHz.
 
 Power
 -----
@@ -519,26 +533,26 @@ SRAM is counted at 2.0 mW, 20 mW for the ten.
    :widths: 28 24 24 24
 
    * - figure
-     - ``link_pair`` (``link_pair_route_10``)
-     - ``els`` (``els_route_7``)
+     - ``link_pair`` (``link_pair_route_11``)
+     - ``els`` (``els_route_8``)
      - share
    * - worst drop, VDD
-     - 0.38% (2.63 mV)
+     - 0.34% (2.38 mV)
      - 0.86% (6.05 mV)
      - 1.0% and 1.5%
    * - worst drop, VSS
-     - 0.30% (2.08 mV)
+     - 0.21% (1.50 mV)
      - 0.90% (6.30 mV)
      - 1.0% and 1.5%
    * - power
-     - 7.13 mW
-     - 89.3 mW, with the four partitions and the SRAMs (72.8 mW for the
+     - 7.34 mW
+     - 90.4 mW, with the four partitions and the SRAMs (73.6 mW for the
        macros together)
      -
 
 The top's worst drops on VDD and VSS are both at link 1's node memory
 (62.0, 83.9 and 62.0, 83.5 um), and the sum of the two levels' worst drops
-is 1.28%. The activity comes from a simulation without
+is 1.24%. The activity comes from a simulation without
 cell delays, so glitch power is left out.
 
 Routing layers
@@ -634,19 +648,29 @@ The check reads ``link_pair`` as the rectangle of its LEF outline and counts
 each of the ten SRAMs standing in a notch as an overlap. The floorplan check
 (``make check-els``) stands in for it and finds no cell or SRAM on the
 partitions' notched outlines. The same list of open items also holds the
-starting utilization of both levels, 61.3% in the partition and 51.1% at the
+starting utilization of both levels, 61.9% in the partition and 52.0% at the
 top against 60% and 54% (``make level-figures`` on the floorplans of the
-layouts above), since the outline is frozen with the RTL.
+layouts above), and the partition's placed utilization, 63.03% against the
+floorplan check's 60% within 3 points, since the outline is frozen with the
+RTL.
+
+The target scripts miss two clock targets at SS on the layouts of
+``els_route_8`` (``make clock-targets``). The ``core_clk`` skew is 100.2 ps
+against its 100 ps limit, and the ``tx_clk`` insertion is 300.1 ps on pairs
+0, 2 and 3 against the release's 300 ps target, within the 350 ps limit
+(319.5 ps with OCV).
 
 The known weaknesses come from the same sign-off runs and target scripts,
 and each is measured in its run record:
 
-* Four mutants survive every test, two in the partition and two at the top.
-  None changes the words, their order or their rate at the specified clocks
-  (one moves a read request by a cycle).
+* Mutants that survive every test: 2 of 30 in the partition (a
+  synchronizer's first stage and a clock gate), and at the top 3 of 30 (in
+  ``pair_registers``, ``link_queues`` and ``desc_intake``) and 2 of its 20
+  control mutants (both in ``pair_registers``' spare reply register). Their
+  effect at the ports has not been worked out.
 * The top synthesizes to about 41,000 cells against the 16,000 planned, a
   partition to about 18,000 against 27,000, and the placed block holds about
-  137,000 cells against 124,000.
+  144,000 cells against 124,000.
 * Multicast cells of one or two fragments, and of three or four at one
   destination, run below line rate at the fractions that *Mbale-ELS
   specification*, "Sustained rates", states, because a reference count
@@ -655,17 +679,15 @@ and each is measured in its run record:
   in the testbench's rates run over seeds 1 to 8.
 * A link queues one copy every other cycle, against a demand of 0.25 at line
   rate.
-* The top delays each ``tx_clk`` by five buffers for the words' hold in
-  ``shift`` of release 1.1.1, one more than that layout needed with a 10 ps
-  margin, since the flow sizes the delay before routing, where it reads the
-  top's clock tree later than extraction does (``tx_clk`` insertion 289.9 ps
-  at SS against the 350 ps limit). From release 1.2 the words are idle in
-  ``shift``, and the tx scan outputs need at most 6.4 ps of the delay's 70.4
-  ps at FF; trimming it is later work.
+* The top delays each ``tx_clk`` by five buffers (121.6 ps at SS, 70.6 ps
+  at FF), sized for the words' hold in ``shift`` before the words were made
+  idle there. The tx scan outputs need at most 17.0 ps of it at FF (pair 3)
+  and 0.2 ps at SS, and the delay makes up 121.6 ps of the 300.1 ps
+  ``tx_clk`` insertion. Trimming it is later work.
 * The partition's hold repair assumes, at both corners, a hold lag of 55 ps
   in ``shift``: ``core_clk``'s late arrival at its pins less ``tx_clk``'s
-  early one. The top as built gives 16.1 to 22.6 ps (SS) and 15.0 to 20.5
-  ps (FF); the setting allows for the top's tree changing from build to
-  build. Eighteen hold cells serve that lag. A chip that delivers the two
+  early one. The lag that the top gives was not measured on the layouts of
+  release 1.3. The setting allows for the top's tree changing from build to
+  build. A chip that delivers the two
   clocks further apart in ``shift`` than 55 ps would need the partition's
   hold checked again.

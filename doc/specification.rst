@@ -16,7 +16,7 @@ that is 108.8 Gb/s against the 106.25 Gb/s that the SerDes sends, so the core
 side has about 2.4% of headroom over line rate.
 
 The block is built in ASAP7 for an 850 MHz core clock at the slow corner
-(SS, 0.63 V, 100 C). It has about 137,000 placed cells and ten SRAM macros.
+(SS, 0.63 V, 100 C). It has about 144,000 placed cells and ten SRAM macros.
 What is seen at its ports and registers is specified in *Mbale-ELS
 interface*, which is the reference for the testbench and the reference model.
 
@@ -44,7 +44,7 @@ its local link ``L mod 2``.
      - IR-drop share
    * - ``els``
      - 1
-     - 16,000 of its own (about 40,000 synthesized)
+     - 16,000 of its own (about 41,000 synthesized)
      - 10
      - M1 to M7
      - 54%
@@ -598,15 +598,18 @@ registers inside the partitions.
 The cell memory and the switching stage are built to the same 590 ps
 insertion, so the north-edge port budgets hold between registers that see
 nearly the same clock edge. The plan gave trunk and partition about 530 ps
-together, 60 ps under the limit. As built they take less: in the
-clean-checkout run of release 1.1.1 the partitions' registers see
-``core_clk`` at 282 to 299 ps and the top's at 233 to 308 ps (SS, flat),
-so a chip whose partners are built to 590 ps must delay our clock pin by the
+together, 60 ps under the limit. As built they take less: on the layouts
+of release 1.3 (``els_route_8``, SS, flat) the partitions' registers see
+``core_clk`` at 310 to 330 ps and the top's at 254 to 354 ps, so a chip
+whose partners are built to 590 ps must delay our clock pin by the
 difference (integration notes, Clocks). The trunk's 15 ps and the
 partition's 40 ps put the partitions' registers within about 55 ps of each
 other. The top's registers are balanced to them, and the SRAMs are clocked
 about 40 ps early on purpose (`Cells, Vt and hold repair`_), which brings the
-spread to about 95 ps, inside the 100 ps limit.
+planned spread to about 95 ps. As built the block-wide skew is 100.2 ps at
+SS, 0.2 ps over the 100 ps limit, and the ``tx_clk`` insertion is 300.1 ps,
+0.1 ps over the 300 ps targeted for the release. Both misses are listed in
+the integration notes, Open items.
 
 ``tx_clk`` is short and local. It enters beside the pair's words and reaches
 only a band of registers along the partition's south edge.
@@ -920,12 +923,9 @@ the counted one. At the top the flow takes out the following.
      - soft keep-outs in the top's floorplan
      - 1,240.9
 
-``make level-figures`` on the floorplans of ``link_pair_route_7`` and
-``els_route_4`` gives these figures, and the same on those of release 1.0
-(``link_pair_route_8`` and ``els_route_5``, whose layouts are identical)
-and of releases 1.1 (``link_pair_route_9`` and ``els_route_6``) and 1.1.1
-(``link_pair_route_10`` and ``els_route_7``), whose floorplans are
-unchanged.
+``make level-figures`` on the floorplans of release 1.3 (the clean-checkout
+run of ``00b4b6f``, whose layouts are ``link_pair_route_11`` and
+``els_route_8``) gives these figures.
 
 .. list-table::
    :header-rows: 1
@@ -936,12 +936,12 @@ unchanged.
      - open to cells
      - start
    * - ``link_pair``
-     - 61.3% (3,992.0 um2 in 6,515.4 um2)
-     - 61.3%
+     - 61.9% (4,032.9 um2 in 6,515.4 um2)
+     - 61.9%
      - 60% within 0.26 points
    * - ``els``
-     - 51.1% (6,757.4 + 3,511.2 um2 in 20,081.7 um2)
-     - 49.9% (6,757.4 um2 in 13,548.6 um2), 54.9% outside the soft
+     - 52.0% (6,937.6 + 3,511.2 um2 in 20,081.7 um2)
+     - 51.2% (6,937.6 um2 in 13,548.6 um2), 56.4% outside the soft
        keep-outs
      - 54% within 0.16 points
 
@@ -952,11 +952,13 @@ took 155.8 um2 from that core. The top was sized at 54.7% in the notch
 floorplan record. The routing band then added six south rows (704.0 um2),
 which hold only port buffers, and moved 604.7 um2 of notch from the
 partitions to the top, where it holds no cells. Without those two the top
-is at 54.7%. Over its open rows the top is at 49.9%, so its cells are not
+is at 55.7%. Over its open rows the top is at 51.2%, so its cells are not
 crowded, and the miss is area that by design holds no logic. The outline is
 frozen with the RTL (section *RTL freeze*) and is not made again only to
 move this figure. Taps take another 29.0 um2 in the partition and 90.2 um2
-at the top and stand in none of these figures.
+at the top and stand in none of these figures. Placed, the partition holds
+63.03% of its core, over the floorplan check's 60% within 3 points, and
+this miss is listed in the sign-off pending list too.
 
 Size of the top
 ---------------
@@ -1138,9 +1140,8 @@ Corrected planned size
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With the RTL frozen, the planned figures are replaced as follows. Placed
-figures come from the sign-off runs of release 1.1.1, ``els_route_7`` and
-``link_pair_route_10``; release 1.0's (``els_route_5`` and
-``link_pair_route_8``) are given beside them.
+figures come from the sign-off runs of release 1.3, ``els_route_8`` and
+``link_pair_route_11``.
 
 .. list-table::
    :header-rows: 1
@@ -1157,20 +1158,20 @@ figures come from the sign-off runs of release 1.1.1, ``els_route_7`` and
      - 18,195 cells
    * - top, placed
      -
-     - 56,315 cells (58,832 in release 1.0)
+     - 58,300 cells
    * - partition, placed
      -
-     - 20,282 cells (21,315)
+     - 21,469 cells
    * - whole design, placed
      - 124,000 cells
-     - 137,443 cells, about 137,000 (144,092)
+     - 144,176 cells, about 144,000
 
 In release 1.0 the top's own cells grew by 18,954 from synthesis to the
 signed layout; by the names the flow gives its inserted cells in the final
 netlist of ``els_route_4``, that was mostly 6,054 buffers for load and
 slew, 6,036 hold cells, 2,792 rebuffering cells, 2,354 port buffers and 955
-clock buffers. Release 1.1 has 3,195 hold cells at the top, and release
-1.1.1 4,463.
+clock buffers. In release 1.3 the top's own cells grow by 17,136, and 4,568
+of its placed cells are hold cells.
 
 Area recovery
 ~~~~~~~~~~~~~
@@ -1207,7 +1208,7 @@ push and pop to take turns or to go to two banks.
      - 192 entry flops, 313 cells
      - latch array, about 28 um2
 
-All five as latch arrays would save about 810 um2, 12% of the top's 6,757
+All five as latch arrays would save about 810 um2, 12% of the top's 6,937.6
 um2 with scan flops. The port registers, including the 1,024 bits of read
 data, stay flops because every port is registered beside its pin.
 
@@ -1520,7 +1521,8 @@ The outline is frozen with it:
    * - partition
      - 99.792 x 71.82 um with a 34.992 x 12.96 um notch: 60% of the core
        with scan flops counted at the first floorplan (section *SRAM
-       placement*), 61.3% after the notch was deepened for the routing band
+       placement*), 61.9% at release 1.3's floorplan after the notch was
+       deepened for the routing band
    * - die width
      - 4 x 99.792 + 3 x 11.664 (channels) + 2 x 1.296 (ends) = 436.752 um
    * - die height
@@ -1533,8 +1535,8 @@ The outline is frozen with it:
    * - die area
      - 436.752 x 110.16 = 48,112.6 um2, 3.96:1
    * - top utilization
-     - 51.1% at the floorplan, below the 54% start because the south rows
-       and the routing band add area that holds no logic
+     - 52.0% at release 1.3's floorplan, below the 54% start because the
+       south rows and the routing band add area that holds no logic
 
 The die area, 48,112.6 um2, is the figure for the goal ``die_area_um2`` of
 the top's limits.
