@@ -686,8 +686,9 @@ and each is measured in its run record:
   ``tx_clk`` insertion. Trimming it is later work.
 * The partition's hold repair assumes, at both corners, a hold lag of 55 ps
   in ``shift``: ``core_clk``'s late arrival at its pins less ``tx_clk``'s
-  early one. The lag that the top gives was not measured on the layouts of
-  release 1.3. The setting allows for the top's tree changing from build to
-  build. A chip that delivers the two
+  early one. The top as built gives 40.5 to 46.0 ps (SS) and 30.9 to 33.9
+  ps (FF) by its flow's final report (development build 1, whose DEF the
+  release run repeats); the setting allows for the top's tree changing from
+  build to build. A chip that delivers the two
   clocks further apart in ``shift`` than 55 ps would need the partition's
   hold checked again.
