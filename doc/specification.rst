@@ -1407,14 +1407,16 @@ is high.
        power figure uses this run's activity
    * - ``test=priority``
      - strict priority of class 0, round-robin shares by weight, and
-       interleaving of classes on a link. Then a backlog of 40 one-fragment
-       cells in a class of link 1 that was paused, released while class 5 has
-       cells and one-fragment class-1 cells for link 1 keep its node memory
-       busy with enqueues. The class is class 0, then class 3 at a weight of 8
-       against class 5 at 1. No pick may go to another class while the watched
-       class has a queued cell, beyond what the round-robin allows. The run
-       prints ``FIGURE head_feed_class0_skipped_picks N`` and ``FIGURE
-       head_feed_class3_skipped_picks N``, and both must be 0
+       interleaving of classes on a link. Then, on every link in turn (links
+       0 to 7), a backlog of 40 one-fragment cells in a class that was paused,
+       released while class 5 has cells and one-fragment class-1 cells for
+       the same link keep its node memory busy with enqueues. The class
+       is class 0, then class 3 at a weight of 8 against class 5 at 1. No pick
+       may go to another class while the watched class has a queued cell,
+       beyond what the round-robin allows. The run prints ``FIGURE
+       head_feed_class0_skipped_picks N`` and ``FIGURE
+       head_feed_class3_skipped_picks N``, each summed over the eight links,
+       and both must be 0
    * - ``test=pause``
      - pause masks and policy, and one class held at its node limit with
        multicast cells to that link alone. Other links and classes keep their
@@ -1477,10 +1479,15 @@ is high.
        read with its reply on link 4 during a SerDes reset of pair 2, and a
        read and six cells for link 2 behind it on another port. The six cells
        must be taken and sent within the reset, and the reply must follow the
-       abort word. Then, in a reset of pair 0, three replies for link 1 and
-       one for link 0: the first two for link 1 and the one for link 0 must
-       follow the abort words in order, the third for link 1 must be lost, and
-       a reply on link 6 behind them must not wait for the reset
+       abort word. Then, in a reset of each pair in turn (pairs 0 to 3),
+       three replies for one link of the pair and one for its other link. The
+       link with three is the odd link of pairs 0 and 2 and the even link of
+       pairs 1 and 3, so the spare reply register serves both links. The first
+       of the three takes the reply slot, the second the spare register and
+       the third finds no room and must be lost. The first two and the reply
+       for the other link must follow the abort words in order, each with its
+       own read's address and data, and a reply on a link of another pair
+       behind them must not wait for the reset
    * - ``test=one_link``
      - one link with a backlog in one class. It must keep line rate, which
        tests the staging credit loop and the head feed

@@ -2867,78 +2867,85 @@ module els_tb;
     drain();
   endtask
 
-  // Link 1 under enqueue load, with a backlog in one class that was paused.
+  // One link under enqueue load, with a backlog in one class that was paused.
   // Cells of class 1 keep the node memory busy with enqueues while class 1
   // stays paused, and class 5 takes every pick that the watched class leaves.
-  task automatic head_feed_phase(int class_index, output longint skipped, output longint taken);
+  task automatic head_feed_phase(int link, int class_index, output longint skipped, output longint taken);
     offer item;
     cell_record backlog[$];
     longint start;
     longint faults_before;
     longint picks_before;
+    logic [7:0] mask = 8'(1 << link);
     int sent = 0;
-    pause_target[6 + class_index] = 1;
-    pause_target[6 + 1] = 1;
+    pause_target[6 * link + class_index] = 1;
+    pause_target[6 * link + 1] = 1;
     cycles(12);
     for (int index = 0; index < 30; index++)
-      forced[index % PORTS].push_back(data_offer(5, 8'h02, stimulus.range(1, 4)));
+      forced[index % PORTS].push_back(data_offer(5, mask, stimulus.range(1, 4)));
     for (int index = 0; index < 40; index++) begin
-      item = data_offer(class_index, 8'h02, 1);
+      item = data_offer(class_index, mask, 1);
       forced[index % PORTS].push_back(item);
       backlog.push_back(item.record);
     end
     wait_accepted(backlog, 1000);
     cycles(20);
 
-    exact_queued[1][class_index] = 1;
+    exact_queued[link][class_index] = 1;
     faults_before = failures[G_PRIORITY] + failures[G_ROUND_ROBIN];
-    picks_before = picks[1][class_index];
-    pause_target[6 + class_index] = 0;
+    picks_before = picks[link][class_index];
+    pause_target[6 * link + class_index] = 0;
     while (sent < 60) begin
       @(posedge core_clk);
       for (int port = 0; port < PORTS; port++)
         if (sent < 60 && port_offer[port] == null && forced[port].size() == 0 && stimulus.chance(500)) begin
-          forced[port].push_back(data_offer(1, 8'h02, 1));
+          forced[port].push_back(data_offer(1, mask, 1));
           sent++;
         end
     end
     start = now;
-    while ((pending_count[1][class_index] > 0 || open_cell[1][class_index] != null) && now - start < 2000)
+    while ((pending_count[link][class_index] > 0 || open_cell[link][class_index] != null) && now - start < 2000)
       @(posedge core_clk);
     cycles(16);
-    exact_queued[1][class_index] = 0;
+    exact_queued[link][class_index] = 0;
     skipped = failures[G_PRIORITY] + failures[G_ROUND_ROBIN] - faults_before;
-    taken = picks[1][class_index] - picks_before;
+    taken = picks[link][class_index] - picks_before;
 
-    pause_target[6 + 1] = 0;
+    pause_target[6 * link + 1] = 0;
     start = now;
-    while (link_queued[1] > 0 && now - start < 3000)
+    while (link_queued[link] > 0 && now - start < 3000)
       @(posedge core_clk);
     cycles(50);
   endtask
 
+  // Every link in turn, since each link has its own queues and head cache
   task automatic run_head_feed();
     longint skipped;
     longint taken;
+    longint skipped_total[2] = '{0, 0};
     workload_mix();
     generate_on = 0;
     release_mode = 0;
     cycles(100);
+    for (int link = 0; link < LINKS; link++) begin
+      // Class 0 against class 5
+      head_feed_phase(link, 0, skipped, taken);
+      skipped_total[0] += skipped;
+      $display("HEAD FEED link %0d class 0: %0d picks, %0d picks of another class while class 0 had a queued cell", link, taken,
+               skipped);
+      expect_that(G_PRIORITY, taken == 40, $sformatf("link %0d class 0 took %0d picks for its 40 cells", link, taken));
 
-    // Class 0 against class 5
-    head_feed_phase(0, skipped, taken);
-    $display("FIGURE head_feed_class0_skipped_picks %0d", skipped);
-    $display("HEAD FEED link 1 class 0: %0d picks, %0d picks of another class while class 0 had a queued cell", taken, skipped);
-    expect_that(G_PRIORITY, taken == 40, $sformatf("link 1 class 0 took %0d picks for its 40 cells", taken));
-
-    // Class 3 against class 5 at weight 1, so class 3 takes most picks back to back
-    set_weights(1, 8, 8, 8, 8, 1);
-    head_feed_phase(3, skipped, taken);
-    $display("FIGURE head_feed_class3_skipped_picks %0d", skipped);
-    $display("HEAD FEED link 1 class 3: %0d picks, %0d picks of another class against the round-robin while class 3 had a queued cell",
-             taken, skipped);
-    expect_that(G_ROUND_ROBIN, taken == 40, $sformatf("link 1 class 3 took %0d picks for its 40 cells", taken));
-    set_weights(1, 8, 8, 8, 8, 8);
+      // Class 3 against class 5 at weight 1, so class 3 takes most picks back to back
+      set_weights(link, 8, 8, 8, 8, 1);
+      head_feed_phase(link, 3, skipped, taken);
+      skipped_total[1] += skipped;
+      $display("HEAD FEED link %0d class 3: %0d picks, %0d picks of another class against the round-robin while class 3 had a queued cell",
+               link, taken, skipped);
+      expect_that(G_ROUND_ROBIN, taken == 40, $sformatf("link %0d class 3 took %0d picks for its 40 cells", link, taken));
+      set_weights(link, 8, 8, 8, 8, 8);
+    end
+    $display("FIGURE head_feed_class0_skipped_picks %0d", skipped_total[0]);
+    $display("FIGURE head_feed_class3_skipped_picks %0d", skipped_total[1]);
   endtask
 
   task automatic run_handles();
@@ -3435,14 +3442,47 @@ module els_tb;
                                                      lost.reply_link, pair));
   endtask
 
+  // Three replies for one link of the pair and one for its other link in a
+  // SerDes reset of the pair. The first takes the slot, the second the spare
+  // register, the third finds no room and the fourth takes the other slot.
+  // The spare goes to its slot after the reset, and a reply on another pair
+  // must not wait. The full link alternates so that the spare serves both.
+  task automatic spare_in_reset(int pair);
+    config_request request;
+    config_request kept[$];
+    config_request lost;
+    longint start;
+    int aborts[LINKS];
+    int full = 2 * pair + 1 - pair % 2;
+    int other = 2 * pair + pair % 2;
+    int elsewhere = (2 * pair + 6) % LINKS;
+    enter_tx_reset(pair, 2400, aborts);
+    cycles(20);
+    config_port = 3;
+    start = now;
+    kept.push_back(config_access(OP_READ, full, 16 * ((5 + 2 * pair) % LINKS), 0));
+    kept.push_back(config_access(OP_READ, full, 16 * ((5 + 2 * pair) % LINKS) + 1, 0));
+    lost = config_access(OP_READ, full, 16 * ((7 + 2 * pair) % LINKS) + 2, 0);
+    kept.push_back(config_access(OP_READ, other, 16 * ((3 + 2 * pair) % LINKS), 0));
+    request = config_access(OP_READ, elsewhere, node_limit_address(4, 1), 0);
+    while (!request.replied && now - start < 200)
+      @(posedge core_clk);
+    expect_that(G_CONFIG, request.replied,
+                $sformatf("a reply on link %0d waited 200 cycles behind replies for pair %0d during its SerDes reset", elsewhere, pair));
+    $display("RESET five configuration cells on port 3 during the reset of pair %0d: the reply of the last on link %0d came %0d cycles after the first was offered",
+             pair, elsewhere, now - start);
+    expect_that(G_RESET, tx_reset_active[pair], $sformatf("the SerDes reset of pair %0d ended before the replies it was to hold", pair));
+    cycles(40);
+    check_held_replies(kept, lost, aborts, pair);
+    cycles(100);
+  endtask
+
   // Configuration cells whose replies go to a pair in SerDes reset. No port
   // may wait for the reset. Each link of the pair keeps a reply in its slot
   // and the pair one more, and these follow the abort word in order. A
   // further reply is lost.
   task automatic run_reply_in_reset();
-    config_request request;
     config_request kept[$];
-    config_request lost;
     cell_record watched[$];
     offer item;
     longint start;
@@ -3488,27 +3528,8 @@ module els_tb;
     check_held_replies(kept, null, aborts, 2);
     cycles(100);
 
-    // Three replies for link 1 and one for link 0 in a reset of pair 0. The
-    // third for link 1 finds no room, and a reply on link 6 must not wait.
-    kept.delete();
-    enter_tx_reset(0, 2400, aborts);
-    cycles(20);
-    config_port = 3;
-    start = now;
-    kept.push_back(config_access(OP_READ, 1, 16 * 5, 0));
-    kept.push_back(config_access(OP_READ, 1, 16 * 5 + 1, 0));
-    lost = config_access(OP_READ, 1, 16 * 7 + 2, 0);
-    kept.push_back(config_access(OP_READ, 0, 16 * 3, 0));
-    request = config_access(OP_READ, 6, node_limit_address(4, 1), 0);
-    while (!request.replied && now - start < 200)
-      @(posedge core_clk);
-    expect_that(G_CONFIG, request.replied, "a reply on link 6 waited 200 cycles behind replies for pair 0 during its SerDes reset");
-    $display("RESET five configuration cells on port 3 during the reset of pair 0: the reply of the last on link 6 came %0d cycles after the first was offered",
-             now - start);
-    expect_that(G_RESET, tx_reset_active[0], "the SerDes reset of pair 0 ended before the replies it was to hold");
-    cycles(40);
-    check_held_replies(kept, lost, aborts, 0);
-    cycles(100);
+    for (int pair = 0; pair < PAIRS; pair++)
+      spare_in_reset(pair);
   endtask
 
   task automatic run_one_link();
