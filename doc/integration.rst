@@ -615,7 +615,7 @@ partition's Liberty views also stay where the top's flow reads them
    * - ``hold_repair.rpt``
      - hold-repair cells by consumer and their share of the cell area
    * - ``abstract_check.rpt``
-     - the abstract checked against the layout
+     - the Liberty views checked against flat timing at the ports
    * - ``MANIFEST.tsv``
      - every file with its size, SHA-256, and the make target and commit that
        made it, written last
@@ -692,3 +692,10 @@ and each is measured in its run record:
   build to build. A chip that delivers the two
   clocks further apart in ``shift`` than 55 ps would need the partition's
   hold checked again.
+* The top's Liberty views give the earliest clock-to-output of
+  ``scan_out[0]``, ``[3]``, ``[6]`` and ``[9]`` (the first ``core_clk``
+  chain of each partition) 14.8 ps later than flat timing at SS, and more
+  than 6 ps later at FF, beyond the abstract check's tolerances. A hold
+  check at the chip on those outputs must allow that much more margin, or
+  use flat timing. ``make handoff`` stops at the check; ``make -k
+  handoff`` writes every other view.
