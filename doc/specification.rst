@@ -1410,12 +1410,13 @@ is high.
      - strict priority of class 0, round-robin shares by weight, and
        interleaving of classes on a link. Then, on every link in turn (links
        0 to 7), a backlog of 40 one-fragment cells in a class that was paused,
-       released while class 5 has cells and one-fragment class-1 cells for
-       the same link keep its node memory busy with enqueues. The class
-       is class 0, then class 3 at a weight of 8 against class 5 at 1. No pick
-       may go to another class while the watched class has a queued cell,
-       beyond what the round-robin allows. The run prints ``FIGURE
-       head_feed_class0_skipped_picks N`` and ``FIGURE
+       released while a rival class has cells and one-fragment cells of a
+       third, paused class for the same link keep its node memory busy with
+       enqueues. The watched class is class 0 against class 5, then each of
+       classes 1 to 5 at a weight of 8 against a rival at 1 (class 5, or 4
+       for class 5). No pick may go to another class while the watched class
+       has a queued cell, beyond what the round-robin allows. The run prints
+       ``FIGURE head_feed_class0_skipped_picks N`` and ``FIGURE
        head_feed_class3_skipped_picks N``, each summed over the eight links,
        and both must be 0
    * - ``test=pause``

@@ -2870,7 +2870,7 @@ module els_tb;
   // One link under enqueue load, with a backlog in one class that was paused.
   // Cells of class 1 keep the node memory busy with enqueues while class 1
   // stays paused, and class 5 takes every pick that the watched class leaves.
-  task automatic head_feed_phase(int link, int class_index, output longint skipped, output longint taken);
+  task automatic head_feed_phase(int link, int class_index, int filler, int rival, output longint skipped, output longint taken);
     offer item;
     cell_record backlog[$];
     longint start;
@@ -2879,10 +2879,10 @@ module els_tb;
     logic [7:0] mask = 8'(1 << link);
     int sent = 0;
     pause_target[6 * link + class_index] = 1;
-    pause_target[6 * link + 1] = 1;
+    pause_target[6 * link + filler] = 1;
     cycles(12);
     for (int index = 0; index < 30; index++)
-      forced[index % PORTS].push_back(data_offer(5, mask, stimulus.range(1, 4)));
+      forced[index % PORTS].push_back(data_offer(rival, mask, stimulus.range(1, 4)));
     for (int index = 0; index < 40; index++) begin
       item = data_offer(class_index, mask, 1);
       forced[index % PORTS].push_back(item);
@@ -2899,7 +2899,7 @@ module els_tb;
       @(posedge core_clk);
       for (int port = 0; port < PORTS; port++)
         if (sent < 60 && port_offer[port] == null && forced[port].size() == 0 && stimulus.chance(500)) begin
-          forced[port].push_back(data_offer(1, mask, 1));
+          forced[port].push_back(data_offer(filler, mask, 1));
           sent++;
         end
     end
@@ -2911,7 +2911,7 @@ module els_tb;
     skipped = failures[G_PRIORITY] + failures[G_ROUND_ROBIN] - faults_before;
     taken = picks[link][class_index] - picks_before;
 
-    pause_target[6 * link + 1] = 0;
+    pause_target[6 * link + filler] = 0;
     start = now;
     while (link_queued[link] > 0 && now - start < 3000)
       @(posedge core_clk);
@@ -2923,25 +2923,32 @@ module els_tb;
     longint skipped;
     longint taken;
     longint skipped_total[2] = '{0, 0};
+    int rival;
     workload_mix();
     generate_on = 0;
     release_mode = 0;
+    cycle_limit = now + 200000;
     cycles(100);
     for (int link = 0; link < LINKS; link++) begin
       // Class 0 against class 5
-      head_feed_phase(link, 0, skipped, taken);
+      head_feed_phase(link, 0, 1, 5, skipped, taken);
       skipped_total[0] += skipped;
       $display("HEAD FEED link %0d class 0: %0d picks, %0d picks of another class while class 0 had a queued cell", link, taken,
                skipped);
       expect_that(G_PRIORITY, taken == 40, $sformatf("link %0d class 0 took %0d picks for its 40 cells", link, taken));
 
-      // Class 3 against class 5 at weight 1, so class 3 takes most picks back to back
-      set_weights(link, 8, 8, 8, 8, 1);
-      head_feed_phase(link, 3, skipped, taken);
-      skipped_total[1] += skipped;
-      $display("HEAD FEED link %0d class 3: %0d picks, %0d picks of another class against the round-robin while class 3 had a queued cell",
-               link, taken, skipped);
-      expect_that(G_ROUND_ROBIN, taken == 40, $sformatf("link %0d class 3 took %0d picks for its 40 cells", link, taken));
+      // Each WRR class against another at weight 1, so the watched class takes
+      // most picks back to back, while a third class fills the node memory
+      for (int watched = 1; watched < CLASSES; watched++) begin
+        rival = watched == 5 ? 4 : 5;
+        set_weights(link, rival == 1 ? 1 : 8, rival == 2 ? 1 : 8, rival == 3 ? 1 : 8, rival == 4 ? 1 : 8, rival == 5 ? 1 : 8);
+        head_feed_phase(link, watched, watched == 1 ? 2 : 1, rival, skipped, taken);
+        if (watched == 3)
+          skipped_total[1] += skipped;
+        $display("HEAD FEED link %0d class %0d: %0d picks, %0d picks of another class against the round-robin while class %0d had a queued cell",
+                 link, watched, taken, skipped, watched);
+        expect_that(G_ROUND_ROBIN, taken == 40, $sformatf("link %0d class %0d took %0d picks for its 40 cells", link, watched, taken));
+      end
       set_weights(link, 8, 8, 8, 8, 8);
     end
     $display("FIGURE head_feed_class0_skipped_picks %0d", skipped_total[0]);
