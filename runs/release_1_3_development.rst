@@ -157,6 +157,53 @@ word check (3,911, 3,911 and 306 flops in a partition, 2,804 to 2,805 at
 the top; every word 0 in 7,890 shift samples), and the chain checks and
 their cases run as above.
 
+Surviving mutants
+-----------------
+
+The top's sign-off in the release run (``els_route_8``) caught 27 of 30
+mutants and 18 of 20 control mutants, over the bars of 85% and 70%, but
+four survivors lay in this release's new logic, each in an instance that
+the new tests did not exercise: ``reply_lost`` of pair 3's registers
+(``spare_full`` inverted), link 4's ``refill_next`` (``!in_memory`` stuck at
+0), pair 2's ``spare_data`` load (``spare_take`` inverted) and pair 3's
+``spare_move`` (``~reply_full[spare_link]`` stuck at 0). The tests now run
+the replies during a SerDes reset on every pair (one link's three replies
+take the slot, the spare and nowhere; the other link's one the slot) and
+both head-feed phases on every link. Each mutant, applied to its one
+instance in a copy of the RTL, passes the bench of the release run and
+fails the new one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - the new bench
+   * - pair 3, ``reply_lost``
+     - ``test=tx_reset``: link 4's reply waits 200 cycles behind pair 3, and
+       link 6 sends the reply that must be lost
+   * - link 4, ``refill_next``
+     - ``test=priority``: link 4 picks class 5 while class 0 has a queued
+       cell (4 and 12 skipped picks, 16 errors)
+   * - pair 2, ``spare_data``
+     - ``test=tx_reset``: link 4 sends a reply with no request waiting for
+       it, and link 5's spare reply is lost
+   * - pair 3, ``spare_move``
+     - ``test=tx_reset``: link 6's spare reply never arrives
+
+``test=tx_reset`` now takes 1.9 s and ``test=priority`` 2.4 s. The source checks of sign-off (``--only
+lock,design,bench,coverage,mutants``) on that bench still left the refill
+mutant of link 4: it holds one queue's refill term at 0, and the phases
+watched only classes 0 and 3. With that term held at 0 for one queue on
+every link, in one copy of the RTL for each of the six queues, the bench
+failed only for queues 0 and 3. The head-feed phase now takes its filler
+and rival classes as arguments and watches class 0 and each of classes 1
+to 5 on every link; all six copies then fail ``test=priority`` (20 to 52
+errors), and the run takes 4.4 s. At commit ``5322318`` the source checks then
+passed at both levels: 28 of 30 and 20 of 20 mutants caught in the
+partition, 29 of 30 and 20 of 20 at the top, with only survivors of earlier
+releases left.
+
 Not done
 --------
 

@@ -69,3 +69,4 @@ link_pair_dev13_1,link_pair,route,51.7,0.0,7.8,,,4342.9,release 1.3 development 
 els_dev13_1,els,route,118.7,0.0,7.2,,,8507.5,release 1.3 development build 1 at commit 448a3f7 (flow's final report): hold share 3.97%; scan shift with the word check passes on both final netlists; DEF digest 9e182c02
 link_pair_route_11,link_pair,route,50.6,0.0,8.1,0,0,4342.9,clean-checkout run of make signoff at commit 00b4b6f (release 1.3); DEF identical to development build 1; sign-off PASS with 27 checks (lock judged); --record; 18.7 min and 4.2 GB with -j 4 beside the top's layout
 els_route_8,els,route,116.8,0.0,7.1,0,0,8507.5,clean-checkout run of make signoff at commit 00b4b6f (release 1.3); DEF identical to development build 1; sign-off OPEN with 28 checks passed and only macros open (tool row; 10 overlaps); --record; make's guard refused its first start beside this session's --only sign-off runs (which process it matched was not found) so it was started by hand in the same clone; 43.1 min and 10.4 GB with -j 4 beside a CI run
+link_pair_release_4,link_pair,route,50.6,0.0,8.1,0,0,4342.9,signoff run --release on the build of link_pair_route_11 at commit af88646 in the same clone: SIGNOFF PASS with 28 checks (lock and record included); 17.0 min and 4.2 GB with -j 4 beside the target scripts

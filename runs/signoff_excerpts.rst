@@ -5,7 +5,7 @@ The verdict lines of the whole sign-off runs of release 1.3 and, below
 them, of releases 1.2, 1.1.1, 1.1 and 1.0, as the command printed them
 (``signoff`` 1.6d, ``-j 4``). In each release the first two come from the
 clean-checkout run of ``make signoff`` with ``--record`` (commit
-``00b4b6f`` for release 1.3, which had no ``--release`` run; ``1e6e74a``
+``00b4b6f`` for release 1.3, whose top had no ``--release`` run; ``1e6e74a``
 for release 1.2, on the ECO configurations ``link_pair_eco``
 and ``els_eco``; ``1be4c3e`` for release 1.1.1, ``9b58a7d`` for release
 1.1, ``97fe773`` for release 1.0), the last two from ``signoff run
@@ -56,6 +56,47 @@ link_pair, run link_pair_route_11 (18.7 minutes, 4.2 GB)
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       36 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS link_pair: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+link_pair, signoff run --release, run link_pair_release_4 (17.0 minutes)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 12 s
+   PASS  size         2 of 2 items passed, 16 s
+   PASS  structure    6 of 6 items passed, 17 s
+   PASS  design       14 of 14 items passed, 39 s
+   PASS  lvs          7 of 7 items passed, 64 s
+   PASS  equiv        5 of 5 items passed, 127 s
+   PASS  grid         7 of 7 items passed, 133 s
+   PASS  crossings    7 of 7 items passed, 144 s
+   PASS  parasitics   3 of 3 items passed, 235 s
+   PASS  electrical   13 of 13 items passed, 235 s
+   PASS  slack        30 of 30 items passed, 236 s
+   PASS  corners      11 of 11 items passed, 236 s
+   PASS  coverage     3 of 3 items passed, 386 s
+   PASS  power        4 of 4 items passed, 439 s
+   PASS  bench        16 of 16 items passed, 527 s
+   PASS  ir           2 of 2 items passed, 543 s
+   PASS  rtl          5 of 5 items passed, 562 s
+   PASS  clocks       13 of 13 items passed, 579 s
+   PASS  constrained  19 of 19 items passed, 579 s
+   PASS  exceptions   3 of 3 items passed, 579 s
+   PASS  sdc          23 of 23 items passed, 579 s
+   PASS  routing      6 of 6 items passed, 677 s
+   PASS  drc          3 of 3 items passed, 930 s
+   PASS  gatesim      24 of 24 items passed, 954 s
+   PASS  mutants      2 of 2 items passed, 1014 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       38 of 38 items passed, 0 s
+   SIGNOFF PASS link_pair: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 els, run els_route_8 (43.1 minutes, 10.4 GB)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
