@@ -29,6 +29,8 @@ given in *Mbale-ELS interface*:
 * ``core_rst_n`` must be low for at least two core cycles, and
   ``tx_rst_n<p>`` high for at least eight ``tx_clk<p>`` cycles between two
   resets ("Resets").
+* The top's pins stand where the flow placed them within their planned
+  spans, up to 8.2 um from release 1.2's positions (`Pins`_).
 * A multicast cell's copies are queued a cycle later than in release 1.2,
   once the cell's initial count is written ("Descriptors"), and the
   sustained multicast rates where the reference-count banks bind are those

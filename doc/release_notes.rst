@@ -1,6 +1,187 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Commit ``a46bb54``, tag ``v1.3``. A new layout of both levels,
+built from RTL that mends seven faults of release 1.2 (review rows F1 to
+F7) and holds the SerDes words idle while ``scan_en`` is high, as release
+1.2 did by ECO. Release 1.2's ECO steps stay in the tree and run at its
+commit, ``1e6e74a``. The figures come from the clean-checkout run of
+``00b4b6f``; the commits from there to ``a46bb54`` change the floorplan
+check and the pending list, add tests for four surviving mutants, and change
+documents and run records, none of them a file that the layouts or views
+read (runs/clean_checkout_run_1_3.rst).
+
+Changes and their reasons
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. **Done events get their share** (F1, ``refcount``, ``desc_intake``). A
+   done event issued only in a cycle with no intake event waiting at any
+   port, so a steady stream of initial counts, drop decrements and intake
+   releases held every done event, the done queues filled and ``stop``
+   held every link. Intake and done events now take turns when both are
+   ready, the pairs take turns among ready done events, and a port queues
+   a multicast cell's copies only once the cell's initial count has issued,
+   which keeps every decrement behind its count. The specification
+   ("Reference counts") and both Murphi models take the new order.
+#. **Bank-aware event choice and stated rates** (F4). An event whose bank
+   is busy is passed over for a ready one of the other bank. The
+   specification's multicast table now states the rates measured in steady
+   state (``test=rates``, seeds 1 to 8) beside the banks' bound, which one
+   update a cycle can't reach on random handles.
+#. **Head feed** (F2, ``link_queues``). The cycle after a pop is a head-read
+   cycle, and the popped queue's refill goes ahead of the round-robin, so a
+   picked entry is replaced within eight cycles whatever else waits.
+#. **Replies during a SerDes reset** (F3, ``pair_registers``). During the
+   reset the partition takes a reply at once, into its link's slot, a spare
+   register of the pair, or nowhere, so no port waits on the reset.
+   *Mbale-ELS interface*, "Resets", states which replies are kept.
+#. **Stray read words** (F5, ``request_port``). A read counts for its answer
+   from the fourth cycle after its grant, so a word that arrives before the
+   read's request is dropped.
+#. **Release port** (F6, ``north_edge``). ``release_valid`` and
+   ``release_handle`` hold until a cycle with ``release_ready`` high, with a
+   spare register so that the port still moves a handle each cycle.
+#. **Scan chain ends** (F7). The top names its synchronizer first stages as
+   the partition does, so the stitching keeps chains off them, and the chain
+   check matches them as the flow does, fails where none matches and runs
+   on both final layouts (``make chains-link_pair chains-els``).
+#. **Words in test.** The gating of release 1.2 is in ``rtl/link_pair.v``,
+   and the partition's tree stage puts a ``BUFx2`` between each word's gate
+   and its pin, which sign-off's port-buffer rule asks for.
+#. **Testbench.** Each mend's test is a phase of the run of its subject
+   (the locked limits allow 12 runs), and fails on release 1.2's RTL. The
+   quiet-window check after a core reset fails on any read request before
+   the cycle that the interface allows, with a fault case in CI.
+#. **Documents.** Reset limits and timings in numbered cycles, intake
+   latency, the WRR pointer, what a paused class holds, configuration cells
+   on different ports, ``CELLS_SENT``, unlisted bits, reply-slot timing,
+   words after a core reset, the partition ports' timing, the request to
+   SerDes word time and overlapping resets are stated in *Mbale-ELS
+   interface*; the reason of the ``core_clk`` to ``tx_clk`` exception in
+   *Timing constraints* is corrected.
+#. **Floorplan check.** The partition's placed utilization, 63.03% against
+   the check's 60% within 3 points, is listed as a miss beside the starting
+   utilization, and the check fails above the listed figure.
+
+New misses
+~~~~~~~~~~
+
+Each is listed in signoff/pending and measured in the clean-checkout run's
+record.
+
+* ``core_clk`` skew 100.2 ps at SS against 100 ps, and ``tx_clk`` insertion
+  300.1 ps at SS against the 300 ps release target (350 ps limit): the
+  partition's own ``core_clk`` tree is 13.5 ps deeper, and the top's
+  ``core_clk`` reaches the partitions about 20 ps later than in release
+  1.1.1's top.
+* The partition's placed utilization, 63.03% against the floorplan check's
+  60% within 3 points, beside its starting utilization of 61.9%.
+* The top's Liberty views are optimistic by 14.8 ps at SS on the earliest
+  clock-to-output of four scan outputs, beyond the abstract check's 11 ps.
+* The top's pins moved within their planned spans, by up to 8.2 um (the
+  south words of pair 0 from 8.364 to 16.572 um), since the flow places
+  them by the placed registers; *Mbale-ELS integration* gives the new
+  positions.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.2: the clean-checkout run of commit ``1e6e74a`` (its ECO layouts).
+Release 1.3: the clean-checkout run of commit ``00b4b6f`` (runs
+``link_pair_route_11`` and ``els_route_8``; record
+runs/clean_checkout_run_1_3.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+     - measured by
+   * - verdict, partition / top
+     - PASS / OPEN on ``macros``
+     - PASS / OPEN on ``macros``
+     - sign-off
+   * - setup at SS, partition / top
+     - +58.4 / +100.7 ps
+     - +50.6 / +116.8 ps
+     - sign-off ``slack``
+   * - hold at FF, partition / top
+     - +8.0 / +7.0 ps
+     - +8.1 / +7.1 ps
+     - sign-off ``slack``
+   * - flat timing: setup SS, hold FF ``func``, hold SS and FF ``shift``
+     - +100.5, +7.0, +18.8, +7.0 ps
+     - +116.1, +7.1, +26.5, +7.1 ps
+     - ``make flat-timing``
+   * - ``core_clk`` insertion at SS, skew
+     - 307.7 ps, 74.9 ps
+     - 353.8 ps, 100.2 ps (miss)
+     - ``make clock-targets``
+   * - ``tx_clk`` insertion at SS / with OCV / at FF
+     - 289.9 / 309.0 / 170.7 ps
+     - 300.1 (miss of the 300 ps target) / 319.5 / 174.3 ps
+     - ``make clock-targets``
+   * - words idle before the first shift edge, SS / FF
+     - 866.0 / 479.6 ps
+     - 372.9 / 206.3 ps
+     - ``make idle-word-timing``
+   * - words' output setup in ``func`` at SS, partition / flat
+     - +583.9 / +232.3 ps
+     - +591.6 / +242.8 ps
+     - ``make word-slack``
+   * - words' output hold in ``func`` at FF, partition / flat
+     - +44.4 / +210.7 ps
+     - +40.9 / +213.3 ps
+     - ``make word-slack``
+   * - tx scan outputs' hold in ``shift`` at FF, flat
+     - +64.0 to +96.6 ps
+     - +53.7 to +72.9 ps
+     - ``make tx-word-hold``
+   * - hold-repair share, partition / top
+     - 1.29% / 3.94%
+     - 1.94% / 3.97%
+     - ``make hold-share``
+   * - largest median slack of a hold-cell group, partition / top
+     - 25.8 / 35.4 ps
+     - 30.0 / 43.4 ps
+     - hold-repair report
+   * - synthesized cells, partition / top
+     - 17,978 / 39,878
+     - 18,195 / 41,164
+     - sign-off ``size``, ``make unit-sizes``
+   * - placed cells, partition / top's own / in all
+     - 20,572 / 56,315 / 138,603
+     - 21,469 / 58,300 / 144,176
+     - sign-off ``placement``
+   * - starting utilization, partition / top
+     - 61.3% / 51.1%
+     - 61.9% / 52.0%
+     - ``make level-figures``
+   * - power (TT, ``test=workload``), partition / top
+     - 7.20 / 89.56 mW
+     - 7.34 / 90.40 mW
+     - sign-off ``power``
+   * - static IR drop, partition / top
+     - 0.38% / 0.90%
+     - 0.34% / 0.90%
+     - sign-off ``ir``
+   * - mutants caught, partition / top
+     - 28 of 30, 20 of 20 / 29 of 30, 19 of 20
+     - 28 of 30, 20 of 20 / 27 of 30, 18 of 20 in the run; 29 of 30, 20 of 20 at the top with the newer tests (commit ``5322318``)
+     - sign-off ``mutants``
+   * - line rate (``bench_line_rate_permille``)
+     - 1000
+     - 1000
+     - testbench ``test=workload``
+   * - links under a flood of dropped or paused cells, lowest
+     - 0 per mille
+     - 418 to 622 per mille
+     - testbench ``test=pause``
+
 Release 1.2
 -----------
 

@@ -1,5 +1,5 @@
 Release 1.3 development: seven faults of release 1.2 mended in a new layout
-==========================================================================
+===========================================================================
 
 Release 1.2 was shown to fail at the ports of ``els`` in six ways, and its
 top's scan stitching had a pattern that matched nothing. Five of the faults
