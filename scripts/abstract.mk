@@ -1,7 +1,7 @@
 # Abstract check of both levels' Liberty views against flat extracted timing
 # at their ports. Included by the Makefile after scripts/targets.mk.
 
-.PHONY: abstract-check abstract-check-case handoff-abstract
+.PHONY: abstract-check abstract-check-case handoff-abstract stitch-spef-case boundary-check-case
 
 ABSTRACT_DIR := $(TARGETS_DIR)/abstract
 ABSTRACT_HANDOFF ?= build/handoff
@@ -86,3 +86,28 @@ abstract-check-case:
 	grep -Eq '^  tx_word0 +tx_clk +max .*outside$$' $(TARGETS_DIR)/abstract_case.txt
 	grep -Eq '^  tx_word0 +tx_clk +min .*pessimistic$$' $(TARGETS_DIR)/abstract_case.txt
 	awk '$$NF == "outside" && ($$3 == "min" ? -$$6 : $$6) >= 0 { bad = 1 } END { exit bad }' $(TARGETS_DIR)/abstract_case.txt
+
+# Nets across a partition's edge, stitched from two hand-written SPEFs:
+# each net must come out whole with the capacitance of both parts, and a
+# partition SPEF that lacks the net of a port on a top net must fail with 1.
+STITCH_CASE := tests/cases/stitch_spef
+stitch-spef-case:
+	@mkdir -p $(TARGETS_DIR)/stitch_case
+	python3 scripts/stitch_spef.py --top $(STITCH_CASE)/top.spef --partition $(STITCH_CASE)/part.spef \
+	  --design part --out $(TARGETS_DIR)/stitch_case/boundary.spef --summary $(TARGETS_DIR)/stitch_case/boundary.tsv
+	cmp $(STITCH_CASE)/expected.tsv $(TARGETS_DIR)/stitch_case/boundary.tsv
+	grep -q '^3 u_part/g\\\[0\\\]\\\.out_buffer:Y out_net:2000007 30$$' $(TARGETS_DIR)/stitch_case/boundary.spef
+	python3 scripts/stitch_spef.py --top $(STITCH_CASE)/top.spef --partition $(STITCH_CASE)/part_without_d.spef \
+	  --design part --out $(TARGETS_DIR)/stitch_case/bad.spef --summary $(TARGETS_DIR)/stitch_case/bad.tsv \
+	  2> $(TARGETS_DIR)/stitch_case/bad.log; test $$? -eq 1
+	grep -q 'has no net on port d, which in_net reaches at u_part' $(TARGETS_DIR)/stitch_case/bad.log
+	test ! -e $(TARGETS_DIR)/stitch_case/bad.spef
+
+# The read-back of stitched nets must fail on a net whose total is wrong.
+boundary-check-case:
+	@mkdir -p $(TARGETS_DIR)/stitch_case
+	PAIR_NETLIST=$(PAIR_NETLIST) PAIR_SPEF=$(PAIR_SPEF_SS) WORK=$(TARGETS_DIR)/stitch_case \
+	  $(TARGET_STA) tests/cases/boundary_readback.tcl > $(TARGETS_DIR)/stitch_case/readback.log 2>&1; \
+	  test $$? -eq 1
+	grep -q '^read-back failed: the timer holds .* fF of wire on scan_out_net_0, against 1000.0000 fF stitched$$' \
+	  $(TARGETS_DIR)/stitch_case/readback.log

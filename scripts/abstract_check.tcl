@@ -6,6 +6,7 @@
 # not run. A port pessimistic beyond the tolerance is listed and passes.
 
 source flow/lib/kit.tcl
+source scripts/boundary_parasitics.tcl
 
 # Tolerance in ps, from the specification (Hand-off views)
 set tolerance {link_pair {SS 10 FF 5} els {SS 11 FF 6}}
@@ -253,6 +254,8 @@ proc open_flat {level corner} {
     foreach copy $copies {
       read_spef -path $copy $pair_spef
     }
+    set boundary [read_boundary_parasitics $spef $pair_spef $::env(WORK) $corner {}]
+    set read_back [check_boundary_parasitics $boundary 40]
   }
   with_output_to_variable text {report_parasitic_annotation}
   if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
@@ -263,6 +266,9 @@ proc open_flat {level corner} {
     error "$unannotated of $leaves drivers have no parasitics: the netlist and parasitics do not match"
   }
   puts "flat $level $corner: [join $netlists {, }], $spef, $unannotated of $leaves drivers unannotated"
+  if {$level eq "els"} {
+    puts "flat els $corner: nets across the partitions' edges stitched, $read_back read back"
+  }
 }
 
 # Liberty side

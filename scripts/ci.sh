@@ -14,7 +14,7 @@ started=$SECONDS
 # ever built at another thread count.
 check_threads=4
 
-steps=(signoff_els four_state four_state_fails latency latency_fails hold_report_fails
+steps=(signoff_els four_state four_state_fails latency latency_fails hold_report_fails stitch_fails
   place_link_pair place_els
   flow_link_pair floorplan_link_pair floorplan_check_fails scan_shift_link_pair scan_shift_fails
   chains_fails early_link_pair fifo_occupancy fifo_occupancy_fails quiet_window_fails
@@ -54,6 +54,7 @@ simulations() {
   step latency make latency
   step latency_fails make latency-case
   step hold_report_fails make handoff-hold-case
+  step stitch_fails make stitch-spef-case
 }
 simulations &
 simulation_lane=$!

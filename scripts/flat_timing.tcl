@@ -8,6 +8,7 @@
 # slack in func alone, flat or with SCOPE=partition on the partition by itself.
 
 source flow/lib/kit.tcl
+source scripts/boundary_parasitics.tcl
 
 set corners {SS FF}
 set top_design els
@@ -201,6 +202,7 @@ proc open_flat_session {mode} {
 
   # Parasitics, one set for each distinct pair of files
   set names {}
+  set boundaries {}
   foreach corner $corners {
     set files [dict get $spef $corner]
     if {[dict exists $names $files]} {
@@ -212,12 +214,23 @@ proc open_flat_session {mode} {
     foreach copy $copies {
       read_spef -name $corner -path $copy $pair_file
     }
+    set work build/targets
+    if {[info exists ::env(REPORTS)]} {
+      set work $::env(REPORTS)
+    }
+    dict set boundaries $corner [read_boundary_parasitics $top_file $pair_file $work/boundary \
+      $corner [list -name $corner]]
   }
 
   set_mode $mode
   foreach corner $corners {
     define_scene ${mode}_$corner -mode $mode -liberty [concat [kit_liberty $corner $vts] $sram_liberty] \
       -spef [dict get $names [dict get $spef $corner]]
+  }
+  # Read back before any timing, since report_net gives the reduced
+  # networks once delays are calculated
+  dict for {corner summary} $boundaries {
+    say "  boundary   $corner: nets across the partitions' edges stitched, [check_boundary_parasitics $summary 40] read back"
   }
 
   # The constraints take the port budgets from the mean clock arrival, which
