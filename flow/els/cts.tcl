@@ -108,15 +108,32 @@ set_mode func
 # SRAM clocks
 # Each SRAM gets its own clock buffer, hung on the tree so that the SRAM is
 # clocked about 40 ps before the registers' mean. Its inputs need 50 ps of
-# hold, and the early clock saves most of the hold cells there.
+# hold, and the early clock saves most of the hold cells there. Delay
+# buffers go ahead of the SRAM's clock buffer where the SRAM still comes more
+# than 10 ps before that. With 25 ps allowed, the estimate left the SRAMs of
+# links 0 and 1 24 ps early, and on extracted wires they came 66 ps before
+# the registers' mean: the earliest sinks of core_clk's 100.2 ps of skew at
+# SS (make clock-targets on the layouts of the release 1.3 run els_route_8).
+# A delay buffer that drives the SRAM's clock pin itself adds 48 ps, which
+# took four SRAMs past the registers' mean and cost 945 more hold cells at
+# the tree stage; ahead of the clock buffer each step is a fraction of that.
 set sram_lead 40.0
+set sram_tolerance 10.0
 set sram_target [expr {[mean_register_latency core_clk func_SS] - $sram_lead}]
 set hung [hang_on_tree $sram_pins $leaves $sram_target func_SS 40.0 BUFx4f_ASAP7_75t_L]
 estimate_parasitics -placement
 foreach entry $hung {
   lassign $entry sram net
   set pin "$sram/clk"
-  set delay [delay_pin $pin $sram_target func_SS BUFx2_ASAP7_75t_L sram_clock 25.0]
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "the clock pin of SRAM $sram has [llength $driver] drivers"
+  }
+  set clock_buffer [get_cells -of_objects $driver]
+  unset_dont_touch $clock_buffer
+  set delay [delay_pin [get_full_name $clock_buffer]/A $sram_target func_SS BUFx2_ASAP7_75t_L sram_clock \
+    $sram_tolerance $pin]
+  set_dont_touch $clock_buffer
   puts [format "SRAM %s from %s: %.1f ps against %.1f, %d delay buffers" $sram $net \
     [pin_arrival [get_pins $pin] func_SS] $sram_target [llength $delay]]
 }
@@ -139,8 +156,13 @@ estimate_parasitics -placement
 # before the hold window closes. Each tx_clk pin is delayed until its words
 # meet hold in shift, and no further, since in func every buffer comes off
 # the setup of the tx words and of the tx chains' scan outputs. The buffers
-# stand in the rows under the partition, next to the tx_clk port.
-set tx_hold_margin 10.0
+# stand in the rows under the partition, next to the tx_clk port. The margin
+# is 5 ps: here the flow's estimate reads the words' hold 6 ps short of the
+# timing on extracted wires with the partitions' views, as sign-off times
+# them (21.8 ps here, 27.9 ps at FF there, both after the 10 ps of hold
+# uncertainty, release 1.3 run els_route_8). With 10 ps a fifth buffer took
+# tx_clk's insertion to 300.1 ps at SS, over the release target of 300.
+set tx_hold_margin 5.0
 for {set pair 0} {$pair < 4} {incr pair} {
   set words [get_ports [list tx_word[expr {2 * $pair}]* tx_word[expr {2 * $pair + 1}]*]]
   lassign [port_location_um tx_clk$pair] port_x port_y

@@ -98,13 +98,16 @@ proc pin_arrival_sides {pin scene} {
   return [list $early $late]
 }
 
-# Series buffers next to a pin, on a net of their own, while the pin's
-# arrival is more than the tolerance (ps) before the target, in one scene.
-# Returns the buffers added.
-proc delay_pin {pin_name target scene cell prefix tolerance} {
+# Series buffers ahead of a pin, on a net of their own, while the arrival
+# at a pin after it (the same pin by default) is more than the tolerance (ps)
+# before the target, in one scene. Returns the buffers added.
+proc delay_pin {pin_name target scene cell prefix tolerance {measured_pin ""}} {
+  if {$measured_pin eq ""} {
+    set measured_pin $pin_name
+  }
   set added {}
   for {set count 0} {$count < 16} {incr count} {
-    set arrival [pin_arrival [get_pins $pin_name] $scene]
+    set arrival [pin_arrival [get_pins $measured_pin] $scene]
     if {$target - $arrival <= $tolerance} {
       break
     }
