@@ -1310,7 +1310,11 @@ partition's views, and the chip team will time the block with the top's.
 
 The abstract check compares each level's SS and FF views with flat timing of
 its routed netlist and the sign-off run's extracted parasitics, the top with
-every partition copy in it. Both sides get the same conditions at every port:
+every partition copy in it. Each net that crosses a partition's edge is read
+whole there: the top's part and the partition's part are joined at the
+partition pin into one network, which the flat timing of the target scripts
+reads too. Read as two files, such a net kept only the part on its driver's
+side. Both sides get the same conditions at every port:
 the clocks, case analysis and exceptions of the functional constraints, a
 25 ps transition at every input including the clock ports, the constraints'
 4 fF on every output, a zero delay against the port's clock, no uncertainty,
