@@ -177,11 +177,24 @@ report_context_lag cts_tree
 report_corner_timing cts_tree
 
 # Setup, then hold
+# The words and the tx chains' scan outputs keep out of the hold repair in
+# shift, as they do at the route stage: their hold there is what the tx_clk
+# delay above is sized for. With four delay buffers the repair padded about
+# 790 word bits with a hold cell each, whose functional hold slack of 212 ps
+# failed the hold-repair report's medians target (development build
+# els_dev14_2).
 set hold_margin 5
 repair_timing -setup -setup_margin 0
+set tx_outputs [get_ports {tx_word* scan_out[2] scan_out[5] scan_out[8] scan_out[11]}]
+set_mode shift
+set_false_path -hold -to $tx_outputs
+set_mode func
 unset_dont_use {HB*}
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use {HB*}
+set_mode shift
+unset_path_exceptions -hold -to $tx_outputs
+set_mode func
 
 # Legal placement
 detailed_placement
