@@ -73,3 +73,8 @@ link_pair_release_4,link_pair,route,50.6,0.0,8.1,0,0,4342.9,signoff run --releas
 els_dev14_1,els,route,105.8,0.0,7.4,,,,release 1.4 development build 1 (flow's final report): SRAMs within 10 ps of their target by a delay buffer on the SRAM's clock pin (48 ps a step) and four tx_clk delay buffers; 3700 hold cells at the tree stage; rejected for the delay step
 els_dev14_2,els,route,125.0,0.0,7.5,,,8479.5,release 1.4 development build 2 at commit 22d1999 (flow's final report): delay ahead of the SRAM's clock buffer; core_clk skew 86.4 ps and tx_clk insertion 275.0 ps at SS on the flow's extraction; hold share 3.72%; DEF digest 84043732; its clean-checkout run failed the hold-repair medians target on 793 hold cells on the words
 els_dev14_3,els,route,111.8,0.0,7.9,,,8448.2,release 1.4 development build 3 at commit 791e450 (flow's final report): words and tx scan outputs out of the tree stage's hold repair in shift; core_clk skew 85.1 ps and tx_clk insertion 274.9 ps at SS on the flow's extraction; hold share 3.42% and largest median slack 39.2 ps; DEF digest 0fd0023b
+link_pair_route_12,link_pair,route,50.6,0.0,8.1,0,0,4342.9,clean-checkout run of make signoff at commit 22d1999; DEF identical to release 1.3's; sign-off PASS with 27 checks (lock judged); --record; 18.4 min and 4.4 GB with -j 4 beside the top's layout
+els_route_9,els,route,124.6,0.0,7.3,0,0,8479.5,clean-checkout run of make signoff at commit 22d1999; DEF identical to development build els_dev14_2; sign-off OPEN with 28 checks passed and only macros open (tool row; 10 overlaps); every target script passed (core_clk skew 88.4 ps and tx_clk insertion 275.9 ps at SS) but the hold-repair report failed its medians target on 793 hold cells on the words (212.4 ps) so make handoff stopped; 40.4 min and 10.9 GB
+link_pair_route_13,link_pair,route,50.6,0.0,8.1,0,0,4342.9,clean-checkout run of make signoff at commit 791e450 (release 1.4); DEF identical to release 1.3's; sign-off PASS with 27 checks (lock judged); --record; 18.5 min and 4.4 GB with -j 4 beside the top's layout
+els_route_10,els,route,112.0,0.0,7.3,0,0,8448.2,clean-checkout run of make signoff at commit 791e450 (release 1.4); DEF identical to development build els_dev14_3; sign-off OPEN with 28 checks passed and only macros open (tool row; 10 overlaps); --record; 41.1 min and 11.2 GB with -j 4 beside the simulations
+link_pair_release_5,link_pair,route,50.6,0.0,8.1,0,0,4342.9,signoff run --release on the build of link_pair_route_13 in the same clone at commit d7d5f03 (run records only): SIGNOFF PASS with 28 checks (lock and record included); 21.2 min and 4.4 GB with -j 4 beside the target scripts

@@ -22,19 +22,19 @@ els,bench_one_link_rate_permille,1000
 els,bench_paused_multicast_lowest_permille,418
 els,bench_paused_queue_other_links_permille,701
 els,bench_unicast1_rate_permille,510
-els,cell_area_um2,8507.49
+els,cell_area_um2,8448.22
 els,core_area_um2,46935.9
 els,die_area_um2,48112.6
 els,excepted_endpoints,10
 els,exceptions,7
-els,hold_slack_ns,0.007093
+els,hold_slack_ns,0.007311
 els,max_delays_ns,1.176
 els,period_ns,1.176
-els,power_mw,90.4044
-els,setup_slack_ns,0.116829
+els,power_mw,90.3166
+els,setup_slack_ns,0.111981
 els,synth_cells,41164
 els,timed_endpoints,51289
-els,wire_length_um,438151
+els,wire_length_um,436014
 els_eco,bench_all_handles_rate_permille,1000
 els_eco,bench_line_rate_permille,1000
 els_eco,bench_multicast8_rate_permille,452

@@ -1,17 +1,145 @@
 Sign-off excerpts
 =================
 
-The verdict lines of the whole sign-off runs of release 1.3 and, below
-them, of releases 1.2, 1.1.1, 1.1 and 1.0, as the command printed them
+The verdict lines of the whole sign-off runs of release 1.4 and, below
+them, of releases 1.3, 1.2, 1.1.1, 1.1 and 1.0, as the command printed them
 (``signoff`` 1.6d, ``-j 4``). In each release the first two come from the
 clean-checkout run of ``make signoff`` with ``--record`` (commit
-``00b4b6f`` for release 1.3, whose top had no ``--release`` run; ``1e6e74a``
+``791e450`` for release 1.4 and ``00b4b6f`` for release 1.3, whose tops had
+no ``--release`` run; ``1e6e74a``
 for release 1.2, on the ECO configurations ``link_pair_eco``
 and ``els_eco``; ``1be4c3e`` for release 1.1.1, ``9b58a7d`` for release
 1.1, ``97fe773`` for release 1.0), the last two from ``signoff run
 --release`` on the same build. Long item lines are cut at 160 characters,
 and reasons marked as cut are cut. The full reports stay with the runs
 under ``build/``.
+
+Release 1.4
+-----------
+
+link_pair, run link_pair_route_13 (18.5 minutes, 4.4 GB)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   macros       the layout holds no macro
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 13 s
+   PASS  size         2 of 2 items passed, 18 s
+   PASS  structure    6 of 6 items passed, 18 s
+   PASS  design       14 of 14 items passed, 40 s
+   PASS  lvs          7 of 7 items passed, 74 s
+   PASS  rtl          5 of 5 items passed, 113 s
+   PASS  grid         7 of 7 items passed, 132 s
+   PASS  routing      6 of 6 items passed, 167 s
+   PASS  equiv        5 of 5 items passed, 167 s
+   PASS  crossings    7 of 7 items passed, 289 s
+   PASS  parasitics   3 of 3 items passed, 450 s
+   PASS  electrical   13 of 13 items passed, 450 s
+   PASS  slack        30 of 30 items passed, 450 s
+   PASS  corners      11 of 11 items passed, 450 s
+   PASS  coverage     3 of 3 items passed, 571 s
+   PASS  bench        16 of 16 items passed, 602 s
+   PASS  power        4 of 4 items passed, 639 s
+   PASS  constrained  19 of 19 items passed, 715 s
+   PASS  exceptions   3 of 3 items passed, 715 s
+   PASS  clocks       13 of 13 items passed, 715 s
+   PASS  sdc          23 of 23 items passed, 715 s
+   PASS  ir           2 of 2 items passed, 780 s
+   PASS  drc          3 of 3 items passed, 937 s
+   PASS  gatesim      24 of 24 items passed, 1040 s
+   PASS  mutants      2 of 2 items passed, 1104 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       36 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS link_pair: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+link_pair, signoff run --release, run link_pair_release_5 (21.2 minutes)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 16 s
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  structure    6 of 6 items passed, 21 s
+   PASS  design       14 of 14 items passed, 45 s
+   PASS  lvs          7 of 7 items passed, 80 s
+   PASS  grid         7 of 7 items passed, 112 s
+   PASS  crossings    7 of 7 items passed, 133 s
+   PASS  equiv        5 of 5 items passed, 224 s
+   PASS  parasitics   3 of 3 items passed, 295 s
+   PASS  electrical   13 of 13 items passed, 295 s
+   PASS  slack        30 of 30 items passed, 296 s
+   PASS  corners      11 of 11 items passed, 296 s
+   PASS  routing      6 of 6 items passed, 340 s
+   PASS  exceptions   3 of 3 items passed, 576 s
+   PASS  constrained  19 of 19 items passed, 576 s
+   PASS  clocks       13 of 13 items passed, 576 s
+   PASS  sdc          23 of 23 items passed, 577 s
+   PASS  rtl          5 of 5 items passed, 681 s
+   PASS  coverage     3 of 3 items passed, 760 s
+   PASS  power        4 of 4 items passed, 834 s
+   PASS  ir           2 of 2 items passed, 902 s
+   PASS  bench        16 of 16 items passed, 942 s
+   PASS  drc          3 of 3 items passed, 1169 s
+   PASS  gatesim      24 of 24 items passed, 1190 s
+   PASS  mutants      2 of 2 items passed, 1267 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       38 of 38 items passed, 0 s
+   SIGNOFF PASS link_pair: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+els, run els_route_10 (41.1 minutes, 11.2 GB)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 28 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  structure    6 of 6 items passed, 36 s
+   PASS  grid         7 of 7 items passed, 42 s
+   PASS  design       14 of 14 items passed, 79 s
+   PASS  crossings    5 of 5 items passed, 214 s
+   PASS  equiv        6 of 6 items passed, 260 s
+   PASS  lvs          7 of 7 items passed, 339 s
+   PASS  parasitics   3 of 3 items passed, 354 s
+   PASS  electrical   13 of 13 items passed, 354 s
+   PASS  slack        36 of 36 items passed, 355 s
+   PASS  corners      11 of 11 items passed, 355 s
+   PASS  rtl          6 of 6 items passed, 428 s
+   PASS  power        7 of 7 items passed, 564 s
+   PASS  ir           2 of 2 items passed, 664 s
+   PASS  routing      6 of 6 items passed, 753 s
+   PASS  bench        19 of 19 items passed, 933 s
+   OPEN  macros       10 of 11 items passed, 1097 s
+   PASS  coverage     3 of 3 items passed, 1156 s
+   PASS  exceptions   3 of 3 items passed, 1227 s
+   PASS  clocks       10 of 10 items passed, 1227 s
+   PASS  constrained  19 of 19 items passed, 1227 s
+   PASS  sdc          26 of 26 items passed, 1229 s
+   PASS  gatesim      24 of 24 items passed, 1687 s
+   PASS  drc          3 of 3 items passed, 2265 s
+   PASS  mutants      2 of 2 items passed, 2465 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       36 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN els (not signed off): 28 passed; open: macros; not applicable: frozen, antenna, rebuilt, faults, record
+   fail overlap: 10 overlaps: gen_link[0].u_queues.u_nodes.u_macro and u_pair0 at (1.296, 2.7)...
 
 Release 1.3
 -----------
