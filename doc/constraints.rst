@@ -126,11 +126,11 @@ leaves about 220 ps after its mean clock arrival, a budget of 1204.5 - 35 -
 220 = 950 ps. We round it up to 980 ps for the top's heavier load (16 fF against the 4 fF of
 the partition's own constraints). With the 220 ps of the other outputs, the
 top missed this budget by 16 ps at sign-off. The budget was sized for
-release 1.0's delay. The top now delays each ``tx_clk`` by five buffers,
-121.6 ps at SS in release 1.3 (run record on the ``tx_clk`` delay, and
-``make tx-word-hold``), which leaves it about 58 ps in hand, and its worst
-setup path at sign-off, a tx chain's scan output, keeps +116.8 ps (run
-``els_route_8``). It was left as it is.
+release 1.0's delay. The top now delays each ``tx_clk`` by four buffers,
+97.4 ps at SS in release 1.4 (run record on the ``tx_clk`` delay, and
+``make tx-word-hold``), which leaves it about 82 ps in hand, and its worst
+setup path at sign-off, a tx chain's scan output, keeps +112.0 ps (run
+``els_route_10``). It was left as it is.
 
 On the hold side the minimum stays 0. With balanced trees, the clock to output
 of the launching register (32 ps at the fast corner) covers the hold time and

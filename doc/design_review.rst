@@ -123,10 +123,10 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
        the specification gives only one delay per interface.
      - the hold-repair report by consumer (``make handoff-hold``, run
        record on hold repair by consumer) and the share's limit (``make
-       hold-share``): on the layouts of release 1.3 (runs ``els_route_8``
-       and ``link_pair_route_11``) the hold cells are 3.97% of the top's cell
-       area (4,568 cells: input ports 3.21, other paths 0.48, scan shift
-       0.25, SRAM inputs 0.02) and 1.94% of the partition's (1,229 cells:
+       hold-share``): on the layouts of release 1.4 (runs ``els_route_10``
+       and ``link_pair_route_13``) the hold cells are 3.42% of the top's cell
+       area (3,715 cells: input ports 2.77, scan shift 0.27, other paths
+       0.23, SRAM inputs 0.14) and 1.94% of the partition's (1,229 cells:
        input ports 0.96, scan shift 0.61, other paths 0.37). The SRAM and
        scan shares came in far under their estimates, and the input ports'
        share far over it

@@ -8,9 +8,11 @@ supply pins are straps on M7. The cell memory and the switching stage connect
 on the north edge, and the eight SerDes lanes connect on the south edge, each
 pair of lanes with its own ``tx_clk`` and ``tx_rst_n`` between its two words.
 
-These notes describe the design as built in release 1.3, from the layouts
-of the clean-checkout run of commit ``00b4b6f`` (runs ``link_pair_route_11``,
-partition, and ``els_route_8``, top; see `Open items`_ for the verdicts).
+These notes describe the design as built in release 1.4, from the layouts
+of the clean-checkout run of commit ``791e450`` (runs ``link_pair_route_13``,
+partition, and ``els_route_10``, top; see `Open items`_ for the verdicts).
+The partition's layout and the top's floorplan, pins and placement are those
+of release 1.3 (runs ``link_pair_route_11`` and ``els_route_8``).
 Tables name the layouts that their figures come from. The ports, registers
 and behaviour are specified in *Mbale-ELS interface*, and the constraints are
 derived in *Timing constraints*. Figures that will move with a new layout are
@@ -184,7 +186,7 @@ drops straight into its partition. The north middle, over the channel between
 ``scan_en``, ``core_clk`` and chains 12 to 15.
 
 .. list-table:: Pin positions at R0, x of the pin centres in um from the west
-   edge (routed layout of run ``els_route_8``)
+   edge (routed layouts of runs ``els_route_8`` and ``els_route_10``, the same)
    :header-rows: 1
    :widths: 8 32 15 15 15 15
 
@@ -253,7 +255,7 @@ are built to the same 590 ps. The north-edge budgets hold only when the
 registers on both sides of an interface see the same edge. As built, our
 registers see ``core_clk`` well before 590 ps (table below), so the chip's
 clock tree must make up the difference ahead of our pin. At SS that is
-590 - 319.8 = 270.2 ps after the cell memory's and the switching stage's
+590 - 318.7 = 271.3 ps after the cell memory's and the switching stage's
 clock roots. Equally, the chip's tree can balance our ``core_clk`` pin as a
 sink with the mean arrival below as its own insertion, at each corner. Left
 unbalanced, the difference comes off the setup of our inputs and off the hold
@@ -261,15 +263,15 @@ of the partners' inputs.
 
 Each ``tx_clk<p>`` enters the south edge between the two words of pair ``p``
 and reaches only the band of ``tx_clk`` registers along the partition's south
-edge. The top delays each ``tx_clk`` with five buffers next to the pin for
-the hold of the tx scan outputs in ``shift``, where the words are idle, and
+edge. The top delays each ``tx_clk`` with four buffers next to the pin for
+the words' hold in ``shift`` as the partitions' timing views give it, and
 the partition's own tree adds the rest.
 A word therefore changes no earlier than the ``tx_clk`` insertion after the
 edge at the pin, and the SerDes must capture it on the next edge, with the
 420 ps budget.
 
 .. list-table:: Clock insertion, pin to register or SRAM pin (``make
-   clock-targets`` on the layouts of run ``els_route_8``, extracted wires)
+   clock-targets`` on the layouts of run ``els_route_10``, extracted wires)
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -280,52 +282,52 @@ edge at the pin, and the SerDes must capture it on the next edge, with the
      - FF
    * - ``core_clk``, every sink (42,515)
      - at most 590 ps
-     - 253.5 to 353.8 ps
+     - 263.5 to 352.2 ps
      -
-     - 152.6 to 208.1 ps
+     - 158.0 to 208.0 ps
    * - ``core_clk`` skew, block-wide
      - at most 100 ps
-     - 100.2 ps (miss)
+     - 88.7 ps
      -
-     - 55.4 ps
-   * - ``core_clk`` mean arrival at the 1,364 port registers (sign-off run
-       ``els_route_8``)
+     - 50.0 ps
+   * - ``core_clk`` at the register that the port budgets count from,
+       nearest the mean of the 1,364 port registers (sign-off run
+       ``els_route_10``)
      -
-     - 319.8 ps
-     - 241.6 ps
-     - 197.4 ps
+     - 318.7 ps
+     - 240.6 ps
+     - 196.5 ps
    * - ``core_clk`` at the partitions' registers
      -
-     - 310.1 to 330.4 ps
+     - 308.4 to 327.6 ps
      -
-     - 190.1 to 206.1 ps
-   * - ``tx_clk<p>`` delay, five buffers each (``make tx-word-hold``)
+     - 189.0 to 203.8 ps
+   * - ``tx_clk<p>`` delay, four buffers each (``make tx-word-hold``)
      -
-     - 121.5 to 121.6 ps
+     - 97.3 to 97.4 ps
      -
-     - 70.6 ps
+     - 56.5 to 56.6 ps
    * - ``tx_clk0`` to ``tx_clk3``, each pair's 306 sinks
      - at most 350 ps, 300 ps targeted at SS
-     - 298.0 to 300.1 ps (miss on pairs 0, 2 and 3), 319.5 ps with OCV
+     - 273.8 to 275.9 ps, 293.9 ps with OCV
      -
-     - 172.2 to 174.3 ps
+     - 158.1 to 160.3 ps
    * - ``tx_clk`` skew, each pair
      - at most 80 ps
      - 2.0 ps
      -
      - 2.1 ps
 
-Two clock targets are missed at SS. The ``core_clk`` skew is 100.2 ps
-against the 100 ps limit, and the ``tx_clk`` insertion of pairs 0, 2 and 3
-is 300.1 ps against the release's 300 ps target. That insertion is within
-the 350 ps limit, also with OCV (319.5 ps).
+Every clock target is met. The SRAMs are clocked up to 55 ps before the
+registers' mean at SS (*Mbale-ELS specification*, "Cells, Vt and hold repair"), and they
+are the earliest sinks of the block-wide skew.
 
 ``core_clk`` runs at 850 MHz and each ``tx_clk`` at 830.08 MHz within
 100 ppm. The five clocks are asynchronous to each other, and every crossing
 lies inside a partition (*Timing constraints*, "Crossings and asynchronous
 inputs").
 
-.. list-table:: Timing (release 1.3, layouts of commit ``00b4b6f``)
+.. list-table:: Timing (release 1.4, layouts of commit ``791e450``)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -335,32 +337,32 @@ inputs").
      - run
    * - worst setup slack, ``func``, SS
      - +50.6 ps
-     - +116.8 ps
+     - +112.0 ps
      - sign-off runs
    * - worst hold slack, both modes, FF
      - +8.1 ps
-     - +7.1 ps
+     - +7.3 ps
      - sign-off runs
    * - flat setup slack, ``func``, SS
      -
-     - +116.1 ps
+     - +110.5 ps
      - ``make flat-timing``
    * - flat hold slack, ``func`` and ``shift``, FF
      -
-     - +7.1 ps
+     - +6.2 ps
      - ``make flat-timing``
    * - worst setup slack on a ``tx_word`` pin, SS
      - +591.6 ps
-     - +242.8 ps
+     - +268.3 ps
      - ``make word-slack``
    * - worst hold slack on a ``tx_word`` pin, FF
      - +40.9 ps
-     - +213.3 ps
+     - +200.1 ps
      - ``make word-slack``
 
-The sign-off runs are ``link_pair_route_11`` and ``els_route_8``, and the
+The sign-off runs are ``link_pair_route_13`` and ``els_route_10``, and the
 target scripts ran on their layouts in the clean-checkout run of
-``00b4b6f``. The sign-off command
+``791e450``. The sign-off command
 times the top with the partitions' timing views, while flat timing reads every
 level's netlist and extracted wires.
 
@@ -441,7 +443,7 @@ the chip resets both domains as at power-up, and each link's first word
 other than idle is the abort word.
 
 .. list-table:: Words idle in ``shift`` (``make idle-word-timing`` on the
-   partition of run ``link_pair_route_11``, ps from ``scan_en`` at the
+   partition of run ``link_pair_route_13``, ps from ``scan_en`` at the
    partition's pin)
    :header-rows: 1
    :widths: 52 24 24
@@ -463,7 +465,7 @@ other than idle is the abort word.
      - 206.3
 
 .. list-table:: Chains (``make scan-shift-els`` on the routed netlists of
-   the clean-checkout run of ``00b4b6f``, every chain passed)
+   the clean-checkout run of ``791e450``, every chain passed)
    :header-rows: 1
    :widths: 20 30 25 12 13
 
@@ -535,8 +537,8 @@ SRAM is counted at 2.0 mW, 20 mW for the ten.
    :widths: 28 24 24 24
 
    * - figure
-     - ``link_pair`` (``link_pair_route_11``)
-     - ``els`` (``els_route_8``)
+     - ``link_pair`` (``link_pair_route_13``)
+     - ``els`` (``els_route_10``)
      - share
    * - worst drop, VDD
      - 0.34% (2.38 mV)
@@ -548,7 +550,7 @@ SRAM is counted at 2.0 mW, 20 mW for the ten.
      - 1.0% and 1.5%
    * - power
      - 7.34 mW
-     - 90.4 mW, with the four partitions and the SRAMs (73.6 mW for the
+     - 90.3 mW, with the four partitions and the SRAMs (73.6 mW for the
        macros together)
      -
 
@@ -656,20 +658,16 @@ layouts above), and the partition's placed utilization, 63.03% against the
 floorplan check's 60% within 3 points, since the outline is frozen with the
 RTL.
 
-The target scripts miss two clock targets at SS on the layouts of
-``els_route_8`` (``make clock-targets``). The ``core_clk`` skew is 100.2 ps
-against its 100 ps limit, and the ``tx_clk`` insertion is 300.1 ps on pairs
-0, 2 and 3 against the release's 300 ps target, within the 350 ps limit
-(319.5 ps with OCV).
+Every target script passes on the layouts of ``els_route_10``, and the
+abstract check passes the views of both levels.
 
 The known weaknesses come from the same sign-off runs and target scripts,
 and each is measured in its run record:
 
 * Mutants that survive every test: 2 of 30 in the partition (a
-  synchronizer's first stage and a clock gate), and at the top 3 of 30 (in
-  ``pair_registers``, ``link_queues`` and ``desc_intake``) and 2 of its 20
-  control mutants (both in ``pair_registers``' spare reply register). Their
-  effect at the ports has not been worked out.
+  synchronizer's first stage and a clock gate), and at the top 1 of 30 (the
+  port-1 initial-count step of ``desc_intake``) and none of its 20 control
+  mutants. Their effect at the ports has not been worked out.
 * The top synthesizes to about 41,000 cells against the 16,000 planned, a
   partition to about 18,000 against 27,000, and the placed block holds about
   144,000 cells against 124,000.
@@ -681,23 +679,18 @@ and each is measured in its run record:
   in the testbench's rates run over seeds 1 to 8.
 * A link queues one copy every other cycle, against a demand of 0.25 at line
   rate.
-* The top delays each ``tx_clk`` by five buffers (121.6 ps at SS, 70.6 ps
-  at FF), sized for the words' hold in ``shift`` before the words were made
-  idle there. The tx scan outputs need at most 17.0 ps of it at FF (pair 3)
-  and 0.2 ps at SS, and the delay makes up 121.6 ps of the 300.1 ps
-  ``tx_clk`` insertion. Trimming it is later work.
+* The top delays each ``tx_clk`` by four buffers (97.4 ps at SS, 56.5 ps
+  at FF), sized for the words' hold in ``shift`` as the partitions' timing
+  views give it, since the views can't show that the words are gated
+  there. The words keep 17.6 ps of hold in ``shift`` at FF that way. Flat,
+  the words have no path in ``shift``, and the tx scan outputs need at most
+  14.8 ps of the delay at FF (pair 3).
 * The partition's hold repair assumes, at both corners, a hold lag of 55 ps
   in ``shift``: ``core_clk``'s late arrival at its pins less ``tx_clk``'s
-  early one. The top as built gives 40.5 to 46.0 ps (SS) and 30.9 to 33.9
-  ps (FF) by its flow's final report (development build 1, whose DEF the
-  release run repeats); the setting allows for the top's tree changing from
-  build to build. A chip that delivers the two
-  clocks further apart in ``shift`` than 55 ps would need the partition's
-  hold checked again.
-* The top's Liberty views give the earliest clock-to-output of
-  ``scan_out[0]``, ``[3]``, ``[6]`` and ``[9]`` (the first ``core_clk``
-  chain of each partition) 14.8 ps later than flat timing at SS, and more
-  than 6 ps later at FF, beyond the abstract check's tolerances. A hold
-  check at the chip on those outputs must allow that much more margin, or
-  use flat timing. ``make handoff`` stops at the check; ``make -k
-  handoff`` writes every other view.
+  early one. The top as built gives 61.6 to 66.9 ps at SS, over the 55 ps
+  since its ``tx_clk`` delay lost a buffer, and 43.9 to 45.9 ps at FF, by
+  its flow's final report (development build ``els_dev14_3``, whose DEF the
+  release run repeats). Flat timing, which reads the partitions' paths with
+  the clocks as built, passes hold in ``shift`` by 24.7 ps at SS and 6.2 ps
+  at FF. A chip that delivers the two clocks further apart in ``shift``
+  than the top does would need the partition's hold checked again.

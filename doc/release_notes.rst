@@ -1,6 +1,86 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Commit ``97076be``, tag ``v1.4``. A new layout of the top that closes the
+three target misses of release 1.3, with release 1.3's RTL and partition
+layout. The figures come from the clean-checkout run of ``791e450``; the
+commits from there to ``97076be`` change run records, the pending list and
+documents only (runs/clean_checkout_run_1_4.rst).
+
+Changes and their reasons
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. **SRAM clocks** (top tree stage). The skew of 100.2 ps ran from the
+   SRAMs of links 0 and 1, 66 ps before the registers' mean on extracted
+   wires, to the gated branch of port 3's intake registers. An SRAM more
+   than 10 ps before its target now gets delay buffers ahead of its own
+   clock buffer (25 ps were allowed). A delay buffer on the SRAM's clock
+   pin was tried first and added 48 ps a step.
+#. **tx_clk delay** (top tree stage). The words' hold in ``shift``, for
+   which the top delays each ``tx_clk``, is read about 6 ps short at the
+   tree stage, so its margin is 5 ps and four buffers stay where five
+   stood. The words and the tx scan outputs keep out of the tree stage's
+   hold repair in ``shift``, as they did at the route stage; without that
+   the repair padded about 790 word bits with cells whose functional hold
+   slack of 212 ps failed the hold-repair report.
+#. **Boundary nets in flat timing** (target scripts and abstract check).
+   Read as the top's SPEF and each partition copy's, a net that crosses a
+   partition's edge kept only the part on its driver's side, which made the
+   partitions' first scan outputs read 14.8 ps early and failed the
+   abstract check on the top's views. ``scripts/stitch_spef.py`` writes
+   those nets whole, and each flat session reads them last and compares a
+   sample with the timer before any timing. Both fault cases are new
+   (``make stitch-spef-case``, also in CI, and ``make
+   boundary-check-case``).
+
+Against release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 1.3 (clean-checkout run of ``00b4b6f``) and 1.4 (run of ``791e450``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - verdict, partition / top
+     - PASS / OPEN on ``macros``
+     - PASS / OPEN on ``macros``
+   * - setup at SS, top
+     - +116.8 ps
+     - +112.0 ps
+   * - hold at FF, top
+     - +7.1 ps
+     - +7.3 ps
+   * - ``core_clk`` skew at SS
+     - 100.2 ps (miss)
+     - 88.7 ps
+   * - ``tx_clk`` insertion at SS
+     - 300.1 ps (miss of the 300 ps target)
+     - 275.9 ps
+   * - abstract check, top
+     - fail at SS and FF on ``scan_out[0]``, ``[3]``, ``[6]``, ``[9]``
+     - pass at SS and FF
+   * - hold-repair share, top
+     - 3.97%
+     - 3.42%
+   * - placed cells in all
+     - 144,176
+     - 143,280
+   * - power, top
+     - 90.40 mW
+     - 90.32 mW
+
+Misses still listed
+~~~~~~~~~~~~~~~~~~~
+
+* The partition's placed utilization, 63.03% against the floorplan check's
+  60% within 3 points, and the starting utilization of both levels.
+* ``macros:overlap`` at the top, the sign-off command's ``tool:`` row.
+
 Release 1.3
 -----------
 

@@ -599,17 +599,17 @@ The cell memory and the switching stage are built to the same 590 ps
 insertion, so the north-edge port budgets hold between registers that see
 nearly the same clock edge. The plan gave trunk and partition about 530 ps
 together, 60 ps under the limit. As built they take less: on the layouts
-of release 1.3 (``els_route_8``, SS, flat) the partitions' registers see
-``core_clk`` at 310 to 330 ps and the top's at 254 to 354 ps, so a chip
-whose partners are built to 590 ps must delay our clock pin by the
+of release 1.4 (``els_route_10``, SS, flat) the partitions' registers see
+``core_clk`` at 308 to 328 ps and the top's sinks at 264 to 352 ps, so a
+chip whose partners are built to 590 ps must delay our clock pin by the
 difference (integration notes, Clocks). The trunk's 15 ps and the
 partition's 40 ps put the partitions' registers within about 55 ps of each
 other. The top's registers are balanced to them, and the SRAMs are clocked
 about 40 ps early on purpose (`Cells, Vt and hold repair`_), which brings the
-planned spread to about 95 ps. As built the block-wide skew is 100.2 ps at
-SS, 0.2 ps over the 100 ps limit, and the ``tx_clk`` insertion is 300.1 ps,
-0.1 ps over the 300 ps targeted for the release. Both misses are listed in
-the integration notes, Open items.
+planned spread to about 95 ps. As built the block-wide skew is 88.7 ps at
+SS, from the SRAMs to the gated registers of one intake port, and the
+``tx_clk`` insertion is 275.9 ps, inside the 300 ps targeted for the
+release.
 
 ``tx_clk`` is short and local. It enters beside the pair's words and reaches
 only a band of registers along the partition's south edge.
