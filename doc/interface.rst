@@ -153,7 +153,14 @@ Say a descriptor is taken in cycle ``t`` while no other port names its
 links. A unicast copy is queued or dropped in cycle ``t+3``. A multicast cell
 first sets its count, and its copies wait until the reference counts have
 taken that count, so they are queued or dropped from ``t+5``, one a cycle,
-lowest link first. A dropped copy is counted in ``DROPS`` in the cycle
+lowest link first. Otherwise a copy also waits for its port's earlier
+descriptors and, at its link, for the copies of other ports, which take turns,
+and for a cycle in which the link's node memory takes a copy. A multicast
+cell's copies also wait for its initial count, which follows the port's
+earlier drop decrements and intake releases and takes turns with done events
+(*Mbale-ELS specification*, "Reference counts"). No bound is given, since
+those decrements and releases wait while the release port is stalled.
+A dropped copy is counted in ``DROPS`` in the cycle
 after it is dropped, and an invalid descriptor is counted in ``DESC_ERRORS``
 in cycle ``t+4``. On an idle block a unicast copy can be picked from cycle
 ``t+11`` and the first multicast copy from ``t+13``. A copy is picked only
