@@ -203,6 +203,13 @@ module els_tb;
   cell_record opened[LINKS][CLASS_SLOTS][$];
   longint pop_last[LINKS][CLASSES];
   longint pop_before[LINKS][CLASSES];
+  // Per port, the picks of its cells not yet counted (cycle, accept cycle),
+  // the accept cycles of its last descriptors, and the latest accept cycle
+  // of a cell whose copies are known to be queued or dropped
+  longint port_picks[PORTS][$];
+  longint port_pick_accepts[PORTS][$];
+  longint port_accepts[PORTS][$];
+  longint port_settled[PORTS];
   longint last_request[LINKS];
   longint last_word_cycle[LINKS];
   longint picks[LINKS][CLASSES];
@@ -599,6 +606,7 @@ module els_tb;
   function automatic void accept_offer(int port, offer item);
     cell_record record;
     accepted_descriptors++;
+    port_accepts[port].push_back(now - 1);
     if (item.request != null) begin
       accept_config(item.request, port);
       return;
@@ -808,24 +816,50 @@ module els_tb;
     end
   endfunction
 
+  // A port works through its descriptors in the order taken, and intake
+  // has no bound on how long a cell takes, so a cell counts as queued only
+  // HEAD_REFILL cycles after a later cell of its port was picked, or after
+  // its port took five more descriptors. The port's skid FIFO and holding
+  // register hold four, so by then the cell has left the holding register.
+  function automatic longint port_settled_accept(int port, longint request_cycle);
+    longint limit = request_cycle - HEAD_REFILL;
+    while (port_picks[port].size() > 0 && port_picks[port][0] <= limit) begin
+      if (port_pick_accepts[port][0] > port_settled[port])
+        port_settled[port] = port_pick_accepts[port][0];
+      void'(port_picks[port].pop_front());
+      void'(port_pick_accepts[port].pop_front());
+    end
+    while (port_accepts[port].size() > 5 && port_accepts[port][5] <= limit) begin
+      if (port_accepts[port][0] > port_settled[port])
+        port_settled[port] = port_accepts[port][0];
+      void'(port_accepts[port].pop_front());
+    end
+    return port_settled[port];
+  endfunction
+
   // A queue under an exact watch counts from its first settled cell, with
   // no allowance for a late head-cache refill.
   function automatic bit surely_queued(int link, int class_index, longint request_cycle);
     int count = 0;
     int needed = exact_queued[link][class_index] ? 1 : 3;
     cell_record record;
+    longint settled;
     if (!exact_queued[link][class_index] && pop_before[link][class_index] > request_cycle - HEAD_REFILL)
       return 0;
-    for (int port = 0; port < PORTS; port++)
+    for (int port = 0; port < PORTS; port++) begin
+      settled = port_settled_accept(port, request_cycle);
       for (int index = 0; index < pending[link][class_index][port].size(); index++) begin
         record = pending[link][class_index][port][index];
         if (record.accept_cycle > request_cycle - QUEUED_SETTLE)
+          break;
+        if (!exact_queued[link][class_index] && record.accept_cycle >= settled)
           break;
         if (!record.droppable[link])
           count++;
         if (count >= needed)
           return 1;
       end
+    end
     return 0;
   endfunction
 
@@ -940,6 +974,8 @@ module els_tb;
           infer_drop(skipped, link, $sformatf("overtaken by handle %0d", handle));
         end
         check_pick(link, class_index, request_cycle);
+        port_picks[record.port].push_back(request_cycle);
+        port_pick_accepts[record.port].push_back(record.accept_cycle);
         leave_pending(record, link);
         record.state[link] = COPY_OPEN;
         open_cell[link][class_index] = record;
