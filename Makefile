@@ -18,7 +18,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: model bench signoff staging-link_pair route-trial-els ci-flow check-case-link_pair
+.PHONY: model bench rates-sweep rates-sweep-case signoff staging-link_pair route-trial-els ci-flow check-case-link_pair
 
 # Stages
 synth-%: build/%/synth.v ;
@@ -140,6 +140,24 @@ model:
 
 bench:
 	scripts/run_bench.sh
+
+# The multicast entries of the specification's "Sustained rates" over seeds 1
+# to 1,024 of test=rates, and the figure that its rule gives each entry. The
+# case must read a complete run, and fail on one that lacks a link's line and
+# on one with an error of the bench.
+RATES_SWEEP_CASE := tests/cases/rates_sweep
+
+rates-sweep:
+	python3 scripts/rates_sweep.py --seeds 1-1024 --jobs $(THREADS) --out build/rates_sweep
+
+rates-sweep-case:
+	python3 $(RATES_SWEEP_CASE)/write_runs.py build/rates_sweep_case
+	python3 scripts/rates_sweep.py --seeds 1-1 --logs build/rates_sweep_case > build/rates_sweep_case/good.txt
+	grep -q '^2      2         0.444 ' build/rates_sweep_case/good.txt
+	python3 scripts/rates_sweep.py --seeds 1-2 --logs build/rates_sweep_case > build/rates_sweep_case/bad.txt 2>&1; test $$? -eq 1
+	grep -q 'seed_2.log: 7 link lines before: RATE multicast to 2 links, 2 fragments' build/rates_sweep_case/bad.txt
+	python3 scripts/rates_sweep.py --seeds 3-3 --logs build/rates_sweep_case > build/rates_sweep_case/error.txt 2>&1; test $$? -eq 1
+	grep -q '^  seed 3: ERROR .*\[round robin\] link 5 picked class 5' build/rates_sweep_case/error.txt
 
 # Every level from a clean checkout to GDS, the sign-off command on each (the
 # partition first, since the top's run needs its verdict), then the project's

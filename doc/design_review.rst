@@ -52,7 +52,7 @@ Sections named in the fixes are those of *Mbale-ELS specification* and
        and the single-port SRAMs. "Sustained rates" states what each cell
        length and fan-out can sustain, and ``stop`` slows the links without
        loss.
-     - ``test=rates``, which checks each bank-bound entry in steady state
+     - ``test=rates``, which checks every multicast entry in steady state
        against the stated rate
    * - R4
      - Class 3 of link 7 stays paused and its cells keep coming. Its queue

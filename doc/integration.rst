@@ -671,12 +671,14 @@ and each is measured in its run record:
 * The top synthesizes to about 41,000 cells against the 16,000 planned, a
   partition to about 18,000 against 27,000, and the placed block holds about
   144,000 cells against 124,000.
-* Multicast cells of one or two fragments, and of three or four at one
-  destination, run below line rate at the fractions that *Mbale-ELS
-  specification*, "Sustained rates", states, because a reference count
-  update holds its bank for two cycles. Mixed multicast (1 to 4 fragments,
-  1 to 8 destinations) measures 927 to 1000 per mille on its slowest link
-  in the testbench's rates run over seeds 1 to 8.
+* Multicast cells of one or two fragments, of three or four at one
+  destination and of three at two destinations run below line rate on
+  their slowest link, at the fractions that *Mbale-ELS specification*,
+  "Sustained rates", states for copies offered as the testbench offers
+  them, because a reference count update holds its bank for two cycles.
+  Mixed multicast (1 to 4 fragments, 1 to 8 destinations) measures 866 to
+  1000 per mille on its slowest link in the testbench's rates run over
+  seeds 1 to 1,024.
 * A link queues one copy every other cycle, against a demand of 0.25 at line
   rate.
 * The top delays each ``tx_clk`` by four buffers (97.4 ps at SS, 56.5 ps

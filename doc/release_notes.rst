@@ -1,6 +1,27 @@
 Release notes
 =============
 
+Since release 1.4
+-----------------
+
+Documents and testbench only. RTL, netlists and layouts are release 1.4's.
+
+#. **Multicast table** (specification, "Sustained rates"). The figures were
+   the lowest of seeds 1 to 8, and ten of the eleven measured entries fell
+   below them on some of 1,024 seeds. Each is now the slowest link's lowest
+   over seeds 1 to 1,024 less its distance below the mean, the section says
+   how the rates run offers the copies, and two destinations of three
+   fragments no longer claim line rate. The rates run measures all 16
+   entries, and ``make rates-sweep`` repeats the sweep
+   (runs/multicast_rates.rst).
+#. **Intake latency** (interface, "Descriptors"). What else a copy waits for
+   under contention is stated, and that no bound is given.
+#. **Round-robin check** (testbench). The check took a cell as queued 64
+   cycles after its descriptor was taken, which failed on two seeds of
+   1,024 with one destination, where a copy was queued 76 cycles after it.
+   A cell now also needs a later cell of its port picked, or five more
+   descriptors taken at its port.
+
 Release 1.4
 -----------
 

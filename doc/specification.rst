@@ -335,13 +335,24 @@ not a rate the design reaches. In the RTL an update holds its bank for two
 cycles and one update issues a cycle, so a cycle is lost whenever every
 waiting event is for the busy bank.
 
-The table gives the fraction that the design sustains. Where it is below 1,
-the figure comes from ``test=rates``, which measures the entry over 5,000
-cycles after 2,500 cycles of warm-up, with at least 40 copies offered for
-every link, handles handed out in order and the cells spread at random over
-classes 4 and 5. The figure is the slowest link's fraction, the lowest over
-seeds 1 to 8 rounded down to the next 0.01, and the run fails wherever the
-slowest link falls below it.
+The table gives the fraction of line rate that the design sustains on its
+slowest link with the copies offered as ``test=rates`` offers them. Each of
+the four descriptor ports offers a new descriptor as soon as its last one is
+taken, while any link has room. Handles are handed out in order, the class is
+drawn at random from 4 and 5, and the ``N`` links are drawn at random among
+those with room, that is, with fewer than 48 copies offered and not yet
+picked, fewer than 24 of them in the descriptor's class. A cell that finds
+fewer than ``N`` such links also takes links up to 8 copies over, and names
+fewer links only where those run short too. With two destinations or more,
+every link then holds at least 46 copies in the block throughout. The run
+measures every entry over 5,000 cycles after 2,500 cycles of warm-up, and
+fails wherever the slowest link falls below the figure.
+
+Each figure below 1 is set from seeds 1 to 1,024 (``make rates-sweep``). It is
+the slowest link's lowest fraction over those seeds, less its distance below
+the mean over the seeds, rounded down to the next 0.01, so that another draw
+may fall as far again below the lowest seen. An entry is 1, and keeps line
+rate, only where no link of any seed fell below line rate.
 
 .. list-table:: Multicast
    :header-rows: 1
@@ -352,23 +363,23 @@ slowest link falls below it.
      - 3 fragments
      - 4 fragments
    * - 1
-     - 0.22
-     - 0.45
-     - 0.66
-     - 0.86
+     - 0.17
+     - 0.37
+     - 0.53
+     - 0.76
    * - 2
-     - 0.32
-     - 0.65
-     - 1
+     - 0.30
+     - 0.62
+     - 0.95
      - 1
    * - 4
-     - 0.39
-     - 0.78
+     - 0.36
+     - 0.72
      - 1
      - 1
    * - 8
-     - 0.41
-     - 0.84
+     - 0.37
+     - 0.68
      - 1
      - 1
 
@@ -378,9 +389,11 @@ per copy, because its initial count is shared by fewer copies. With one
 destination the copies also wait for their initial counts, so the links are
 not backlogged and the slowest link falls further below the mean. For
 example, one destination of four fragments has a bound of 1.03 but sustains
-0.86, and it is measured like the entries below the bound. Two destinations
-of three fragments have the same bound and keep line rate, which
-``test=rates`` also checks.
+less. Two destinations of three fragments have the same bound, and their
+links stay backlogged and keep line rate on most draws, but not the slowest
+link on every draw. The links of one pair can also fall behind the others
+for a whole window, most at eight destinations of two fragments, which sets
+the margin of that entry.
 
 In the workload, cells run from 1 to 4 fragments, 2.5 on average, and one
 descriptor in four is multicast. With four destinations per multicast cell,
@@ -1460,9 +1473,9 @@ is high.
        stalls of one cycle and of several met a waiting handle, a handle came
        during a stall and a handle waited for its end
    * - ``test=rates``
-     - one-fragment unicast and all-multicast traffic, then each multicast
-       entry of `Sustained rates`_ that is measured there. It fails where the
-       slowest link falls below the stated figure
+     - one-fragment unicast and all-multicast traffic, then every multicast
+       entry of `Sustained rates`_. It fails where the slowest link falls
+       below the stated figure
    * - ``test=handles``
      - handles handed out in order at the workload's mix
    * - ``test=core_reset``

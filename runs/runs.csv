@@ -78,3 +78,5 @@ els_route_9,els,route,124.6,0.0,7.3,0,0,8479.5,clean-checkout run of make signof
 link_pair_route_13,link_pair,route,50.6,0.0,8.1,0,0,4342.9,clean-checkout run of make signoff at commit 791e450 (release 1.4); DEF identical to release 1.3's; sign-off PASS with 27 checks (lock judged); --record; 18.5 min and 4.4 GB with -j 4 beside the top's layout
 els_route_10,els,route,112.0,0.0,7.3,0,0,8448.2,clean-checkout run of make signoff at commit 791e450 (release 1.4); DEF identical to development build els_dev14_3; sign-off OPEN with 28 checks passed and only macros open (tool row; 10 overlaps); --record; 41.1 min and 11.2 GB with -j 4 beside the simulations
 link_pair_release_5,link_pair,route,50.6,0.0,8.1,0,0,4342.9,signoff run --release on the build of link_pair_route_13 in the same clone at commit d7d5f03 (run records only): SIGNOFF PASS with 28 checks (lock and record included); 21.2 min and 4.4 GB with -j 4 beside the target scripts
+els_bench_1,els,route,,,,,,,sign-off with --only design bench coverage mutants gatesim --record on the layout of els_route_10 (release 1.4) with the testbench that measures all 16 multicast entries and the mended round-robin check: 5 passed (mutants 29 of 30 and 20 of 20; lines 99.73%); timing and layout checks not run; -j 4 beside link_pair_bench_1 (runs/multicast_rates.rst)
+link_pair_bench_1,link_pair,route,,,,,,,sign-off with --only design bench coverage mutants gatesim on the layout of link_pair_route_13 (release 1.4) with the same testbench: 5 passed (mutants 28 of 30 and 20 of 20; lines 100%); then --only bench --record; timing and layout checks not run; -j 4 beside els_bench_1

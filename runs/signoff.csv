@@ -13,10 +13,15 @@ els,bench_multicast_n1_f4_rate_permille,979
 els,bench_multicast_n2_f1_rate_permille,337
 els,bench_multicast_n2_f2_rate_permille,656
 els,bench_multicast_n2_f3_rate_permille,1000
+els,bench_multicast_n2_f4_rate_permille,1000
 els,bench_multicast_n4_f1_rate_permille,397
 els,bench_multicast_n4_f2_rate_permille,795
+els,bench_multicast_n4_f3_rate_permille,1000
+els,bench_multicast_n4_f4_rate_permille,1000
 els,bench_multicast_n8_f1_rate_permille,444
 els,bench_multicast_n8_f2_rate_permille,883
+els,bench_multicast_n8_f3_rate_permille,1000
+els,bench_multicast_n8_f4_rate_permille,1000
 els,bench_multicast_rate_permille,957
 els,bench_one_link_rate_permille,1000
 els,bench_paused_multicast_lowest_permille,418
@@ -69,10 +74,15 @@ link_pair,bench_multicast_n1_f4_rate_permille,979
 link_pair,bench_multicast_n2_f1_rate_permille,337
 link_pair,bench_multicast_n2_f2_rate_permille,656
 link_pair,bench_multicast_n2_f3_rate_permille,1000
+link_pair,bench_multicast_n2_f4_rate_permille,1000
 link_pair,bench_multicast_n4_f1_rate_permille,397
 link_pair,bench_multicast_n4_f2_rate_permille,795
+link_pair,bench_multicast_n4_f3_rate_permille,1000
+link_pair,bench_multicast_n4_f4_rate_permille,1000
 link_pair,bench_multicast_n8_f1_rate_permille,444
 link_pair,bench_multicast_n8_f2_rate_permille,883
+link_pair,bench_multicast_n8_f3_rate_permille,1000
+link_pair,bench_multicast_n8_f4_rate_permille,1000
 link_pair,bench_multicast_rate_permille,957
 link_pair,bench_one_link_rate_permille,1000
 link_pair,bench_paused_multicast_lowest_permille,418

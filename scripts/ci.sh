@@ -14,7 +14,7 @@ started=$SECONDS
 # ever built at another thread count.
 check_threads=4
 
-steps=(signoff_els four_state four_state_fails latency latency_fails hold_report_fails stitch_fails
+steps=(signoff_els four_state four_state_fails latency latency_fails hold_report_fails stitch_fails rates_sweep_fails
   place_link_pair place_els
   flow_link_pair floorplan_link_pair floorplan_check_fails scan_shift_link_pair scan_shift_fails
   chains_fails early_link_pair fifo_occupancy fifo_occupancy_fails quiet_window_fails
@@ -46,8 +46,9 @@ source_checks=lock,design,bench,coverage,mutants
 step signoff_els signoff run signoff/els.toml --only $source_checks -j 4 --out build/ci/signoff_els &
 
 # The project's own simulations on the RTL. Each check and its fault case
-# share a work folder, so they run one after the other. The hold-repair
-# report's fault cases, which need no layout, follow them.
+# share a work folder, so they run one after the other. The fault cases of
+# the hold-repair report, the stitched parasitics and the rates sweep, which
+# need no layout, follow them.
 simulations() {
   step four_state make four-state
   step four_state_fails make four-state-case
@@ -55,6 +56,7 @@ simulations() {
   step latency_fails make latency-case
   step hold_report_fails make handoff-hold-case
   step stitch_fails make stitch-spef-case
+  step rates_sweep_fails make rates-sweep-case
 }
 simulations &
 simulation_lane=$!

@@ -2864,22 +2864,20 @@ module els_tb;
     $display("RATE multicast, 1 to 4 fragments, fanout 1 to 8: %0d per mille, bound %0d", lowest, stated_permille());
     drain();
 
-    // Every multicast entry of the table that the banks hold below line
-    // rate, and the two that their bound of 1.03 leaves at the edge, in
-    // steady state. Handles are handed out in order.
-    cycle_limit = now + 100000;
+    // Every multicast entry of the table in steady state, those measured
+    // in earlier releases first. Handles are handed out in order.
+    cycle_limit = now + 160000;
     link_target = 48;
     class_target = 24;
     foreach (BANK_BOUND_FANOUT[entry])
       bank_bound_rate(BANK_BOUND_FANOUT[entry], BANK_BOUND_FRAGMENTS[entry], BANK_BOUND_STATED[entry]);
   endtask
 
-  // Stated fractions in per mille are the lowest of seeds 1 to 8, rounded
-  // down. They sit below the banks' bound because an update holds its bank
-  // for two cycles.
-  localparam int BANK_BOUND_FANOUT[11] = '{1, 1, 1, 2, 2, 4, 4, 8, 8, 1, 2};
-  localparam int BANK_BOUND_FRAGMENTS[11] = '{1, 2, 3, 1, 2, 1, 2, 1, 2, 4, 3};
-  localparam int BANK_BOUND_STATED[11] = '{220, 450, 660, 320, 650, 390, 780, 410, 840, 860, 1000};
+  // Stated fractions in per mille, from seeds 1 to 1,024 by
+  // scripts/rates_sweep.py
+  localparam int BANK_BOUND_FANOUT[16] = '{1, 1, 1, 2, 2, 4, 4, 8, 8, 1, 2, 2, 4, 4, 8, 8};
+  localparam int BANK_BOUND_FRAGMENTS[16] = '{1, 2, 3, 1, 2, 1, 2, 1, 2, 4, 3, 4, 3, 4, 3, 4};
+  localparam int BANK_BOUND_STATED[16] = '{170, 370, 530, 300, 620, 360, 720, 370, 680, 760, 950, 1000, 1000, 1000, 1000, 1000};
 
   task automatic bank_bound_rate(int fanout, int fragments, int stated);
     int lowest;

@@ -66,6 +66,23 @@ runs/signoff_excerpts.rst. An earlier clean-checkout run, of `22d1999`,
 passed every clock target but failed the hold-repair report (same
 records).
 
+### Since release 1.4
+
+The specification's multicast table now states the slowest link's figure
+set from seeds 1 to 1,024 of the rates run with a margin for the spread,
+and says how the run offers the copies; the interface says what else a copy
+waits for under contention, with no bound. The rates run checks all 16
+entries. A sweep of the seeds also showed that the testbench's round-robin
+check took a cell as queued 64 cycles after its descriptor was taken,
+which intake under contention does not keep; the check now waits for
+evidence from the port (runs/multicast_rates.rst). RTL and layouts are
+release 1.4's. The sign-off checks that read the testbench (design, bench,
+coverage, mutants, gatesim) were run again on the release 1.4 layouts with
+this testbench, runs `els_bench_1` and `link_pair_bench_1`: all five pass
+on both levels, with the mutants caught as in release 1.4 (SIGNOFF PARTIAL,
+since the other checks were not run again). The figures below are release
+1.4's.
+
 ### What is signed off
 
 * `link_pair` is signed off: SIGNOFF PASS in the whole run (27 checks, the
@@ -146,12 +163,14 @@ Each is written up where it is measured.
   repair adds 431 buffers, 207 of them in the tree that drives `scan_en`
   to 8,128 scan enables, and no change to that repair was found that could
   be justified for 0.03 points (runs/release_1_4_development.rst).
-* The multicast rates that the specification states where the banks bind
-  are the lowest of eight seeds of `test=rates`, rounded down to 0.01, with
-  thin margins on some seeds (one destination, one fragment: 221 per mille
-  against 220 on seed 8), and one destination at four fragments runs at
-  0.86 of line rate, not 1. The rates run checks only the bank-bound
-  entries; its unicast and eight-link figures carry no bound.
+* The specification's multicast rates hold for copies offered as the rates
+  run offers them, and are set from 1,024 seeds with a margin of the spread
+  (runs/multicast_rates.rst); no other way of offering copies was measured.
+  At eight destinations of two fragments, the links of one pair ran at
+  0.787 for a whole window while the others ran at 0.945 (seeds 106, 467
+  and 935 of `rates_sweep_3`), which sets that entry's low figure; the
+  cause is not worked out. The rates run's unicast and eight-link figures
+  carry no bound.
 * During a pair's SerDes reset the pair keeps one configuration reply a
   link and one more; further replies are lost (*Mbale-ELS interface*,
   "Resets"). A word that arrives between a read request and its answer's
@@ -265,8 +284,8 @@ fault cases, the chain check's fault case on both placed levels, the
 four-state, latency, FIFO occupancy and scan shift simulations with their
 fault cases (the scan shift's word check among them), the quiet-window
 check's fault case, the hold-repair report's fault cases, and the early
-sign-off of both levels, and the fault case of the stitching of nets
-across the partitions' edges, in parallel lanes of at most 15 threads, and
+sign-off of both levels, the fault case of the stitching of nets
+across the partitions' edges and that of the rates sweep, in parallel lanes of at most 15 threads, and
 ends with the pass and fail counts. In a fresh clone of commit `97076be`
 (release 1.4) with an empty HOME it passed 21 of 21 steps in 548 s (9 minutes).
 
@@ -275,6 +294,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make bench` | the 12 testbench runs in the simulator |
+| `make rates-sweep`, `make rates-sweep-case` | the rates run over seeds 1 to 1,024 with each multicast entry's spread and the figure its rule gives (specification, Sustained rates; 8 runs side by side, about 35 minutes), and the sweep's fault case |
 | `make model` | the Murphi models of handle ownership and the refcount pipeline (needs Debian's `rumur`; about 5 minutes, outside CI) |
 | `make place-link_pair`, `make place-els` | synthesis to placement of a level |
 | `make finish-link_pair gds-link_pair views-link_pair`, `make signoff-link_pair` | the partition's back end, GDS and views, and its whole sign-off run |
