@@ -78,9 +78,10 @@ which intake under contention does not keep; the check now waits for
 evidence from the port (runs/multicast_rates.rst). RTL and layouts are
 release 1.4's. The sign-off checks that read the testbench (design, bench,
 coverage, mutants, gatesim) were run again on the release 1.4 layouts with
-this testbench, runs `els_bench_1` and `link_pair_bench_1`: all five pass
-on both levels, with the mutants caught as in release 1.4 (SIGNOFF PARTIAL,
-since the other checks were not run again). The figures below are release
+the testbench that commit `73e63a8` holds (run on the working tree just
+before that commit), runs `els_bench_1` and `link_pair_bench_1`: all five
+pass on both levels, with the mutants caught as in release 1.4 (SIGNOFF
+PARTIAL, since the other checks were not run again). The figures below are release
 1.4's.
 
 ### What is signed off
@@ -284,10 +285,10 @@ fault cases, the chain check's fault case on both placed levels, the
 four-state, latency, FIFO occupancy and scan shift simulations with their
 fault cases (the scan shift's word check among them), the quiet-window
 check's fault case, the hold-repair report's fault cases, and the early
-sign-off of both levels, the fault case of the stitching of nets
-across the partitions' edges and that of the rates sweep, in parallel lanes of at most 15 threads, and
-ends with the pass and fail counts. In a fresh clone of commit `97076be`
-(release 1.4) with an empty HOME it passed 21 of 21 steps in 548 s (9 minutes).
+sign-off of both levels, the fault case of the stitching of nets across
+the partitions' edges and that of the rates sweep, in parallel lanes of at
+most 15 threads, and ends with the pass and fail counts. In a fresh clone of commit `73e63a8`
+with an empty HOME it passed 22 of 22 steps in 562 s (9.4 minutes).
 
 Other targets:
 
