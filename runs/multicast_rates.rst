@@ -151,7 +151,49 @@ fragments it still ranges over 0.055. There the slowest links are always a
 pair, for the whole window (seed 106: links 6 and 7 at 0.787, the other six
 at 0.945; seeds 467 and 935 the same with pairs 1 and 2). The other links
 then run above the banks' bound of 0.906, since cells that find a pair full
-name fewer links. We have not worked out why one pair is held back.
+name fewer links.
+
+A monitor on the reference counts, in a scratch copy of the bench, counted
+each pair's done events over the window of seed 106:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - done events issued
+     - cycles with a done event ready
+     - cycles held by ``stop``
+     - cycles with waiting events for one bank only
+   * - 0
+     - 1,153
+     - 3,942
+     - 384
+     - 2,116
+   * - 1
+     - 1,155
+     - 3,654
+     - 432
+     - 2,691
+   * - 2
+     - 1,153
+     - 3,436
+     - 531
+     - 3,127
+   * - 3
+     - 962
+     - 3,752
+     - 1,248
+     - 2,496
+
+Pair 3 was ready as often as the others but got 0.83 of their done events,
+the ratio of its links' rate to the others' (0.787 to 0.945). A pair whose
+waiting done events are all for one bank is ready only in the cycles in
+which the last update does not hold that bank, and the pairs' round-robin
+arbiter passes to the next ready pair when a pair's turn comes in a cycle in
+which it is not ready. We read this as the pair missing its turn in step
+with the banks' alternation for the whole window. It was not shown on the
+other seeds or changed: the RTL is release 1.4's, and the table's figure
+for that entry allows for it.
 
 Before the rule was fixed, ``rates_sweep_1`` gave it the same form over 256
 seeds (0.19, 0.38, 0.55, 0.76, 0.30, 0.61, 0.96, 0.36, 0.73, 0.35 and 0.76
@@ -241,4 +283,4 @@ No layout run and no whole sign-off run: RTL, netlists and layouts are
 release 1.4's. The sign-off checks that read the testbench were run on the
 release 1.4 layouts (above). The stated figures hold only for copies
 offered as the specification describes. The pair that falls behind at
-eight destinations is listed, not explained.
+eight destinations was looked at on one seed only, and is listed.

@@ -169,8 +169,11 @@ Each is written up where it is measured.
   (runs/multicast_rates.rst); no other way of offering copies was measured.
   At eight destinations of two fragments, the links of one pair ran at
   0.787 for a whole window while the others ran at 0.945 (seeds 106, 467
-  and 935 of `rates_sweep_3`), which sets that entry's low figure; the
-  cause is not worked out. The rates run's unicast and eight-link figures
+  and 935 of `rates_sweep_3`), which sets that entry's low figure. On seed
+  106 the held pair got 0.83 of the others' done-event turns in the
+  reference counts while it was ready as often; a pair whose waiting
+  events are all for the busy bank misses its round-robin turn. The RTL is
+  unchanged, and only that seed was looked at. The rates run's unicast and eight-link figures
   carry no bound.
 * During a pair's SerDes reset the pair keeps one configuration reply a
   link and one more; further replies are lost (*Mbale-ELS interface*,
